@@ -1,0 +1,443 @@
+Nightjar-FC interface
+=====================
+
+These notes give what is seen at the ports and registers of ``fc_cluster`` and
+``fc_tile``. Numbers and rules that verification needs are given here once.
+
+Cluster ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.4 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - reset of the ``clk`` domain, active low, asynchronous assertion
+   * - ``rx_flit``
+     - in
+     - 256
+     - ``clk``
+     - inbound flit
+   * - ``rx_head``
+     - in
+     - 1
+     - ``clk``
+     - the flit is a packet's header
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - a flit is offered and taken in this cycle
+   * - ``rx_credit``
+     - out
+     - 1
+     - ``clk``
+     - one credit returned to the router per cycle high
+   * - ``tx_flit``
+     - out
+     - 256
+     - ``clk``
+     - outbound flit
+   * - ``tx_head``
+     - out
+     - 1
+     - ``clk``
+     - the flit is a packet's header
+   * - ``tx_valid``
+     - out
+     - 1
+     - ``clk``
+     - a flit is sent in this cycle
+   * - ``tx_credit``
+     - in
+     - 1
+     - ``clk``
+     - one credit returned by the router per cycle high
+   * - ``step_start``
+     - in
+     - 1
+     - ``clk``
+     - four-phase request from the step sequencer
+   * - ``step_done``
+     - out
+     - 1
+     - ``clk``
+     - four-phase acknowledge
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - ``pclk``
+     - reset of the APB side, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB3
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits [1:0] ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - APB3
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - APB3, valid with ``apb_pready`` on a read
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - APB3
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``CLUSTER_CHAINS``
+     - ``clk``, ``pclk``
+     - scan chains: four tiles' chains, then the spine's; the last is the ``pclk`` chain
+
+Inbound link
+------------
+
+The link is credit-based. After ``rst_n`` ends, the cluster returns eight
+credits, one a cycle, once its inbound logic and every tile have left reset.
+The router holds no credits while ``rst_n`` is low and sends one flit per
+credit, so a flit never meets logic in reset. Each flit taken returns its
+credit when it leaves the eight-flit buffer. With the broadcast free and no
+hold, the credit pulse is at most five cycles after the flit's ``rx_valid``
+cycle.
+
+After reset, inbound flits are discarded, with their credits returned, until a
+flit with ``rx_head`` arrives, so a packet cut by the router's reset never
+frames the next one wrongly. A header flit always starts a new packet: a packet
+cut short by a header counts one in ``STATUS.framing`` and its written payload
+stays written.
+
+Header flit (``rx_head`` = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [3:0]
+     - type: 1 position, 2 list, 3 table, 4 count
+   * - [7:4]
+     - tile mask, bit ``t`` for tile ``t``
+   * - [8]
+     - last flag: the load's last packet
+   * - [17:9]
+     - start: first slot (position, bit 9 taken as 0), home slot (list) or bin (table)
+   * - [27:18]
+     - length: records (position, 1 to 512) or flits (list and table, 1 to 256)
+   * - [40:32]
+     - home count, 0 to 256 (count packet)
+   * - [56:48]
+     - halo count, 0 to 256 (count packet)
+   * - others
+     - 0
+
+Payload flits follow the header, with ``rx_head`` = 0:
+
+- **Position.** ``ceil(length / 2)`` flits of two records, record ``2n`` in
+  bits [127:0] and ``2n + 1`` in [255:128], for slots ``start + 2n`` and
+  ``start + 2n + 1``. A record is ``{tag, z, y, x}`` with ``x`` in bits
+  [31:0] and ``tag`` in [127:96]. An odd length leaves the last flit's upper
+  record unused. Each record also stores ``{tag, 0, 0, 0}`` into the slot's
+  accumulator.
+- **List.** ``length`` flits, one a home slot from ``start``. Bits
+  ``[64m + 63 : 64m]`` are list macro ``m``. Entry ``6m + n`` lies at bits
+  ``[10n + 9 : 10n]`` of macro ``m``: bit 9 is valid, bits [8:0] the slot.
+- **Table.** ``length`` flits, one a bin from ``start``: table 0 in bits
+  [127:0] and table 1 in [255:128].
+- **Count.** No payload.
+
+A packet with an unknown type is read for its length field like a position
+packet, and its payload is discarded. The length field is taken at its value
+as written, so a length of 0 sends a header alone.
+
+Outbound link
+-------------
+
+The cluster holds a credit counter that starts at 8 after reset and sends a
+flit only with a credit. Each ``tx_credit`` pulse adds one. A force packet is a
+header and up to eight payload flits of two records ``{tag, fz, fy, fx}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits of the header
+     - field
+   * - [3:0]
+     - type: 5 force
+   * - [4]
+     - kind: 0 halo records for other clusters, 1 home records
+   * - [8]
+     - last flag: the step's last packet
+   * - [27:18]
+     - records, 0 to 16
+   * - [37:32]
+     - ``CLUSTER_ID``
+   * - others
+     - 0
+
+An odd record count leaves the last flit's upper record zero. Drain sends the
+halo records for other clusters first, in tile order 0 to 3 and slot order,
+then the home records in the same order. Each kind is cut into packets of 16
+records, and the last packet of a kind may be shorter. The last packet of the
+home records has the last flag. With no home records at all, the step ends
+with a header alone, with the last flag and a count of 0.
+
+The router restarts its end of the link at ``rst_n`` and ends a packet that the
+reset cut short, so the cluster needs no framing recovery outbound.
+
+Step handshake
+--------------
+
+``step_start`` and ``step_done`` are a four-phase pair. The cluster starts
+compute once ``step_start`` is high, the last-flagged packet is written and
+the broadcast pipeline is empty. It raises ``step_done`` once the last outbound
+flit has been sent, holds it until ``step_start`` falls, then lowers it.
+``step_start`` raised before the load ends is allowed: the load completes,
+then compute begins. The inbound hold starts when the final flit of the
+last-flagged packet leaves the buffer and ends when ``step_done`` falls.
+
+Registers
+---------
+
+APB3 at 32 bits. Every access is carried to the ``clk`` domain over a
+four-phase handshake and answered from there, so an access takes a few
+``pclk`` cycles of wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4E4A4643
+     - block identifier
+   * - 0x004
+     - ``CLUSTER_ID``
+     - RW
+     - 0
+     - [5:0] this cluster's number in tags
+   * - 0x008
+     - ``CUTOFF2``
+     - RW
+     - 0
+     - [21:0] squared cutoff, 2^-18 A^2
+   * - 0x010
+     - ``BOX_X``
+     - RW
+     - 0
+     - [30:0] periodic box length, 2^-20 A
+   * - 0x014
+     - ``BOX_Y``
+     - RW
+     - 0
+     - as ``BOX_X``
+   * - 0x018
+     - ``BOX_Z``
+     - RW
+     - 0
+     - as ``BOX_X``
+   * - 0x020
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [3:0] staging overflow per tile (write 1 to clear), [8] busy (load ended,
+       compute or drain), [23:16] framing count (saturates, cleared by a write
+       of bit 16)
+   * - 0x024
+     - ``STEPS``
+     - RO
+     - 0
+     - steps completed, wraps
+   * - 0x028
+     - ``COMPUTE_CYCLES``
+     - RO
+     - 0
+     - the last step's compute cycles: from the cycle compute begins to the
+       cycle every tile is idle
+   * - 0x02C
+     - ``TRIPLETS``
+     - RO
+     - 0
+     - the last step's triplets, summed over tiles
+
+Unused register bits read 0. The outcome of an access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - outcome
+   * - read of a mapped address
+     - data, ``apb_pslverr`` = 0
+   * - read or write of an unmapped address
+     - ``apb_pslverr`` = 1, nothing written, read data 0
+   * - write of a RO register (``ID``, ``STEPS``, ``COMPUTE_CYCLES``, ``TRIPLETS``)
+     - ``apb_pslverr`` = 1, nothing written
+   * - write of ``CUTOFF2``, ``BOX_*`` or ``CLUSTER_ID`` while ``STATUS.busy``
+     - ``apb_pslverr`` = 1, nothing written
+   * - any access while the ``clk`` domain is in reset
+     - ``apb_pslverr`` = 1, nothing written, read data 0, never performed later
+
+``rst_n`` alone: the access in progress ends with ``apb_pslverr`` and is not
+performed later, and the next access after reset is performed once. ``presetn``
+alone: an access in progress is abandoned, it is performed at most once, and
+the first access after ``presetn`` ends completes with its own data. The
+``clk``-domain registers keep their values through ``presetn``.
+
+Tile ports
+----------
+
+Every tile port is registered on both sides of the boundary, next to the
+spine-facing edge, so each crossing is one short register-to-register path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - the tile's clock, gated by its root gate in the spine
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the spine, active low
+   * - ``wr_valid``
+     - in
+     - 1
+     - a write in this cycle
+   * - ``wr_kind``
+     - in
+     - 3
+     - 1 position, 2 list, 3 table, 4 count, 5 merge add
+   * - ``wr_addr``
+     - in
+     - 9
+     - first slot (position, bit 0 zero), home slot, bin, or slot (add)
+   * - ``wr_mask``
+     - in
+     - 2
+     - records present (position): bit 0 for bits [127:0], bit 1 for [255:128]
+   * - ``wr_data``
+     - in
+     - 256
+     - payload as in the inbound packet; count: home count [8:0], halo
+       count [24:16]; add: force in bits [95:0]
+   * - ``fo_valid``
+     - in
+     - 1
+     - read the record of slot ``fo_slot``
+   * - ``fo_slot``
+     - in
+     - 9
+     - slot to read
+   * - ``fo_rvalid``
+     - out
+     - 1
+     - a record returns, in request order, a fixed number of cycles later
+   * - ``fo_rdata``
+     - out
+     - 128
+     - the record ``{tag, fz, fy, fx}``
+   * - ``ctl_start``
+     - in
+     - 1
+     - one-cycle pulse: begin compute
+   * - ``ctl_busy``
+     - out
+     - 1
+     - high from the cycle after ``ctl_start`` is taken until the last center
+       has retired and the scatter is empty; high for at least one cycle
+   * - ``ctl_overflow``
+     - out
+     - 1
+     - one-cycle pulse for each center with more than 12 accepted neighbors
+   * - ``ctl_triplets``
+     - out
+     - 2
+     - triplets retired in this cycle
+   * - ``cfg_box_x``, ``cfg_box_y``, ``cfg_box_z``
+     - in
+     - 31 each
+     - box lengths
+   * - ``cfg_cutoff2``
+     - in
+     - 22
+     - squared cutoff
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``TILE_CHAINS``
+     - the tile's scan chains
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - lane updates and a center retire to one accumulator slot
+     - all are added; the order is free, since additions wrap
+   * - merge add and lane updates to one slot
+     - cannot meet: merge adds come only in drain, after every tile is idle
+   * - merge add and readout of one slot, same cycle or later
+     - the readout returns the sum with the add
+   * - a write and a read of one macro in one cycle
+     - single-port macros are written only in load and read only in compute;
+       the accumulator's two-port macro returns the old word, and the scatter
+       forwards the new sum, so its outcome is the forwarded sum
+   * - two records of one position flit
+     - consecutive slots from an even start: different coordinate banks and
+       different accumulator banks, so both are written in one cycle
+   * - APB access during either reset
+     - as in the register table above
+   * - flit during ``rst_n``
+     - the router sends none, since it holds no credits
+   * - packets arriving during compute and drain
+     - held in the buffer, credits withheld, until ``step_done`` falls
+   * - ``step_start`` before the load's last packet is written
+     - the load completes, then compute begins

@@ -1,0 +1,331 @@
+Nightjar-FC specification
+=========================
+
+Nightjar-FC is the Stillinger-Weber force cluster of a molecular-dynamics chip.
+It receives atom positions, Verlet lists and function tables from the mesh,
+evaluates the two-body and three-body terms for its home atoms, and returns
+forces. It is built in ASAP7 at 1.4 GHz as four hardened tiles (``fc_tile``)
+around a spine of top-level logic (``fc_cluster``). The chip carries 48 such
+clusters on its mesh.
+
+This document is the plan refined. Ports, packets, registers and ordering
+rules are in the interface notes (``doc/interface.rst``). The reference model
+(``model/``) follows this document bit for bit.
+
+Step
+----
+
+A step has three phases.
+
+- **Load.** The spine receives position, list, table and count packets on the
+  inbound link and broadcasts each write to the tiles named in the packet's
+  tile mask. The load ends with the packet whose header has the last flag.
+- **Compute.** Compute begins when ``step_start`` is high, the last-flagged
+  packet has been written and the broadcast pipeline is empty. Each tile then
+  walks its home atoms, slot 0 up to its home count.
+- **Drain.** When every tile is idle, the spine merges halo forces and sends
+  force packets on the outbound link, then raises ``step_done``.
+
+Inbound packets that arrive after the final flit of the last-flagged packet
+has left the inbound buffer wait in the buffer, and their credits are
+withheld, until ``step_done`` falls. The hold starts at the load's end rather
+than at ``step_start``, because the sequencer may raise ``step_start`` while
+the load's last flits are still in the mesh. Reset clears the hold.
+
+Between steps the cluster is idle with ``clk`` running and every tile's root
+clock gate closed. That is most of each step on the chip, because integration
+and exchange happen elsewhere.
+
+Number formats
+--------------
+
+Every quantity is a two's-complement integer. Right shifts (``>>>``) are
+arithmetic and round toward minus infinity. ``sat18(x)`` clamps ``x`` to
+[-131072, 131071]. Additions of 32-bit quantities wrap modulo 2^32, so the
+order of summation never changes a result and the testbench compares forces
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - unit of one LSB
+   * - position, box length
+     - 32
+     - 2^-20 A
+   * - force, force accumulator
+     - 32
+     - 2^-20 eV/A
+   * - table value and slope
+     - 32
+     - 2^-20 of the function's unit
+   * - truncated displacement ``dt``
+     - 18
+     - 2^-14 A
+   * - r squared ``r2``
+     - 22 (unsigned)
+     - 2^-18 A^2
+   * - unit vector ``u``, ``invr``, ``c``, ``s``, ``P``
+     - 18
+     - 2^-16
+   * - ``e``, ``de``, ``E``, ``A``, ``T``, ``Q``, ``B``, ``G``
+     - 18
+     - 2^-14
+
+Box lengths are below 2^31. A box length of 0 turns the periodic correction
+off in that axis.
+
+Tile
+----
+
+Each tile owns up to 256 home atoms and up to 256 halo atoms, addressed by a
+9-bit slot (home 0 to 255, halo 256 to 511). A count packet in every load sets
+the tile's home and halo counts. No unit reads a slot at or above them: a list
+entry whose slot is not below its count is skipped, and drain reads only
+loaded slots.
+
+Fetch
+~~~~~
+
+For each home slot ``i`` below the home count, fetch reads the center's list
+(all four list macros at address ``i`` give 24 entries) and the center's
+coordinates. An entry is taken when its valid bit is set and its slot is
+loaded (home slot below the home count, or halo slot minus 256 below the halo
+count). A parallel-prefix count over the 24 taken flags compacts the taken
+entries, in list order, into the center's read queue.
+
+The coordinate macros are interleaved: slot ``s`` lies in bank
+``b = ^s`` (the XOR of all nine slot bits) at address ``s[8:1]``. Fetch takes
+the read queue in order, two entries a cycle when the next two lie in
+different banks and one otherwise. The center's own read takes one bank slot
+at the start of the center.
+
+For a neighbor ``j`` of center ``i``, per axis:
+
+::
+
+   d  = pos_j - pos_i                       (33-bit signed)
+   if d >  (L >> 1):  d = d - L
+   elif d < -(L >> 1): d = d + L
+   dt = sat18(d >>> 6)
+   r2 = min((dt_x^2 + dt_y^2 + dt_z^2) >> 10, 2^22 - 1)
+
+The neighbor is accepted when ``r2 < cutoff2``, where ``cutoff2`` is the
+22-bit configuration register. Accepted neighbors take their ordinal in list
+order from a second prefix count. A center keeps at most 12 accepted
+neighbors. The 13th and later are dropped from both terms and set the tile's
+overflow flag, which the spine holds as a sticky status bit.
+
+Neighbor FIFO
+~~~~~~~~~~~~~
+
+Fetch writes the center's kept neighbors (slot, ``dt`` and ``r2``), then an
+end marker with the center's slot and kept count, into a FIFO that holds the
+kept neighbors of at least two centers. Fetch runs ahead of the lanes, so its latency is hidden.
+
+Pair unit
+~~~~~~~~~
+
+The pair unit takes one FIFO entry a cycle. For a neighbor it reads both table
+macros at ``bin = r2[21:14]`` and interpolates four functions with
+``frac = r2[13:0]``:
+
+::
+
+   f = value + ((slope * frac) >>> 14)      (32-bit result, wraps)
+
+The table word of a bin holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+   * - table 0
+     - [31:0], [63:32]
+     - ``invr`` value, slope: 1/r in 1/A
+   * - table 0
+     - [95:64], [127:96]
+     - ``cut`` value, slope: sqrt(lambda epsilon) exp(gamma sigma / (r - a sigma)), in sqrt(eV)
+   * - table 1
+     - [31:0], [63:32]
+     - ``dcut`` value, slope: d cut / dr, in sqrt(eV)/A
+   * - table 1
+     - [95:64], [127:96]
+     - ``fpair`` value, slope: -(dV2/dr)/r, in eV/A^2
+
+The plan named the log derivative of the cutoff term as the third function.
+We store the derivative itself, because the log derivative grows without bound
+toward the cutoff while the derivative falls to zero there. The triplet lane
+needs the same number of multiplies either way.
+
+From the interpolated values:
+
+::
+
+   invr18 = sat18(invr >>> 4)                     (2^-16 /A)
+   u_a    = sat18((dt_a * invr18) >>> 14)         (2^-16), a = x, y, z
+   e18    = sat18(cut >>> 6)                      (2^-14)
+   de18   = sat18(dcut >>> 6)                     (2^-14)
+   F2_a   = (fpair * dt_a) >>> 14                 (32 bits, 2^-20 eV/A)
+
+The pair unit subtracts ``F2`` from the center's force register, and writes
+``{slot, u, invr18, e18, de18}`` into the staging buffer.
+
+Center force registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Up to three centers are in flight: one in the pair unit and one or two in the
+lanes. A ring of four registers, indexed by the center's sequence number
+modulo four, holds their forces. A register is cleared when its center's
+first entry enters the pair unit. The center is retired when all three hold:
+
+- the pair unit has taken the center's end marker;
+- every pair of the center's staging bank has been issued to a lane;
+- every issued triplet of the center has retired from its lane.
+
+The retired force goes to the scatter as a read-modify-write add to the
+center's slot, like any other update, because earlier centers have already
+added into that slot. Counting issued and retired triplets, rather than
+waiting for the last issued triplet, keeps a stalled triplet in the other lane
+from being lost.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Two banks of 12 entries. The pair unit fills one bank with the next center
+while the lanes take pairs from the other. A bank is free again once all its
+pairs have been issued, since a lane copies its operands at issue.
+
+Triplet lanes
+~~~~~~~~~~~~~
+
+``LANES`` lanes, planned 2 and accepted 1 to 2. The issue logic walks the
+unordered pairs ``(j, k)``, ``j < k`` in staging order, of the current bank,
+and issues one pair every ``4 / LANES`` cycles, to the lanes in turn. Each lane
+completes one triplet every four cycles, time-sharing about eight multipliers.
+The arithmetic, with ``1/3`` as 21845:
+
+::
+
+   c   = sat18((u_jx*u_kx + u_jy*u_ky + u_jz*u_kz) >>> 16)
+   s   = sat18(c + 21845)
+   P   = sat18((s * s) >>> 16)
+   E   = sat18((e_j * e_k) >>> 14)
+   A_j = sat18((de_j * e_k) >>> 14)
+   A_k = sat18((de_k * e_j) >>> 14)
+   T_j = sat18((A_j * P) >>> 16)
+   T_k = sat18((A_k * P) >>> 16)
+   Q   = sat18((E * s) >>> 15)
+   B_j = sat18((Q * invr_j) >>> 16)
+   B_k = sat18((Q * invr_k) >>> 16)
+   G_j = sat18(T_j - ((B_j * c) >>> 16))
+   G_k = sat18(T_k - ((B_k * c) >>> 16))
+   F_j,a = -((G_j * u_j,a + B_j * u_k,a) >>> 10)
+   F_k,a = -((G_k * u_k,a + B_k * u_j,a) >>> 10)
+   F_i,a = -(F_j,a + F_k,a)
+
+The 32-bit forces on ``j`` and ``k`` go to the scatter, and the force on ``i``
+to the center's register. A lane issues only when its output buffer has room
+for every triplet in flight, so the lane pipeline never stalls.
+
+Force scatter
+~~~~~~~~~~~~~
+
+Four banks, bank ``s[1:0]`` at address ``s[8:2]``. Each bank is two
+``fc_rf_128x64`` macros side by side, holding the record ``{tag, fz, fy, fx}``
+(``fx`` in bits [31:0], ``tag`` in [127:96]). Each bank takes one
+read-modify-write a cycle, has a short input queue for bank conflicts, and
+forwards in-flight sums to an update of the same slot, so that no read returns
+a value that a write in flight still changes.
+
+The scatter also takes the tile's port requests: a position write stores
+``{tag, 0, 0, 0}`` into the accumulator, so the load clears it; a merge add
+adds a force into a home slot; a readout returns a whole record. Port requests
+come at most one a cycle to a bank and take priority, so they are never held.
+
+Spine
+-----
+
+- **Inbound.** Input registers at the south edge, an eight-flit buffer, header
+  decode and the credit return. A flit's credit leaves at most five cycles
+  after it enters, when the broadcast is free. The pop never waits on a tile,
+  because tiles accept every write.
+- **Broadcast.** A write bus up the spine with a register stage at each tile
+  row, carrying writes to the tiles in the packet's mask.
+- **Halo merge.** In drain, the spine reads each tile's halo records below its
+  halo count. A record whose tag names this cluster (``tag[15:10]`` equal to
+  ``CLUSTER_ID``) is sent as an add to slot ``tag[7:0]`` of tile ``tag[9:8]``,
+  and any other goes out. Then the home records of all tiles go out, each
+  tile's below its home count.
+- **Outbound.** Force packets with a header and up to 16 records, two a flit,
+  and a credit counter for the router's eight-entry input.
+- **Control.** The APB3 slave, the register file, the step sequencer, reset
+  synchronizers and the four root clock gates.
+
+Tile numbering
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile index (mask bit, ``tag[9:8]``)
+     - instance
+     - placement
+   * - 0
+     - ``u_tile_sw``
+     - south-west, MY
+   * - 1
+     - ``u_tile_se``
+     - south-east, R0
+   * - 2
+     - ``u_tile_nw``
+     - north-west, MY
+   * - 3
+     - ``u_tile_ne``
+     - north-east, R0
+
+Resets
+------
+
+``rst_n`` alone resets the whole ``clk`` domain, drops buffered flits and
+clears the hold. The router's end of both links is reset with it. ``presetn``
+alone resets the APB side, and the ``clk``-domain registers keep their values.
+
+Only the reset synchronizers use asynchronous reset. Every other register
+resets synchronously, or not at all, because the kit's scan flops have no
+reset pin. Each tile's ``rst_n`` is a registered ``clk``-domain signal from the
+spine, and runs through a short pipeline inside the tile.
+
+After ``rst_n`` ends, the spine keeps every root gate open until each tile's
+reset pipeline has released, and only then returns the eight initial inbound
+credits. No port accepts a transfer while the logic behind it is in reset.
+
+Clock gating
+------------
+
+A tile's root gate is open during load writes to it, compute, drain, reset and
+the reset release above, and closed otherwise. The spine raises a tile's
+enable at least two cycles ahead of its first write, and closes the gate only
+after the tile's port registers have taken at least eight idle cycles, so a
+held port register never replays a write when the gate opens again. Synthesis
+adds fine-grained gates inside tiles and spine. Every gate's test enable is
+``scan_en``.
+
+Test
+----
+
+Scan replaces every flop except the reset synchronizers' and the clock-domain
+synchronizers' first stages. Chains are stitched by placement, ``pclk`` flops
+have their own chain, and no chain ends on a synchronizer's first stage.
+Macro enables are held off while ``scan_en`` is high.
+
+Throughput
+----------
+
+Each lane completes one triplet every four cycles, so four tiles of two lanes
+peak at 2.0 triplets a cycle. The sustained crystalline-silicon workload must
+reach 1.7. The figure is the step's triplets over its compute cycles, as the
+``TRIPLETS`` and ``COMPUTE_CYCLES`` registers give them.

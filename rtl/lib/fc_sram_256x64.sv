@@ -1,0 +1,25 @@
+// Single-port 256x64 SRAM behind the kit's macro.
+module fc_sram_256x64 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Macro enables are held off in shift so scan data never writes the array.
+  logic ce_func;
+  assign ce_func = ce & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_func),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

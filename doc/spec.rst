@@ -322,6 +322,28 @@ synchronizers' first stages. Chains are stitched by placement, ``pclk`` flops
 have their own chain, and no chain ends on a synchronizer's first stage.
 Macro enables are held off while ``scan_en`` is high.
 
+Details
+-------
+
+These points settle what the sections above leave open. The reference model
+follows them.
+
+- Positions are signed. The displacement ``d`` is formed exactly in 33 bits,
+  and the periodic correction uses strict comparisons against ``L >> 1``.
+- ``F2`` keeps the low 32 bits of ``(fpair * dt) >>> 14``.
+- Position slots are ``start + 2n`` modulo 512. List slots and table bins are
+  ``start + n`` modulo 256.
+- The home and halo counts stay until the next count packet to the tile.
+- Accumulators are cleared only by position writes. A slot that a load does
+  not write keeps its sum, and the next step adds to it.
+- A merge add goes to slot ``tag[7:0]`` of tile ``tag[9:8]`` whatever that
+  tile's home count. Halo records that leave keep their whole tag.
+- A list entry that names the center's own slot is not filtered out. Lists
+  never hold one.
+- Table values are rounded to the nearest LSB and clamped to the signed 32-bit
+  range. A slope is the difference of the two quantized neighboring values, so
+  interpolation meets the next bin's value exactly.
+
 Throughput
 ----------
 

@@ -34,7 +34,7 @@ package fc_pkg;
 
   typedef struct packed {
     logic [8:0] slot;
-    force_t     force;
+    force_t     value;        // "force" is a reserved word
   } update_t;
 
   typedef struct packed {

@@ -1,0 +1,122 @@
+source flow/common/kit.tcl
+source flow/common/scan.tcl
+
+# DESIGN
+read_kit_lefs
+read_kit_liberty slow
+read_verilog $build/synth/netlist.v
+link_design fc_cluster
+read_sdc $build/synth/netlist.sdc
+derate_srams
+set_kit_rc
+set_dont_use $dont_use_cells
+
+# DIE
+# Two tile columns around a 30 um spine, 4 um channels, a 14 um south band,
+# 6 um between tile rows and an 8 um north band. Rows run to the die edge.
+set tile_master [[ord::get_db] findMaster fc_tile]
+set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set spine_width   30.0
+set channel        4.0
+set south_band    14.0
+set row_gap        6.0
+set north_band     8.0
+set site_width  0.054
+set row_height  0.27
+set width  [expr {2 * ($tile_width + $channel) + $spine_width}]
+set height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band}]
+initialize_floorplan -rows [expr {int(round($height / $row_height))}] \
+  -sites [expr {int(round($width / $site_width))}] -core_space 0 -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
+set centre [expr {($die_x0 + $die_x1) / 2.0}]
+
+# TILES
+# West tiles are mirrored, so every tile's pin edge faces the spine. Tile origins
+# sit on a 0.192 um grid, where the M4 and M6 tracks of tile and cluster agree.
+set track_grid 0.192
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+set south_y [snap [expr {$die_y0 + $south_band}] $track_grid]
+set north_y [snap [expr {$south_y + $tile_height + $row_gap}] $track_grid]
+set west_x  $die_x0
+set east_x  [expr {$die_x1 - $tile_width}]
+
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    lappend tiles [$inst getName]
+  }
+}
+foreach {suffix x y orient} [list sw $west_x $south_y MY se $east_x $south_y R0 \
+                                  nw $west_x $north_y MY ne $east_x $north_y R0] {
+  set found [lsearch -all -inline -glob $tiles *u_tile_$suffix]
+  if {[llength $found] != 1} {
+    error "floorplan: expected one tile u_tile_$suffix, found [llength $found]"
+  }
+  place_macro -macro_name [lindex $found 0] -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst [lindex $found 0]] setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+# Rows beside a tile end at its edge, so the channels hold no rows at all.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $channel -halo_width_y 0.54 -row_min_width 14
+
+# PINS
+# Flit links on the south edge, inbound west of the centreline and outbound east,
+# each walked outward from clk in the order of the data flow. APB, handshake,
+# resets and scan on the north edge. Vertical layers M5 and M7 in turn.
+set pin_pitch 0.576                     ;# twelve M5 tracks, nine M7 tracks
+proc ports_like {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    lappend names {*}[lsort -dictionary [lmap port [get_ports -quiet $pattern] {get_name $port}]]
+  }
+  return $names
+}
+proc place_row {ports x0 direction y pitch} {
+  set layers {M5 M7}
+  set step 0
+  foreach port $ports {
+    incr step
+    place_pin -pin_name $port -layer [lindex $layers [expr {$step % 2}]] \
+      -location [list [expr {$x0 + $direction * $step * $pitch}] $y] -force_to_die_boundary
+  }
+}
+place_pin -pin_name clk -layer M5 -location [list $centre $die_y0] -force_to_die_boundary
+place_row [ports_like {rx_valid rx_head rx_credit rx_flit*}] $centre -1 $die_y0 $pin_pitch
+place_row [ports_like {tx_valid tx_head tx_credit tx_flit*}] $centre 1 $die_y0 $pin_pitch
+
+set north_west [ports_like {step_start step_done rst_n scan_en scan_in*}]
+set north_east [ports_like {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* \
+                            apb_prdata* apb_pready apb_pslverr scan_out*}]
+place_row $north_west $centre -1 $die_y1 $pin_pitch
+place_row $north_east $centre 1 $die_y1 $pin_pitch
+set placed [expr {[llength [ports_like {rx_* tx_*}]] + [llength $north_west] + [llength $north_east] + 1}]
+if {$placed != [llength [get_ports *]]} {
+  error "floorplan: $placed of [llength [get_ports *]] ports have a place on an edge"
+}
+
+# SCAN FLOPS
+# A synchronizer's first stage keeps its plain flop.
+swap_scan_flops {*sync*stage1* *stage1_reg*}
+
+# REPORTS
+set reports [report_stage 2_floorplan]
+set out [open $reports/macros.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $out [format "%-20s %-40s %-4s %9.3f %9.3f" [[$inst getMaster] getName] [$inst getName] \
+      [$inst getOrient] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+}
+close $out
+report_design_area
+
+save_stage 2_floorplan

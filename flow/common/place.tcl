@@ -1,0 +1,29 @@
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.68
+
+# SCAN CHAINS
+set reports [report_stage 4_place]
+stitch_scan_chains $reports/scan_chains.txt
+
+# REPAIR AT THE SLOW CORNER
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/setup_paths.rpt
+report_worst_slack -max > $reports/summary.rpt
+report_tns >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $reports/$net.voltage.csv -source_type STRAPS
+}

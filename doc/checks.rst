@@ -1,0 +1,174 @@
+Own checks
+==========
+
+The sign-off command judges most of the design, but it does not trace scan
+chains, simulate resets from an unknown state, time the two levels flat, or
+measure idle power. We cover those with short scripts in ``scripts/``, run from
+the project root. Each exits non-zero on a miss, and also on a missing file, a
+missing report section or a run that prints no result, so a check that cannot
+run never passes. The simulator and the timer are named by the variables
+``SIM`` and ``STA``, which the tool definitions in ``tools/`` give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - limit
+   * - ``check_scan_chains.py``
+     - every chain of a stitched netlist shifts a pattern through
+     - every bit back after the chain's length, with its inversion
+   * - ``check_reset_x.py``
+     - control outputs after a reset from all-X, on RTL or netlists
+     - none unknown
+   * - ``check_flat_timing.sh``
+     - setup and hold of both levels timed flat, clock tree, tile port budgets
+     - slack of 0, insertion 650 ps, skew 120 ps, every budget
+   * - ``check_idle_power.py``
+     - standard-cell power of the workload's idle and full-load windows
+     - idle at most 15% of full load
+   * - ``check_cells.py``
+     - SLVT share of a netlist's cells (written with synthesis)
+     - 25%
+
+Scan shift
+----------
+
+The script reads the level's netlist, and at the cluster the tile's netlist
+too, and traces each chain from its ``scan_in`` bit through buffers,
+inverters, scan flops and the tile instances to the ``scan_out`` bit that it
+reaches. The trace gives each chain's length and its inversion, since SDFH
+flops have only QN. A chain that stops, forks, loops or holds no flop fails
+before any simulation. The simulator then runs ``tb/scan/scan_shift_tb.sv``
+on the netlist with the kit's cell models, with ``scan_en`` high and every
+clock at 100 MHz. It shifts a different pseudo-random sequence into each chain
+for the longest chain's length plus 64 cycles, and compares every bit that
+leaves a chain with the bit sent that many cycles before.
+
+The kit ships only RVT models, so the script writes LVT and SLVT copies under
+the work folder, renamed and otherwise unchanged. Timing checks stay on, and
+their delays are zero.
+
+Seen to fail on the placed development tile with one flop's ``SE`` tied low
+(34 of 66 bits wrong on chain 0), and with one flop's ``SI`` left open (the
+trace stops after 17 flops).
+
+Reset from an unknown state
+---------------------------
+
+``tb/scan/reset_x_cluster_tb.sv`` starts the cluster with every register at X,
+runs both clocks, and holds ``rst_n`` and ``presetn`` low for six ``pclk``
+cycles, as the top testbench does. It releases ``presetn``, then ``rst_n`` at
+the next falling edge of ``clk``, and samples ``rx_credit``, ``tx_valid``,
+``tx_head`` and ``step_done`` at every ``clk`` edge and ``apb_pready`` and
+``apb_pslverr`` at every ``pclk`` edge for 64 ``pclk`` cycles. Every input is
+held at its idle value. ``tb/scan/reset_x_tile_tb.sv`` does the same for the
+tile's ``ctl_`` outputs and ``fo_rvalid``, with 84 cycles of ``rst_n``.
+
+With ``--rtl`` the sources are the level's RTL list. Otherwise the script
+takes netlists and the kit's cell models, which are pessimistic about X, so a
+netlist can fail where its RTL passes.
+
+Seen to fail on the development netlists, whose tile status registers and
+cluster ``tx_head`` counter have no reset. The tile's RTL and its netlist from
+synthesis passed (896 samples each).
+
+Flat timing
+-----------
+
+``check_flat_timing.sh`` runs ``flat_timing.tcl`` once for each mode and
+corner. The session reads the tile's and the cluster's netlists, links
+``fc_cluster`` with its four tiles, reads the cluster's SPEF and the tile's
+SPEF once for each instance (``read_spef -path``), the mode's SDC and the
+memory derates, and propagates the clocks. It reports setup and hold WNS in
+both modes at both corners, and fails on any negative slack.
+
+In ``func`` mode it also reads the clock arrival at every flop's clock pin in
+both levels, memories left out. The latest arrival must be at most 650 ps and
+the spread within each clock at most 120 ps. Shift mode is left out of this,
+because its case analysis on ``scan_en`` stops the timer at the clock gates.
+
+The tile port budgets are read from the integration notes, section "Tile port
+budgets". The section must hold a list-table whose first row is a header and
+whose other rows give the ports (globs in double back-quotes), the direction
+(``input`` or ``output``), the late budget and the early budget in ps, both
+counted from the mean clock arrival at the tile's flops, like the tile's own
+``set_input_delay`` and ``set_output_delay``. For each of the four instances:
+
+- An input's latest arrival at its first cells inside the tile must be at most
+  the mean arrival plus the late budget. Its earliest arrival at the driver
+  outside must be at least the mean plus the early budget.
+- An output's required time is the worst slack at its loads outside plus the
+  arrival at its driver inside. It must leave the outside no more than the late
+  budget beyond the setup uncertainty (25 ps). The hold requirement at the pin
+  must lie within the early budget and the hold uncertainty (8 ps).
+
+The whole boundary net's wire is charged to the outside, so the budgets are
+judged on the safe side. A pin with no load across the boundary is listed and
+skipped.
+
+Seen to fail on the placed development databases, which have no clock tree
+(insertion 45.8 ns), and on integration notes without the budget section.
+
+Idle power
+----------
+
+The workload run (``+test=workload``) prints ``FIGURE idle_from_ns``,
+``idle_to_ns``, ``full_from_ns`` and ``full_to_ns``. ``check_idle_power.py``
+reads these from the run's printout, cuts the run's VCD into the two windows,
+each starting at time 0 with every value as it stood at the window's start,
+and runs ``idle_power.tcl`` on each window: typical libraries, the netlists
+linked flat, SPEF where given, the functional SDC, ``read_vcd`` under the
+cluster's instance and ``report_power``. Standard-cell power is the sum of the
+sequential, combinational and clock groups, so macros are left out. Idle power
+must be at most 15% of full load.
+
+An RTL VCD annotates few nets of a netlist, and the timer then assumes default
+activity for the rest. The script therefore fails when the VCD annotates less
+than half of the pins, so the VCD must come from a gate-level run of the same
+netlists.
+
+Seen to fail on the development tile driven by a small bench of its own, which
+has no clock gating: 1.27 mW idle against 4.71 mW at load (27%).
+
+SLVT share
+----------
+
+``check_cells.py`` counts a netlist's cells by threshold flavor, with tap,
+filler and decap cells left out, and fails above 25% SLVT. It reads Verilog
+only, so a routed level is checked on the netlist written from its final
+database. Seen to fail on the development tile with every RVT cell renamed to
+SLVT (76%).
+
+Runs so far
+-----------
+
+The RTL and the netlists of the design were not ready when these scripts were
+written, so they were developed on scratch databases of both levels, placed
+and stitched but without a clock tree or routing. The SPEF there was estimated
+from placement. Nothing in the table below is a figure of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - scan shift
+     - development tile, 10 chains, 755 flops
+     - pass
+   * - scan shift
+     - development cluster with its tiles, 44 chains, 4,120 flops
+     - pass
+   * - reset
+     - tile RTL, and the tile netlist from synthesis (101,805 cells)
+     - pass
+   * - reset
+     - cluster RTL
+     - did not compile (two ``fc_tile_port`` modules)
+   * - flat timing
+     - development cluster and tiles
+     - fail, no clock tree
+   * - idle power
+     - development tile
+     - fail, no clock gating

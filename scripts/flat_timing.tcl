@@ -1,0 +1,302 @@
+# Run by scripts/check_flat_timing.sh, one session for each mode and corner.
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out    $::env(FLAT_OUT)
+set result [open $out/${mode}_$corner.txt w]
+
+# LIMITS
+set max_insertion 650.0                        ;# ps, at every register of both levels
+set max_skew      120.0                        ;# ps, within each clock
+set setup_uncertainty 25.0                     ;# ps, reserved on the tile's side of every port path
+set hold_uncertainty  8.0
+
+proc note {args} {
+  puts $::result [join $args]
+  puts [join $args]
+}
+
+proc number {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# LIBRARIES
+set nldm $::env(FC_PLATFORM)/lib/NLDM
+set tag [dict get {slow SS fast FF} $corner]
+foreach flavor {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set files [lsort [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]]
+    if {![llength $files]} {
+      error "no $group $flavor $tag library in $nldm"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+  read_liberty $nldm/$macro.lib
+}
+
+# NETLISTS
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_CLUSTER_NETLIST)
+link_design fc_cluster
+set tiles [get_cells * -filter "ref_name == fc_tile"]
+if {[llength $tiles] != 4} {
+  error "the cluster holds [llength $tiles] fc_tile instances, not 4"
+}
+
+# PARASITICS
+# The tile's SPEF is read once for each placed copy, under its instance.
+read_spef [string map [list CORNER $corner] $::env(FLAT_CLUSTER_SPEF)]
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] [string map [list CORNER $corner] $::env(FLAT_TILE_SPEF)]
+}
+
+# CONSTRAINTS
+read_sdc [string map [list MODE $mode] $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+# The memories have a typical view only, so they keep the derate that each level applies.
+set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $memories]} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late 1.10 -cell_delay $memories
+}
+
+# SLACK
+set failed 0
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+note slack $mode $corner setup [format %.1f $setup] hold [format %.1f $hold]
+if {$setup < 0 || $hold < 0} {
+  set failed 1
+}
+report_checks -path_delay max -group_path_count 5 > $out/${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $out/${mode}_${corner}_hold.rpt
+
+# CLOCK ARRIVAL AT THE REGISTERS
+# Memories are left out, as in the sign-off figures; every flop of both levels counts.
+set arrivals {}
+set unclocked 0
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![llength $clocks] || ![number $arrival]} {
+    incr unclocked
+    continue
+  }
+  foreach clock $clocks {
+    dict lappend arrivals [get_name $clock] $arrival [get_full_name $pin]
+  }
+}
+
+# Shift mode holds the clock gates open by case analysis, which the timer does not follow, so the tree is judged in func.
+if {$mode eq "func"} {
+  if {$unclocked} {
+    note clocks $mode $corner unclocked_registers $unclocked
+    set failed 1
+  }
+  if {![dict size $arrivals]} {
+    note clocks $mode $corner no clocked register
+    set failed 1
+  }
+  dict for {clock pairs} $arrivals {
+    set latest -1e30
+    set earliest 1e30
+    foreach {arrival pin} $pairs {
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin $pin
+      }
+      if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin $pin
+      }
+    }
+    set skew [expr {$latest - $earliest}]
+    note insertion $mode $corner $clock registers [expr {[llength $pairs] / 2}] \
+      max [format %.1f $latest] at $latest_pin min [format %.1f $earliest] at $earliest_pin skew [format %.1f $skew]
+    if {$latest > $max_insertion || $skew > $max_skew} {
+      set failed 1
+    }
+  }
+}
+
+# TILE PORT BUDGETS
+# Rows of the integration notes' budget table: {patterns direction max min}, in ps from the mean clock arrival
+# at the tile's registers. The tile's inside is charged with no wire delay, so the outside is judged conservatively.
+proc budget_rows {file} {
+  if {![file exists $file]} {
+    error "budget document missing: $file"
+  }
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set start -1
+  for {set index 0} {$index < [llength $lines] - 1} {incr index} {
+    if {[string tolower [string trim [lindex $lines $index]]] eq "tile port budgets" &&
+        [regexp {^[-=~^"]{4,}$} [string trim [lindex $lines [expr {$index + 1}]]]]} {
+      set start [expr {$index + 2}]
+      set underline [string index [string trim [lindex $lines [expr {$index + 1}]]] 0]
+      break
+    }
+  }
+  if {$start < 0} {
+    error "no section 'Tile port budgets' in $file"
+  }
+  set rows {}
+  set row {}
+  for {set index $start} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    set next [string trim [lindex $lines [expr {$index + 1}]]]
+    if {$line ne "" && [regexp "^\\$underline{4,}\$" $next]} {
+      break
+    }
+    if {[regexp {^\s*\* - (.*)$} $line -> cell]} {
+      if {[llength $row]} {
+        lappend rows $row
+      }
+      set row [list [string trim $cell]]
+    } elseif {[llength $row] && [regexp {^\s+- (.*)$} $line -> cell]} {
+      lappend row [string trim $cell]
+    }
+  }
+  if {[llength $row]} {
+    lappend rows $row
+  }
+  set budgets {}
+  foreach row [lrange $rows 1 end] {
+    lassign $row ports direction latest earliest
+    set patterns [regexp -all -inline {``[^`]+``} $ports]
+    set patterns [lmap pattern $patterns {string trim $pattern `}]
+    if {![llength $patterns] || $direction ni {input output} || ![number $latest] || ![number $earliest]} {
+      error "unreadable budget row: $row"
+    }
+    lappend budgets [list $patterns $direction $latest $earliest]
+  }
+  if {![llength $budgets]} {
+    error "the section 'Tile port budgets' holds no budget rows"
+  }
+  return $budgets
+}
+
+proc extreme {values kind} {
+  set values [lmap value $values {expr {[number $value] ? $value : [continue]}}]
+  if {![llength $values]} {
+    return ""
+  }
+  return [tcl::mathfunc::$kind {*}$values]
+}
+
+proc pin_value {pin property kind} {
+  return [extreme [list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]] $kind]
+}
+
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk] period]
+  set budgets [budget_rows $::env(FLAT_BUDGETS)]
+  foreach tile $tiles {
+    set name [get_full_name $tile]
+    set inside [lmap {arrival pin} [dict get $arrivals clk] {
+      expr {[string first "$name/" $pin] == 0 ? $arrival : [continue]}
+    }]
+    if {![llength $inside]} {
+      error "no clocked register inside $name"
+    }
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$inside]] / [llength $inside]}]
+    set checked 0
+    set worst_late 1e30
+    set worst_early 1e30
+    foreach budget $budgets {
+      lassign $budget patterns direction latest earliest
+      foreach pattern $patterns {
+        set pins [get_pins -quiet $name/$pattern]
+        if {![llength $pins]} {
+          error "budget pattern $pattern matches no pin of $name"
+        }
+        foreach pin $pins {
+          set net [get_nets -quiet -of_objects $pin]
+          if {![llength $net]} {
+            continue
+          }
+          set inner {}
+          set outer {}
+          set connected [$net connected_pin_iterator]
+          while {[$connected has_next]} {
+            set leaf [$connected next]
+            if {![$leaf is_leaf] && ![$leaf is_top_level_port]} {
+              continue
+            }
+            set item [list $leaf [$leaf is_driver]]
+            if {[string first "$name/" [get_full_name $leaf]] == 0} {
+              lappend inner $item
+            } else {
+              lappend outer $item
+            }
+          }
+          $connected finish
+          if {$direction eq "input"} {
+            set loads [lmap item $inner {expr {[lindex $item 1] ? [continue] : [lindex $item 0]}}]
+            set drivers [lmap item $outer {expr {[lindex $item 1] ? [lindex $item 0] : [continue]}}]
+            if {![llength $loads]} {
+              note budget $name [get_full_name $pin] no load inside
+              continue
+            }
+            set late [extreme [lmap leaf $loads {pin_value $leaf arrival_max max}] max]
+            set early [extreme [lmap leaf $drivers {pin_value $leaf arrival_min min}] min]
+            if {$late eq "" || $early eq ""} {
+              note budget $name [get_full_name $pin] unconstrained
+              set failed 1
+              continue
+            }
+            set late_margin [expr {$mean + $latest - $late}]
+            set early_margin [expr {$early - $mean - $earliest}]
+          } else {
+            set drivers [lmap item $inner {expr {[lindex $item 1] ? [lindex $item 0] : [continue]}}]
+            set loads [lmap item $outer {expr {[lindex $item 1] ? [continue] : [lindex $item 0]}}]
+            if {![llength $loads]} {
+              note budget $name [get_full_name $pin] no load outside
+              continue
+            }
+            set driven_late [extreme [lmap leaf $drivers {pin_value $leaf arrival_max max}] max]
+            set driven_early [extreme [lmap leaf $drivers {pin_value $leaf arrival_min min}] min]
+            set setup_slack [extreme [lmap leaf $loads {get_property $leaf slack_max}] min]
+            set hold_slack [extreme [lmap leaf $loads {get_property $leaf slack_min}] min]
+            if {$driven_late eq "" || $setup_slack eq "" || $hold_slack eq ""} {
+              note budget $name [get_full_name $pin] unconstrained
+              set failed 1
+              continue
+            }
+            # Required times at the pin, with the whole net's wire charged to the outside.
+            set required_late [expr {$setup_slack + $driven_late}]
+            set required_early [expr {$driven_early - $hold_slack}]
+            set late_margin [expr {$required_late - ($period + $mean - $setup_uncertainty - $latest)}]
+            set early_margin [expr {($mean + $hold_uncertainty - $earliest) - $required_early}]
+          }
+          incr checked
+          if {$late_margin < $worst_late} {
+            set worst_late $late_margin
+            set worst_late_pin [get_full_name $pin]
+          }
+          if {$early_margin < $worst_early} {
+            set worst_early $early_margin
+            set worst_early_pin [get_full_name $pin]
+          }
+        }
+      }
+    }
+    if {!$checked} {
+      error "no port of $name was checked against a budget"
+    }
+    note budget $corner $name pins $checked mean_clock [format %.1f $mean] \
+      late_margin [format %.1f $worst_late] at $worst_late_pin early_margin [format %.1f $worst_early] at $worst_early_pin
+    if {$worst_late < 0 || $worst_early < 0} {
+      set failed 1
+    }
+  }
+}
+
+note RESULT $mode $corner [expr {$failed ? "FAIL" : "PASS"}]
+close $result

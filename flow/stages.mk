@@ -3,7 +3,7 @@
 # with its reports in build/LEVEL/reports/STAGE and its log in build/LEVEL/logs.
 
 FLOW_LEVELS := tile cluster
-FLOW_STAGES := 2_floorplan 3_pdn 4_place
+FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
 
 flow_env = FC_LEVEL=$(1) FC_BUILD=build/$(1) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM)
 
@@ -18,18 +18,74 @@ define flow_rules
 build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/common/kit.tcl
 	$$(call run_flow,$(1),flow/$(1)/$(2).tcl,$(2))
 endef
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_rules,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 7_finish,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
 
 define flow_chain
 build/$(1)/2_floorplan.odb: build/$(1)/synth/netlist.v build/$(1)/synth/netlist.sdc flow/common/scan.tcl
 build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb
 build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/common/scan.tcl flow/common/place.tcl
+build/$(1)/5_cts.odb: build/$(1)/4_place.odb flow/common/cts.tcl
+build/$(1)/6_route.odb: build/$(1)/5_cts.odb flow/common/cts.tcl flow/common/route.tcl
+build/$(1)/7_finish.odb: build/$(1)/6_route.odb flow/$(1)/7_finish.tcl flow/common/kit.tcl flow/common/cts.tcl \
+  flow/common/finish.tcl flow/common/gds.py flow/common/image.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_chain,$(level))))
 
 # The tile's placement writes the abstract and slow timing view that the cluster places.
 build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib: build/tile/4_place.odb
 build/cluster/2_floorplan.odb: build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib
+
+# FINISH
+# The finishing stage also merges the GDS, draws the layout and, for the tile, writes
+# the views that the cluster and the hand-off read.
+FLOW_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+FLOW_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_GDS_LEFS_cluster := build/tile/abstract/fc_tile.lef
+FLOW_GDS_CELLS_cluster := build/tile/7_finish.gds
+
+# merge_gds LEVEL,TOP: the kit's memories have no layout, so their cells stay empty.
+define merge_gds
+	python3 flow/common/gds.py --def build/$(1)/7_finish.def --top $(2) \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/7_finish.gds --allow-empty 'fake.*' \
+	  --lef $(FLOW_GDS_LEFS) $(FLOW_GDS_LEFS_$(1)) --gds $(FLOW_GDS_CELLS) $(FLOW_GDS_CELLS_$(1)) \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	tail -n 1 build/$(1)/logs/gds.log
+endef
+
+define draw_layout
+	$(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) -log build/$(1)/logs/image.log flow/common/image.tcl > /dev/null \
+	  || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
+endef
+
+# Each corner's view comes from a session with that corner alone.
+define write_view
+	FC_VIEWS=$(1) $(call flow_env,tile) $(PNR) -log build/tile/logs/views_$(1).log flow/common/views.tcl > /dev/null \
+	  || { tail -n 30 build/tile/logs/views_$(1).log; exit 1; }
+endef
+
+build/tile/7_finish.odb: flow/common/views.tcl
+	$(call run_flow,tile,flow/tile/7_finish.tcl,7_finish)
+	$(call merge_gds,tile,fc_tile)
+	$(call draw_layout,tile)
+	$(call write_view,slow)
+	$(call write_view,fast)
+	$(call write_view,typical)
+	mkdir -p build/tile/abstract
+	cp build/tile/views/fc_tile.lef build/tile/views/fc_tile_slow.lib build/tile/views/fc_tile_fast.lib \
+	  build/tile/views/fc_tile_typical.lib build/tile/abstract/
+
+build/cluster/7_finish.odb:
+	$(call run_flow,cluster,flow/cluster/7_finish.tcl,7_finish)
+	$(call merge_gds,cluster,fc_cluster)
+	$(call draw_layout,cluster)
+
+# The routed tile's views replace those of the placed tile, so the cluster is laid out
+# against the abstract and timing views that it is signed off with.
+build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib build/tile/abstract/fc_tile_fast.lib \
+  build/tile/abstract/fc_tile_typical.lib: build/tile/7_finish.odb
+build/cluster/5_cts.odb: build/tile/abstract/fc_tile_fast.lib
 
 # FLOORPLAN CHECK AND PICTURES
 .PHONY: check-floorplan images $(FLOW_LEVELS:%=check-floorplan-%) $(FLOW_LEVELS:%=images-%)

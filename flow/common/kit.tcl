@@ -21,8 +21,8 @@ set sram_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 set tile_views [file join [file dirname $build] tile abstract]
 
 # CORNERS
-# slow: SS, 0.63 V, 100 C for setup; fast: FF, 0.77 V, 25 C for hold
-set corner_tags {slow SS fast FF}
+# slow: SS, 0.63 V, 100 C for setup; fast: FF, 0.77 V, 25 C for hold; typical for views
+set corner_tags {slow SS fast FF typical TT}
 
 proc liberty_files {tag} {
   set lib $::platform/lib/NLDM
@@ -96,6 +96,12 @@ proc set_kit_rc {} {
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*}
+
+# Each threshold voltage has its own implant, so its rows take its own fillers.
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 array set signal_layers {tile M2-M6 cluster M2-M7}
 

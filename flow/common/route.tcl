@@ -1,0 +1,50 @@
+set reports [report_stage 6_route]
+
+# LAYERS
+# Clock nets keep to M5 and above, where their wires were estimated.
+array set clock_layers {tile M5-M6 cluster M5-M7}
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+set_global_routing_layer_adjustment $signal_layers($level) 0.25
+
+# GLOBAL ROUTE
+# No -allow_congestion, so the stage stops here on overflow.
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary $reports _global
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_timing_summary $reports _repaired
+
+# A route that is far from timing costs an hour and settles nothing, so the stage
+# stops unless setup is within 5% of the period and hold within its uncertainty.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_floor [expr {-0.05 * [get_property [get_clocks clk] period]}]
+if {$setup_slack < $setup_floor || $hold_slack < -8} {
+  error "route: slack on global routes is setup $setup_slack, hold $hold_slack; detailed route not started"
+}
+
+# ANTENNAS
+set antennas [check_antennas -report_file $reports/antenna_global.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set markers 0
+if {[file exists $reports/drc.rpt]} {
+  set file [open $reports/drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "route: $markers router violations, $antennas antenna violations"
+

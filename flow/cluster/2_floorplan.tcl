@@ -13,7 +13,9 @@ set_dont_use $dont_use_cells
 
 # DIE
 # Two tile columns around a 30 um spine, 4 um channels, a 14 um south band,
-# 6 um between tile rows and an 8 um north band. Rows run to the die edge.
+# 6 um between tile rows and an 8 um north band. Rows run to the east and west die
+# edges; two rows of space at the south and north edges keep the ends of the
+# upright supply straps inside the die.
 set tile_master [[ord::get_db] findMaster fc_tile]
 set tile_width  [ord::dbu_to_microns [$tile_master getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
@@ -25,9 +27,9 @@ set north_band     8.0
 set site_width  0.054
 set row_height  0.27
 set width  [expr {2 * ($tile_width + $channel) + $spine_width}]
-set height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band}]
+set height [expr {$south_band + 2 * $tile_height + $row_gap + $north_band - 1.08}]
 initialize_floorplan -rows [expr {int(round($height / $row_height))}] \
-  -sites [expr {int(round($width / $site_width))}] -core_space 0 -site asap7sc7p5t
+  -sites [expr {int(round($width / $site_width))}] -core_space {0.54 0.54 0 0} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 

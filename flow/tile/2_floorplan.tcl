@@ -92,19 +92,23 @@ foreach name $accumulators {
   incr index
 }
 
+# Stacked SRAMs that abut break M4 spacing between their edge shapes, so each
+# stands two rows above the one below.
+set stack_gap 0.54
+
 # Tables R0, pins west toward the pair unit.
 foreach name $tables index {0 1} {
-  place_macro -macro_name $name -location [list $table_x [expr {$column_y + $index * $wide_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $table_x [expr {$column_y + $index * ($wide_height + $stack_gap)}]] -orientation R0
 }
 
 # Lists MY, pins east across the fetch channel.
 foreach name $lists index {0 1 2 3} {
-  place_macro -macro_name $name -location [list $list_x [expr {$column_y + $index * $list_height}]] -orientation MY
+  place_macro -macro_name $name -location [list $list_x [expr {$column_y + $index * ($list_height + $stack_gap)}]] -orientation MY
 }
 
 # Coordinates R0 at the outer edge, pins west across the fetch channel.
 foreach name $coordinates index {0 1} {
-  place_macro -macro_name $name -location [list $coord_x [expr {$column_y + $index * $wide_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $coord_x [expr {$column_y + $index * ($wide_height + $stack_gap)}]] -orientation R0
 }
 
 foreach name [concat $accumulators $tables $lists $coordinates] {

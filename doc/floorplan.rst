@@ -307,3 +307,169 @@ scripts have run only on a development netlist with the real ports and macros.
 The cluster's drop analysis sees no tile current, since the tile's abstract
 carries none. The tile's timing view for the cluster is written from the placed
 tile with ideal clocks, and only at the slow corner.
+
+Clock tree and routing
+----------------------
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's ``clk`` port carries the gated clock from the tile's root gate in the
+spine, so the tile's tree starts at the port. It is built from LVT buffers
+(``BUFx4`` to ``BUFx16f``) with a skew limit of 40 ps, which leaves 80 ps of the
+120 ps budget to the cluster. The SRAM clock pins are sinks of the same tree as
+the registers, and the router places clock nets on M5 and M6, where their wires
+were estimated.
+
+After the tree the constraints are read again with ``clock_tree_built`` set, so
+the port delays count from the registers' mean clock arrival. Setup and hold are
+then repaired with the slow and fast corners loaded together. Hold is repaired to
+6 ps, because hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+
+Cluster clock tree
+~~~~~~~~~~~~~~~~~~
+
+The four root gates are found as the drivers of the tiles' ``clk`` pins, and the
+stage fails unless each is a clock gate. Each gate is moved next to its pin on the
+spine side, so the gated net is a stub. One tree then runs from the south ``clk``
+pin up the spine to the gates and the spine's registers. The tile's timing view
+gives its insertion delay (``max_clock_tree_path``), and the tree builder counts
+it as the delay behind each tile pin, so tile registers and spine registers are
+balanced. The skew limit is 30 ps. Repair follows as in the tile.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - item
+     - limit (ps)
+     - tile tree
+     - cluster tree
+   * - skew
+     - 120
+     - 40
+     - 30, plus the tile's own
+   * - insertion
+     - 650
+     - about 200
+     - about 200 to the tile pin, plus the tile's own
+
+Routing
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - blocked
+   * - tile
+     - M2 to M6, M1 for pin access
+     - M5, M6
+     - M1 to M4 over each SRAM
+   * - cluster
+     - M2 to M7, M1 for pin access
+     - M5 to M7
+     - M1 to M6 over each tile
+
+Global routing uses a capacity adjustment of 0.25 on the signal layers and stops
+the stage if it ends with overflow. Timing is repaired on the global routes, and
+detailed routing starts only if setup is then within 5% of the period (36 ps) and
+hold within its 8 ps uncertainty, because a route that far off settles nothing.
+The kit's technology LEF has no antenna rules, so antenna repair runs only if
+``check_antennas`` finds a fault. The database and the DEF are written before
+extraction, which drops the router's patches. The stage prints its router
+violations and antenna faults in one line (``route:``).
+
+Finishing and views
+~~~~~~~~~~~~~~~~~~~
+
+Every row gap is filled with the filler of its threshold voltage. No decap cells
+are added, since after routing they can break spacing to the wires. The supplies
+are connected again, and the final database, DEF and netlist (without fillers) are
+written. The GDS is merged with KLayout from the DEF, the kit's cell GDS and, at
+the cluster, the tile's GDS, with the platform's layer map and pins on datatype
+251. The kit's memories have no layout, so their cells stay empty. A picture of
+the final DEF goes to ``reports/7_finish.png``, drawn by OpenROAD, since the
+router draws none.
+
+The tile's views for the cluster and for hand-off are written from the finished
+tile, each timing model in a session with its corner alone, and from constraints
+without the driving cell. With several corners loaded, every model takes the slow
+clock-to-output, and the driving cell would count in every arc.
+
+.. list-table:: Tile views in ``build/tile/views``
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``fc_tile.lef``
+     - abstract, M1 to M6 blocked over the tile
+   * - ``fc_tile_slow.lib``, ``_fast``, ``_typical``
+     - timing model of one corner, with the clock tree's insertion delay
+   * - ``fc_tile_slow.spef``, ``_fast``, ``_typical``
+     - extracted wires with the kit's rules, which are the same for every corner
+   * - ``fc_tile.v``
+     - netlist without fillers
+
+The abstract and the three models are also copied to ``build/tile/abstract``, so
+the cluster is laid out and signed off against the routed tile. The cluster
+therefore starts once the tile is finished.
+
+Development runs
+~~~~~~~~~~~~~~~~
+
+The later stages have run only on the development netlist (3,200 cells in the
+tile, with the real ports and macros, and a cluster with four root gates added).
+The figures show that the scripts work, not what the real design will give. The
+cluster run used port budgets of 150 ps on the scan ports, because the development
+cluster wires the tiles' scan ports straight to its own, from the north edge to
+the south tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - router violations
+     - area (um2)
+   * - tile 5_cts
+     - 14.5
+     - 0
+     - 6.1
+     -
+     -
+     - 11,587
+   * - tile 6_route (extracted)
+     - 15.0
+     - 0
+     - 7.8
+     - 0
+     - 5
+     - 11,606
+   * - cluster 5_cts
+     - -10.6
+     - -28.5
+     - 6.7
+     -
+     -
+     - 126,980
+   * - cluster 6_route (extracted)
+     - -14.5
+     - -27.8
+     - 7.5
+     - 0
+     - 88
+     - 127,086
+
+At the slow corner the cluster's clock reaches registers between 320 and 406 ps,
+the tiles' own trees included, with a spread of 79 ps that includes the 5% derates.
+The tile alone spreads 62 ps with its SRAM clock pins.
+
+Two faults of the earlier stages remain. The five markers in the tile are M4
+spacing faults at the lowest pin of an SRAM whose neighbor below abuts it. A gap
+of 0.54 um between stacked SRAMs routed without a marker. The 88 markers in the
+cluster are supply straps on M5 and M7 that end 9 nm outside the die.

@@ -288,10 +288,8 @@ neighbors), and the force check fails with 4.6e-2 eV/A.
 Accuracy
 ~~~~~~~~
 
-The model's forces carry a common bias of about -4.2e-4 eV/A in every axis
-against float with the same tables, with a spread of 4.2e-4 eV/A. It comes
-from ``dt = sat18(d >>> 6)``, which rounds every displacement toward minus
-infinity by half an LSB (3e-5 A) on average. With ``dt = sat18((d + 32) >>>
-6)`` the mean falls to about 1e-5 eV/A and the largest difference to
-1.8e-3 eV/A. A net force on every atom shifts the system's momentum, so we
-propose that rounding for the specification.
+Truncating ``d >>> 6`` would round every displacement toward minus
+infinity by half an LSB (3e-5 A) on average and give every atom a common
+force of about -4.2e-4 eV/A in each axis. The specification therefore rounds
+``dt`` to nearest, ``sat18((d + 32) >>> 6)``, and the mean difference against
+float with the same tables falls to about 1e-5 eV/A.

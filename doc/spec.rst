@@ -108,8 +108,12 @@ For a neighbor ``j`` of center ``i``, per axis:
    d  = pos_j - pos_i                       (33-bit signed)
    if d >  (L >> 1):  d = d - L
    elif d < -(L >> 1): d = d + L
-   dt = sat18(d >>> 6)
+   dt = sat18((d + 32) >>> 6)
    r2 = min((dt_x^2 + dt_y^2 + dt_z^2) >> 10, 2^22 - 1)
+
+The half LSB added before the shift makes ``dt`` round to nearest. Plain
+truncation would round every displacement toward minus infinity and leave a
+net force of about -4e-4 eV/A on every atom.
 
 The neighbor is accepted when ``r2 < cutoff2``, where ``cutoff2`` is the
 22-bit configuration register. Accepted neighbors take their ordinal in list

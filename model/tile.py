@@ -80,7 +80,7 @@ def periodic_displacement(position_j, position_i, box):
             d -= box[axis]
         elif d < -half:
             d += box[axis]
-        delta.append(sat18(d >> 6))
+        delta.append(sat18((d + 32) >> 6))
     r2 = min((delta[0] ** 2 + delta[1] ** 2 + delta[2] ** 2) >> 10, (1 << 22) - 1)
     return tuple(delta), r2
 

@@ -93,9 +93,32 @@ module fc_merge
   logic        settled_before;     // settled in the last cycle, for the phase changes
   logic [5:0]  reserved;
 
+  // PORT SLOTS
+  // A tile's scatter serves one port request a bank a cycle, so a readout must
+  // not reach a tile's port in the cycle a merge add does. A read issued now
+  // reaches the port three cycles on, as does an add leaving this unit now to
+  // the south row; one to the north row takes a cycle more through its stage.
+  logic       add_valid_last;
+  logic [3:0] add_tiles_last;
+  logic [3:0] add_at_port;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      add_valid_last <= 1'b0;
+    else
+      add_valid_last <= add_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    add_tiles_last <= add_tiles;
+  end
+
+  assign add_at_port[1:0] = {2{add_valid}} & add_tiles[1:0];
+  assign add_at_port[3:2] = {2{add_valid_last}} & add_tiles_last[3:2];
+
   // Room is registered, so it is counted as though a read went out in this cycle.
   assign reserved = 6'(outstanding) + 6'(queue_count) + 6'(push_valid) + 6'(flush_pending) + 6'd3;
-  assign issue    = (state == READ) & (tile_left != 9'd0) & room;
+  assign issue    = (state == READ) & (tile_left != 9'd0) & room & ~add_at_port[tile];
   assign settled  = (outstanding == 5'd0) & ~resp_valid & ~flush_pending & ~push_valid;
 
   // A read goes out only in READ, so a settle seen in SETTLE holds into the next cycle.

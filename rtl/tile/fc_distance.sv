@@ -59,7 +59,8 @@ module fc_distance #(
       logic [34:0] below;
       above = {{3{position[a][31]}}, position[a]} - {{3{center[a][31]}}, center[a]} - {5'b0, box[a][30:1]} - 35'd1;
       below = {{3{position[a][31]}}, position[a]} - {{3{center[a][31]}}, center[a]} + {5'b0, box[a][30:1]};
-      difference[a]   <= {position[a][31], position[a]} - {center[a][31], center[a]};
+      // Half an LSB of dt is added here, so the truncation below rounds to nearest.
+      difference[a]   <= {position[a][31], position[a]} - {center[a][31], center[a]} + 33'd32;
       beyond_upper[a] <= ~above[34];
       beyond_lower[a] <= below[34];
     end

@@ -111,7 +111,7 @@ module tb_front
         d = d - box[a];
       else if (d < -(box[a] >> 1))
         d = d + box[a];
-      dt[a] = sat18(d >>> 6);
+      dt[a] = sat18((d + 32) >>> 6);
       total += dt[a] * dt[a];
     end
     r2 = total >> 10;

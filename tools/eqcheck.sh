@@ -1,0 +1,73 @@
+#!/bin/bash
+set -euo pipefail
+
+level=$1
+netlist=$2
+work=$3
+shift 3
+top=fc_$level
+synth=$(dirname "$netlist")
+[ -f "$synth/libraries.txt" ] || synth=build/$level/synth
+here=$(pwd)
+
+# The checker refuses paths through links and inputs beside the job, so it runs in the real folder with its inputs one below.
+work=$(realpath -m "$work")
+rm -rf "$work"
+mkdir -p "$work/in/lib"
+
+# LIBRARIES
+ref_libs=()
+job_libs=()
+while read -r lib; do
+  [ -n "$lib" ] || continue
+  name=$(basename "${lib%.gz}")
+  case $lib in
+    *.gz) gunzip -c "$lib" > "$work/in/lib/$name" ;;
+    *) cp "$lib" "$work/in/lib/$name" ;;
+  esac
+  ref_libs+=(--lib "$lib")
+  job_libs+=("'in/lib/$name'")
+done < "$synth/libraries.txt"
+
+# REFERENCE
+boxes=()
+clocks="'clk'"
+resets="rst_n: 0"
+control_rule=on
+if [ "$level" = cluster ]; then
+  boxes=(--blackbox fc_tile)
+  clocks="'clk', 'pclk'"
+  resets="rst_n: 0, presetn: 0"
+  control_rule=off
+fi
+gatesyn ref --top "$top" "${ref_libs[@]}" "${boxes[@]}" --remove-port scan_out \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+
+# Where the RTL leaves a value open (a read past an array's end, say), any value of the netlist passes there.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+fi
+
+# CANDIDATE
+# Scan chains are compared in functional mode only, so scan_out leaves the netlist's ports.
+python3 - "$netlist" "$work/in/netlist.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:]
+text = open(source).read()
+start = re.search(r'\bmodule\s+' + top + r'\s*\(', text)
+end = text.index(');', start.end())
+ports = text[start.end():end]
+ports = re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', ports)
+text = text[:start.end()] + ports + text[end:]
+text = re.sub(r'\boutput(\s+\[[^\]]+\])?\s+scan_out\s*;', r'wire\1 scan_out;', text, count=1)
+open(target, 'w').write(text)
+PY
+cp -r "$synth/hints" "$work/in/hints"
+
+# JOB
+sed -e "s/@TOP@/$top/g" -e "s|@LIBS@|$(IFS=,; echo "${job_libs[*]}")|" \
+    -e "s/@CLOCKS@/$clocks/" -e "s/@RESETS@/$resets/" -e "s/@GOLDEN_X@/$golden_x/" -e "s/@CONTROL_RULE@/$control_rule/" \
+    "$here/tools/eqcheck.job" > "$work/job.yaml"
+cd "$work"
+eqcheck --config job.yaml

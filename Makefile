@@ -1,0 +1,136 @@
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+THREADS := 4
+SLVT ?= 0
+LEVELS := tile cluster
+STAGES := floorplan pdn place cts route finish
+STAGE_floorplan := 2_floorplan
+STAGE_pdn := 3_pdn
+STAGE_place := 4_place
+STAGE_cts := 5_cts
+STAGE_route := 6_route
+STAGE_finish := 7_finish
+ALL_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
+
+# A level's flow runs to the last stage that has a script.
+last_stage = $(lastword $(foreach stage,$(ALL_STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
+
+include tools/tools.mk
+-include flow/stages.mk
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_tile := $(call rtl_files,designs/tile.json)
+RTL_cluster := $(call rtl_files,design.json)
+TILE_LIB := build/tile/abstract/fc_tile_slow.lib
+LIB_DIR := $(PLATFORM)/lib/NLDM
+
+.PHONY: all model bench tile cluster early equiv signoff views ci design-files FORCE
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage)))
+.PHONY: $(LEVELS:%=early-%) $(LEVELS:%=equiv-%) $(LEVELS:%=signoff-%) $(LEVELS:%=cells-%)
+
+.SECONDARY:
+
+all: cluster
+
+# REFERENCE MODEL AND TESTBENCH
+model:
+	python3 model/check.py
+
+bench:
+	signoff run signoff/cluster.toml -j $(THREADS) --only design,bench --out build/bench
+
+design-files:
+	python3 scripts/design_files.py
+
+# SYNTHESIS
+# Stamps hold a hash of each step's inputs, so a step reruns when their content changes, not their dates.
+build/%/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RTL_$*) constraints/$*_func.sdc $(SYNTH_INPUTS) =SLVT=$(SLVT) \
+	  $(if $(filter cluster,$*),?$(TILE_LIB))
+
+build/%/synth/netlist.v: build/%/synth/inputs.sha
+	$(call synthesize,$*,constraints/$*_func.sdc,$(RTL_$*))
+
+build/%/synth/netlist.sdc: constraints/%_func.sdc
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+build/%/synth/summary.txt: build/%/synth/netlist.v
+	python3 scripts/check_cells.py $< --lib-dir $(LIB_DIR) --out $@
+
+$(LEVELS:%=%-synth): %-synth: build/%/synth/netlist.v build/%/synth/netlist.sdc build/%/synth/summary.txt
+
+$(LEVELS:%=cells-%): cells-%: build/%/synth/netlist.v
+	python3 scripts/check_cells.py $< --lib-dir $(LIB_DIR)
+
+# PHYSICAL STAGES
+# flow/stages.mk gives each stage's rule; the pattern below stands in where it gives none.
+build/%.odb:
+	@mkdir -p build/$(*D)/logs build/$(*D)/reports/$(*F)
+	FC_LEVEL=$(*D) FC_BUILD=build/$(*D) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM) \
+	  $(PNR) -log build/$(*D)/logs/$(*F).log flow/$(*D)/$(*F).tcl
+
+# The cluster's floorplan also reads the tile's abstract and timing view.
+TILE_VIEWS := build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib
+stage_inputs = $(if $(filter 2_floorplan,$(2)),build/$(1)/synth/netlist.v build/$(1)/synth/netlist.sdc \
+  $(if $(filter cluster,$(1)),$(TILE_VIEWS)),build/$(1)/$(3).odb)
+
+define stage_rules
+build/$(1)/$(STAGE_$(2)).odb: build/$(1)/$(STAGE_$(2)).sha
+build/$(1)/$(STAGE_$(2)).sha: $(call stage_inputs,$(1),$(STAGE_$(2)),$(STAGE_$(3))) FORCE
+	@scripts/stamp.sh $$@ $(call stage_inputs,$(1),$(STAGE_$(2)),$(STAGE_$(3))) flow/$(1)/$(STAGE_$(2)).tcl \
+	  $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/$(1)/*.tcl)
+$(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+
+tile: $(if $(call last_stage,tile),build/tile/$(call last_stage,tile).odb,tile-synth)
+cluster: tile $(if $(call last_stage,cluster),build/cluster/$(call last_stage,cluster).odb,cluster-synth)
+
+# CHECKS
+# Early sign-off reads the placed DEF, else the synthesized netlist.
+early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/netlist.v)
+last_netlist = $(firstword $(wildcard $(foreach stage,7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
+
+early: $(LEVELS:%=early-%)
+$(LEVELS:%=early-%): early-%:
+	signoff run signoff/$*.toml -j $(THREADS) --early $(call early_input,$*)
+
+equiv: $(LEVELS:%=equiv-%)
+$(LEVELS:%=equiv-%): equiv-%: build/%/synth/netlist.v
+	$(call equivalence,$*,$(call last_netlist,$*),$(RTL_$*))
+
+# SIGN-OFF
+# The tile signs off first, since the cluster's levels check reads its result.
+signoff: signoff-tile signoff-cluster
+signoff-cluster: signoff-tile
+$(LEVELS:%=signoff-%): signoff-%: %
+	signoff run signoff/$*.toml -j $(THREADS)
+
+# HAND-OFF VIEWS
+# Netlists and parasitics come from the sign-off runs, which write them from the final layouts.
+VIEWS_tile := build/tile/7_finish.gds build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib \
+  build/tile/abstract/fc_tile_typical.lib build/tile/abstract/fc_tile_fast.lib build/signoff/tile/layout/final.v \
+  constraints/tile_func.sdc constraints/tile_shift.sdc
+VIEWS_cluster := build/cluster/7_finish.gds build/signoff/cluster/layout/final.v \
+  constraints/cluster_func.sdc constraints/cluster_shift.sdc
+
+views:
+	@missing=0; \
+	  for view in $(VIEWS_tile) $(VIEWS_cluster); do [ -f $$view ] || { echo "missing: $$view"; missing=1; }; done; \
+	  for level in $(LEVELS); do \
+	    ls build/signoff/$$level/parasitics/*.spef > /dev/null 2>&1 || { echo "missing: $$level SPEF"; missing=1; }; \
+	  done; \
+	  [ $$missing = 0 ] || { echo "run make signoff first"; exit 1; }
+	mkdir -p $(LEVELS:%=build/views/%)
+	cp $(VIEWS_tile) build/signoff/tile/parasitics/*.spef build/views/tile/
+	cp $(VIEWS_cluster) build/signoff/cluster/parasitics/*.spef build/views/cluster/
+	ls -l $(LEVELS:%=build/views/%)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh

@@ -1,0 +1,40 @@
+# CLOCK
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode holds the scan enable low, which also frees the memory enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set memories [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# ENVIRONMENT
+# Timing views of the hardened tile are written without the driving cell, which would else count in every arc.
+if {![info exists ::env(FC_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set tile_inputs [get_ports {rst_n wr_* fo_valid fo_slot* ctl_start cfg_*}]
+set tile_outputs [get_ports {fo_rvalid fo_rdata* ctl_busy ctl_overflow ctl_triplets*}]
+set_input_delay {*}$on_clk -max 180 $tile_inputs
+set_input_delay {*}$on_clk -min 0 $tile_inputs
+set_output_delay {*}$on_clk -max 110 $tile_outputs
+set_output_delay {*}$on_clk -min 0 $tile_outputs
+
+# SCAN
+set_input_delay {*}$on_clk -max 180 [get_ports scan_in*]
+set_input_delay {*}$on_clk -min 0 [get_ports scan_in*]
+set_output_delay {*}$on_clk -max 110 [get_ports scan_out*]
+set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]

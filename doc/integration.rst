@@ -1,0 +1,87 @@
+Nightjar-FC integration notes
+=============================
+
+Tile port budgets
+-----------------
+
+Every tile port is registered on both sides of the boundary, next to the
+tile's spine-facing edge, so each crossing is one short path from a spine
+register to a tile register or back. We split that path at the tile pin. The
+tile's constraints hold its own half, and the spine keeps the rest of the
+cycle. The same budgets hold for all four tiles, whether placed R0 or MY, and
+in both rows.
+
+The budgets count from the mean clock arrival at the tile's registers, as the
+sign-off timing does. The figures below are for the slow corner (SS, 0.63 V,
+100 C) with the 5% late derate applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ps
+     - source
+   * - clock-to-output of a port register
+     - 100
+     - LVT scan flop (SDFHx1) with a 40 ps clock slew and 6 fF of load, 94 ps
+       in the Liberty tables
+   * - wire and one buffer across the channel
+     - 30
+     - a channel of at most 10 um, plus the distance from each port
+       register to the edge
+   * - setup of a port register
+     - 30
+     - the same flop, 23 to 33 ps for data and clock slews up to 40 ps
+   * - skew between the spine's and the tile's port registers
+     - 50
+     - the root gate sits in the tile's branch only
+
+The skew term is our share of the specification's 120 ps skew limit across
+both levels. The cluster's tree balances each root gate's output against the
+spine's port registers to within 50 ps, which leaves 70 ps for the spread
+inside each level.
+
+From these terms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - delay
+     - max (ps)
+     - min (ps)
+   * - ``rst_n``, ``wr_*``, ``fo_valid``, ``fo_slot``, ``ctl_start``,
+       ``cfg_*``
+     - input
+     - 180 (clock-to-output, wire, skew)
+     - 0
+   * - ``fo_rvalid``, ``fo_rdata``, ``ctl_busy``, ``ctl_overflow``,
+       ``ctl_triplets``
+     - output
+     - 110 (wire, setup, skew)
+     - 0
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - input, output
+     - 180, 110
+     - 0
+   * - ``scan_in``, ``scan_out`` in shift mode
+     - input, output
+     - 2000, 2000
+     - 0
+
+An input budget of 180 ps leaves the tile 714 - 25 - 180 = 509 ps from its
+pin to the setup of its port register, and an output budget of 110 ps leaves
+579 ps from its port register's clock to the pin. A port path needs under
+100 ps of that, so the margin is there for the longer wires of the north
+tiles, whose pins lie further from the spine's register rows.
+
+Minimum delays are 0 at the tile, and hold across the boundary is closed at
+the cluster. Only there are both clock trees known, and the tile's timing
+views carry the hold checks of its input pins, so the cluster's hold repair
+can buffer on its own side of each pin. Note that the tile's views are written
+without the input driving cell (``FC_VIEWS`` set while the constraints are
+read), since the driver would otherwise be counted in every arc.
+
+The scan ports carry shift data at 100 MHz, so their shift budgets take a
+fifth of the period. In functional mode they take the data ports' budgets,
+since ``scan_out`` is still timed from the chains' last flops.

@@ -1,0 +1,299 @@
+Testbench
+=========
+
+The top-level testbench ``tb_cluster`` (``tb/tb_cluster.sv``) drives one
+``fc_cluster``, instance ``dut``, through its ports alone. It plays the mesh
+router at both flit links, the step sequencer and the host's APB3 master, and
+it compares every outbound flit with the flits that the reference model
+expects. It was written from the specification and the interface notes, not
+from the RTL. The same source runs in Verilator and in the four-state
+simulator, and the sign-off command runs it once for each ``+test=NAME``.
+
+Environment
+-----------
+
+Every clk-domain model samples the cluster's outputs and drives its inputs at
+the falling edge of ``clk``, so no input changes near a rising edge and the
+bench does not depend on the order in which a simulator wakes its processes.
+The APB master drives at the falling edge of ``pclk`` and samples
+``apb_pready`` a quarter period before the rising edge that completes the
+transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - model
+     - behavior
+   * - clocks
+     - ``clk`` at ``+period_ns`` (0.714 ns by default). ``pclk`` at 10 ns,
+       starting 3.217 ns after time 0 so that its edges drift against
+       ``clk``.
+   * - inbound router
+     - Holds no credits while ``rst_n`` is low. Counts ``rx_credit`` pulses
+       and sends one flit per credit held, optionally with random idle gaps
+       and a pause before a chosen flit.
+   * - outbound router
+     - Starts every reset with 8 entries free. Takes each flit, returns its
+       credit after a fixed delay (2 to 6 cycles) or a random one (1 to 24),
+       and keeps the returns in order, one a cycle.
+   * - step sequencer
+     - Four-phase ``step_start``/``step_done``. It raises ``step_start`` after
+       the load has been sent, before its final flit, or before its first
+       flit, and lowers it one cycle after ``step_done`` rises.
+   * - APB master
+     - One process carries out every access and waits for ``apb_pready``
+       without a limit of its own (the watchdog covers a hang). A second
+       sequence starts an access and then drops it with ``presetn``.
+
+The cases come from the reference model in ``tests/cases/<case>/``, read
+with ``$readmemh`` from the project root. The bench fills each array before
+reading, so a missing file, a short file, or a file longer than ``meta.hex``
+says fails the run with a message instead of running on stale data.
+
+Checks in every run
+-------------------
+
+- Every outbound flit and its ``tx_head`` equal the case's expected flit at
+  the same position, and ``step_done`` rises only after the last expected
+  flit. A flit outside a step's drain, or past the expected count, fails.
+- The router never holds more than 8 credits, and the cluster never has more
+  than 8 outbound flits outstanding.
+- Each inbound credit returns at most 5 cycles after its flit's ``rx_valid``
+  cycle. The credits return in order, so the bench matches them to flits with
+  a queue of send cycles. The bound is not applied to flits sent before the
+  eight initial credits have arrived, to flits sent behind the end of a load
+  until ``step_done`` falls, or to flits queued behind those.
+- A flit sent behind the end of a load gets its credit only after
+  ``step_done`` has fallen.
+- ``step_done`` rises only with ``step_start`` high and falls only with it
+  low.
+- After each step the bench reads the registers. The ``STATUS`` overflow bits
+  must equal the case's mask and busy must be clear. The framing count must
+  equal the number of packets that a header cut short in the flits sent since
+  the last reset or clear, and the unused bits must be 0. ``STEPS`` counts
+  the steps and ``TRIPLETS`` equals the case. ``COMPUTE_CYCLES`` must not be
+  0, must fit between the load's end and ``step_done``, and must allow at
+  most 2 triplets a cycle.
+- Overflow bits are then cleared one at a time (write 0, write the lowest
+  set bit, write the rest), each write checked by a read.
+- ``rx_credit``, ``tx_valid`` and ``step_done`` are never unknown once the
+  first reset has acted, and ``apb_pslverr`` and read data never are at the
+  end of an access.
+
+A run ends with ``BENCH PASS`` only when no check failed and no step or flit
+is left outstanding. The watchdog fails a run after 30,000 ``clk`` cycles
+without a transfer on any port, or after 600,000 cycles in all. After 20
+failures the run stops. The last line is then ``BENCH FAIL`` with the count.
+
+Runs
+----
+
+The cluster's clk-domain registers return to 0 with ``rst_n``, so every run
+writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
+``config.hex`` after each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - run
+     - case
+     - what it adds
+   * - ``workload``
+     - workload
+     - Both steps with a 2-cycle outbound credit delay, the throughput figure
+       and the two power windows below.
+   * - ``backpressure``
+     - small
+     - Random inbound gaps of 0 to 6 cycles and random outbound credit delays.
+   * - ``apb``
+     - small
+     - Reset values of all ten registers. Four patterns through each RW
+       register, with unused bits read as 0. Address bits [1:0] ignored.
+       Writes to ``ID``, ``STEPS``, ``COMPUTE_CYCLES`` and ``TRIPLETS`` and
+       accesses to six unmapped addresses end with ``apb_pslverr``, read data
+       0 and no change. Framing count from three cut packets, a zero write
+       that leaves it, its clear by bit 16, and saturation at 255 after 300
+       cut packets. With a load ended and ``step_start`` low, ``STATUS.busy``
+       is set and writes of ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` are
+       refused and change nothing, which the step that follows confirms.
+   * - ``reset_clk``
+     - small, workload
+     - ``rst_n`` alone after an odd and after an even number of accesses. The
+       write before it never comes back, and a write in the first ``pclk``
+       cycle after it is performed once. Accesses in flight when ``rst_n``
+       falls, in setup and in access phase, end with ``apb_pslverr`` (a read
+       with data 0) and are never performed. Exactly 8 credits after resets
+       of 20, 1 and 3 cycles. ``rst_n`` 300 cycles into the workload's
+       compute, with no outbound flit afterwards. ``rst_n`` after two payload
+       flits of a packet, after which the rest of the packet arrives without
+       a header and must be dropped with its credits returned, and the next
+       load must frame correctly and give exact forces. A header offered in
+       the first cycle after ``rst_n`` rises, then both steps.
+   * - ``reset_apb``
+     - small
+     - ``presetn`` alone after an odd and an even number of accesses. The last
+       access clears the framing count, and the count set afterwards must
+       survive. The first access after ``presetn``, in its first ``pclk``
+       cycle, returns its own data. A step with busy links runs through two
+       ``presetn`` pulses, an abandoned read and an abandoned write, each
+       followed by an access in the first cycle, and its forces stay exact.
+       An abandoned write of ``CLUSTER_ID`` is not replayed over the next
+       write. ``STEPS`` and the configuration survive.
+   * - ``overflow``
+     - overflow
+     - Overflow bit of the right tile, its clearing, exact forces.
+   * - ``small``
+     - small
+     - Centers with 0, 1 and 2 accepted neighbors, and a halo smaller than
+       the step before, with a 6-cycle credit delay.
+   * - ``early_start``
+     - small
+     - Both steps with ``step_start`` raised while the final flit is held
+       back, then both with ``step_start`` high before the load starts. While
+       the final flit waits for 200 cycles, ``STATUS.busy`` must be clear and
+       no flit may leave.
+   * - ``reassign``
+     - reassign
+     - The next step's load sent 20 cycles into compute, then, in a second
+       pass, at the first outbound flit. Its flits are held without credits,
+       the current step's forces stay exact, and the next step's are exact.
+       Each pass must have sent at least one flit into the hold.
+   * - ``liquid``
+     - liquid
+     - Dense liquid-like case with a 4-cycle credit delay.
+   * - ``conflicts``
+     - conflicts
+     - Scatter conflicts and forwarding, then again after a reset with random
+       outbound credit delays.
+   * - ``packets``
+     - packets
+     - The case's packet edge cases, with the framing count checked against
+       the bench's own framing of the flits it sent.
+
+Some runs repeat a case's steps from step 0, after a reset or after the last
+step. This relies on a case's first step loading everything that the case
+reads, which the model's cases do because the cluster starts from unknown
+memories.
+
+Figures
+-------
+
+The ``workload`` run prints the figures that sign-off records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - figure
+     - meaning
+   * - ``triplets_per_cycle``
+     - ``TRIPLETS`` over ``COMPUTE_CYCLES`` of the last step, read over APB
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - 1,100 cycles between the steps, starting 20 cycles after the post-step
+       register reads, with no flit on either link
+   * - ``full_from_ns``, ``full_to_ns``
+     - from 30 cycles after the load's final flit has been sent with
+       ``step_start`` high, to 5 cycles before the earliest of the compute's
+       end (by ``COMPUTE_CYCLES``), the first outbound flit and ``step_done``.
+       The run fails if this leaves fewer than 1,000 cycles.
+   * - ``cycles``
+     - ``clk`` cycles of the whole run, printed by every run
+
+Running
+-------
+
+``make bench`` runs all twelve through the sign-off command. By hand, with
+Verilator:
+
+::
+
+   verilator --binary --timing -Wno-fatal -j 4 --top-module tb_cluster \
+       -f tb/bench.f --Mdir build/tb/vl -o vtb
+   build/tb/vl/vtb +test=workload +period_ns=0.714
+
+The four-state simulator takes the same file list, ``--top tb_cluster`` and
+the same plusargs (its command is ``$(SIM)`` in ``tools/tools.mk``).
+``tb/bench.f`` names the package first, then the RTL folders and the macro
+models' folder as libraries, then the bench. Every other module is found in
+the file that bears its name, so the list needs no edit when RTL files are
+added or renamed.
+
+Results
+-------
+
+We ran the bench against the RTL and the cases as committed after the tile
+front end landed. Verilator wall times exclude the build (26 s with 4
+threads), and the twelve runs take about 2 s together. The four-state
+simulator gave the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - wall time (s)
+   * - ``workload``
+     - pass (1.92 triplets a cycle)
+     - 0.60
+   * - ``backpressure``
+     - pass
+     - 0.06
+   * - ``apb``
+     - pass
+     - 0.04
+   * - ``reset_clk``
+     - pass
+     - 0.11
+   * - ``reset_apb``
+     - pass
+     - 0.08
+   * - ``overflow``
+     - fail (scatter assertion, and wrong forces with assertions off)
+     - 0.05
+   * - ``small``
+     - pass
+     - 0.04
+   * - ``early_start``
+     - pass
+     - 0.07
+   * - ``reassign``
+     - pass
+     - 0.16
+   * - ``liquid``
+     - pass
+     - 0.73
+   * - ``conflicts``
+     - pass
+     - 0.06
+   * - ``packets``
+     - pass
+     - 0.03
+
+With the ``overflow`` run left out, the sign-off mutant check caught all 30
+mutants of its general draw and all 20 of its control-logic draw.
+
+Against the port list alone (an empty ``fc_cluster``) every run fails
+cleanly. In Verilator, whose undriven outputs read 0, each run ends at the
+watchdog, and in the four-state simulator at the unknown ``rx_credit``. During
+development we also ran the bench against a behavioral stand-in of the
+spine's protocol with one fault at a time (slow credit return, no hold,
+early compute, a ninth credit at either link, writable ``STEPS``,
+configuration written while busy, overflow cleared as a whole, no framing
+count, replay after either reset, no discard after reset, early or dropped
+``step_done``, a flipped outbound bit). Each fault failed at least one run.
+
+Limits
+------
+
+- The bench does not check forces inside a tile. A wrong force shows only
+  when it reaches an outbound flit, which every home and halo record does.
+- The credit bound is not checked for flits that follow a hold, because they
+  queue behind the held flits.
+- ``COMPUTE_CYCLES`` is bounded, not compared, since the model gives no cycle
+  count.
+- An access in flight when ``rst_n`` falls in its access phase must still end
+  with ``apb_pslverr``, although the ``clk`` side may already have performed
+  it. The interface notes require this outcome, and the reset then clears
+  the register anyway.

@@ -36,11 +36,15 @@ set_output_delay {*}$on_clk -max 390 [get_ports step_done]
 set_output_delay {*}$on_clk -min 0 [get_ports step_done]
 
 # CLK: SCAN CHAINS OF THE TILES AND THE SPINE
-set clk_scan_in [get_ports {scan_in[*]} -filter "name != scan_in\[43\]"]
-set clk_scan_out [get_ports {scan_out[*]} -filter "name != scan_out\[43\]"]
-set_input_delay {*}$on_clk -max 290 $clk_scan_in
+# The last chain is the spine's pclk chain.
+set pclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set clk_scan_in [get_ports {scan_in[*]} -filter "name != scan_in\[$pclk_chain\]"]
+set clk_scan_out [get_ports {scan_out[*]} -filter "name != scan_out\[$pclk_chain\]"]
+# In functional mode the chains carry no data and the tester samples nothing, so the
+# scan ports are held only to the cycle; their paths cross the die to the tiles.
+set_input_delay {*}$on_clk -max 0 $clk_scan_in
 set_input_delay {*}$on_clk -min 0 $clk_scan_in
-set_output_delay {*}$on_clk -max 290 $clk_scan_out
+set_output_delay {*}$on_clk -max 0 $clk_scan_out
 set_output_delay {*}$on_clk -min 0 $clk_scan_out
 
 # PCLK: APB
@@ -53,10 +57,10 @@ set_output_delay {*}$on_pclk -max 4500 $apb_outputs
 set_output_delay {*}$on_pclk -min 0 $apb_outputs
 
 # PCLK: SCAN CHAIN
-set_input_delay {*}$on_pclk -max 4500 [get_ports {scan_in[43]}]
-set_input_delay {*}$on_pclk -min 0 [get_ports {scan_in[43]}]
-set_output_delay {*}$on_pclk -max 4500 [get_ports {scan_out[43]}]
-set_output_delay {*}$on_pclk -min 0 [get_ports {scan_out[43]}]
+set_input_delay {*}$on_pclk -max 4500 [get_ports scan_in\[$pclk_chain\]]
+set_input_delay {*}$on_pclk -min 0 [get_ports scan_in\[$pclk_chain\]]
+set_output_delay {*}$on_pclk -max 4500 [get_ports scan_out\[$pclk_chain\]]
+set_output_delay {*}$on_pclk -min 0 [get_ports scan_out\[$pclk_chain\]]
 
 # RESETS
 # rst_n is asynchronous and reaches only the clk reset synchronizer, which must see it settle within one clk period.

@@ -172,8 +172,12 @@ proc stitch_scan_chains {report} {
 
   set apb {}
   if {[llength [get_clocks -quiet pclk]]} {
+    # Synchronizer first stages and reset synchronizers were not swapped, so only scan flops count.
     foreach cell [all_registers -clock [get_clocks pclk] -cells] {
-      lappend apb [sta::sta_to_db_inst $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend apb $inst
+      }
     }
   }
   set main {}

@@ -12,12 +12,16 @@ set_kit_rc
 set_dont_use $dont_use_cells
 
 # DIE
-# 150 um by 210 um, rounded to whole rows and sites inside a margin of four rows.
+# 182 um by 242 um, rounded to whole rows and sites inside a margin of four rows.
+# The first synthesis gave 16,200 um2 of cells, against the plan's 9,200, so the
+# outline grows from the plan's 150 by 210 um to start near 63% with the macros
+# counted. The extra width goes to the logic region between the accumulators and
+# the tables.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
-set rows  [expr {int(round((210.0 - 2 * $margin) / $row_height))}]
-set sites [expr {int(round((150.0 - 2 * $margin) / $site_width))}]
+set rows  [expr {int(round((242.0 - 2 * $margin) / $row_height))}]
+set sites [expr {int(round((182.0 - 2 * $margin) / $site_width))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks

@@ -209,7 +209,7 @@ Triplet lanes
 ``LANES`` lanes, planned 2 and accepted 1 to 2. The issue logic walks the
 unordered pairs ``(j, k)``, ``j < k`` in staging order, of the current bank,
 and issues one pair every ``4 / LANES`` cycles, to the lanes in turn. Each lane
-completes one triplet every four cycles, time-sharing about eight multipliers.
+completes one triplet every four cycles, time-sharing seven 18 by 18 multipliers.
 The arithmetic, with ``1/3`` as 21845:
 
 ::
@@ -241,9 +241,11 @@ Force scatter
 Four banks, bank ``s[1:0]`` at address ``s[8:2]``. Each bank is two
 ``fc_rf_128x64`` macros side by side, holding the record ``{tag, fz, fy, fx}``
 (``fx`` in bits [31:0], ``tag`` in [127:96]). Each bank takes one
-read-modify-write a cycle, has a short input queue for bank conflicts, and
-forwards in-flight sums to an update of the same slot, so that no read returns
-a value that a write in flight still changes.
+read-modify-write a cycle and forwards in-flight sums to an update of the same
+slot, so that no read returns a value that a write in flight still changes.
+The lanes' output buffers and the center ring's retire register hold their
+requests until a bank grants them, round robin, so they serve as the bank
+conflict queues.
 
 The scatter also takes the tile's port requests: a position write stores
 ``{tag, 0, 0, 0}`` into the accumulator, so the load clears it; a merge add

@@ -3,8 +3,8 @@ package fc_pkg;
 
   // SIZES
   localparam int TILES          = 4;
-  localparam int TILE_CHAINS    = 10;              // scan chains in one tile
-  localparam int SPINE_CHAINS   = 4;               // spine chains, the last on pclk
+  localparam int TILE_CHAINS    = 12;              // scan chains in one tile, about 1,700 flops each
+  localparam int SPINE_CHAINS   = 6;               // spine chains, the last on pclk
   localparam int CLUSTER_CHAINS = TILES * TILE_CHAINS + SPINE_CHAINS;
   localparam int STAGE_DEPTH    = 12;              // staging entries per bank
   localparam int RX_DEPTH       = 8;               // inbound buffer, router credits

@@ -41,19 +41,25 @@ module fc_center_ring
   localparam int RING = 4;
 
   // LANE RETURN REGISTER
-  logic [LANES-1:0]      return_valid;
-  logic [LANES-1:0][1:0] return_seq;
-  force_t [LANES-1:0]    return_force;
+  // The target register of each return, and whether both lanes return for one center, are
+  // decoded here, so the source stage below selects on registers alone.
+  logic [LANES-1:0][RING-1:0] return_hit;
+  logic                       return_same;
+  force_t [LANES-1:0]         return_force;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      return_valid <= '0;
-    else
-      return_valid <= center_valid;
+    if (!rst_n) begin
+      return_hit  <= '0;
+      return_same <= 1'b0;
+    end else begin
+      for (int l = 0; l < LANES; l++)
+        for (int r = 0; r < RING; r++)
+          return_hit[l][r] <= center_valid[l] && center_seq[l] == r[1:0];
+      return_same <= LANES > 1 && center_valid[0] && center_valid[LANES-1] && center_seq[0] == center_seq[LANES-1];
+    end
   end
 
   always_ff @(posedge clk) begin
-    return_seq   <= center_seq;
     return_force <= center_force;
   end
 
@@ -80,12 +86,8 @@ module fc_center_ring
       open_held      <= 1'b0;
     end else begin
       for (int r = 0; r < RING; r++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (l == 1 && return_valid[0] && return_seq[0] == return_seq[LANES-1])
-            source_hit[l][r] <= 1'b0;
-          else
-            source_hit[l][r] <= return_valid[l] && return_seq[l] == r[1:0];
-        end
+        for (int l = 0; l < LANES; l++)
+          source_hit[l][r] <= return_hit[l][r] && !(l == 1 && return_same);
         source_hit[LANES][r] <= pair_valid && pair_seq == r[1:0];
       end
       open_held <= open_valid;
@@ -93,8 +95,7 @@ module fc_center_ring
         logic [1:0] returned;
         returned = '0;
         for (int l = 0; l < LANES; l++)
-          if (return_valid[l] && return_seq[l] == r[1:0])
-            returned = returned + 2'd1;
+          returned = returned + 2'(return_hit[l][r]);
         source_returns[r] <= returned;
       end
       marker_held <= marker_valid;
@@ -106,7 +107,7 @@ module fc_center_ring
     marker_held_slot <= marker_slot;
     open_held_seq    <= open_seq;
     for (int l = 0; l < LANES; l++) begin
-      if (l == 0 && LANES > 1 && return_valid[LANES-1] && return_seq[0] == return_seq[LANES-1])
+      if (l == 0 && return_same)
         source_force[l] <= '{fz: return_force[0].fz + return_force[LANES-1].fz,
                              fy: return_force[0].fy + return_force[LANES-1].fy,
                              fx: return_force[0].fx + return_force[LANES-1].fx};
@@ -123,13 +124,14 @@ module fc_center_ring
   logic [RING-1:0][8:0] slot;
   force_t [RING-1:0]    center_sum;
   logic [1:0]           retire_pointer;
+  logic                 retire_ready_center;   // the center at the retire pointer has its whole sum
   logic                 retire_take;
 
-  assign retire_take = active[retire_pointer]
-                     & pair_done[retire_pointer]
-                     & issue_done[retire_pointer]
-                     & (outstanding[retire_pointer] == '0)
-                     & (~retire_valid | retire_ready);
+  assign retire_ready_center = active[retire_pointer]
+                             & pair_done[retire_pointer]
+                             & (outstanding[retire_pointer] == '0)
+                             & issue_done[retire_pointer];
+  assign retire_take         = retire_valid & retire_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,17 +185,27 @@ module fc_center_ring
   end
 
   // SOURCE EXCLUSION
+  // The check starts after the first reset, since the state before it is arbitrary.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     for (int r = 0; r < RING; r++) begin
       logic [SOURCES-1:0] column;
       for (int n = 0; n < SOURCES; n++)
         column[n] = source_hit[n][r];
-      assert (!rst_n || $onehot0(column))
+      assert (rst_n !== 1'b1 || reset_seen !== 1'b1 || $onehot0(column))
         else $error("two force words for ring register %0d in one cycle", r);
     end
   end
 
   // RETIRE
+  // The retire word is read from the ring register itself, which holds still while the center
+  // is offered because its register is not freed until the scatter takes the word.
   always_ff @(posedge clk) begin
     if (!rst_n || start)
       retire_pointer <= '0;
@@ -205,14 +217,11 @@ module fc_center_ring
     if (!rst_n)
       retire_valid <= 1'b0;
     else if (retire_take)
-      retire_valid <= 1'b1;
-    else if (retire_ready)
       retire_valid <= 1'b0;
+    else
+      retire_valid <= retire_ready_center;
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_take)
-      retire_update <= {slot[retire_pointer], center_sum[retire_pointer]};
-  end
+  assign retire_update = {slot[retire_pointer], center_sum[retire_pointer]};
 
 endmodule

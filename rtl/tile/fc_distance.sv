@@ -17,16 +17,7 @@ module fc_distance #(
   output logic                  accept
 );
 
-  localparam int LATENCY = 7;
-
-  function automatic logic [17:0] saturate18(input logic signed [26:0] value);
-    if (value > 27'sd131071)
-      return 18'h1ffff;
-    else if (value < -27'sd131072)
-      return 18'h20000;
-    else
-      return value[17:0];
-  endfunction
+  localparam int LATENCY = 5;
 
   // VALID AND TAG DELAY
   logic [LATENCY-1:0]                valid_pipe;
@@ -67,74 +58,84 @@ module fc_distance #(
   end
 
   // PERIODIC WRAP
-  logic [2:0][32:0] wrapped;
+  // Only bits [32:6] of the wrapped difference are read, as dt and its range.
+  logic [2:0][32:6] wrapped;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
+      logic [32:0] sum;
       if (beyond_upper[a])
-        wrapped[a] <= difference[a] - {2'b00, box[a]};
+        sum = difference[a] - {2'b00, box[a]};
       else if (beyond_lower[a])
-        wrapped[a] <= difference[a] + {2'b00, box[a]};
+        sum = difference[a] + {2'b00, box[a]};
       else
-        wrapped[a] <= difference[a];
+        sum = difference[a];
+      wrapped[a] <= sum[32:6];
     end
   end
 
   // TRUNCATE
-  logic [2:0][17:0] truncated;
-  logic [2:0][17:0] magnitude;      // |dt|, up to 2^17
+  // A dt outside 17 bits squares to 2^32 or more, which clamps r2 and fails every cutoff, so such
+  // a dt is marked as over range instead of saturated. Accepted neighbors carry the exact dt.
+  logic [2:0][16:0] truncated;
+  logic [2:0]       over_range;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int a = 0; a < 3; a++) begin
-      logic [17:0] limited;
-      limited      = saturate18($signed(wrapped[a][32:6]));
-      truncated[a] <= limited;
-      magnitude[a] <= limited[17] ? 18'(-limited) : limited;
+      truncated[a]  = wrapped[a][22:6];
+      over_range[a] = (wrapped[a][32:22] != '0) & (wrapped[a][32:22] != '1);
     end
   end
 
   // SQUARES IN THREE PARTS
-  // |dt| = 512 hi + lo, so dt^2 = hi^2 << 18 + hi lo << 10 + lo^2 with unsigned parts.
+  // dt = 256 high + low with a signed high part, so dt^2 = high^2 << 16 + high low << 9 + low^2.
   logic [2:0][16:0]        high_square;
   logic [2:0][16:0]        cross_product;
-  logic [2:0][17:0]        low_square;
-  logic [3:0][2:0][17:0]   dt_pipe;
+  logic [2:0][15:0]        low_square;
+  logic                    square_over;
+  logic [2:0][2:0][16:0]   dt_pipe;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++) begin
-      high_square[a]   <= magnitude[a][17:9] * magnitude[a][17:9];
-      cross_product[a] <= magnitude[a][17:9] * magnitude[a][8:0];
-      low_square[a]    <= magnitude[a][8:0] * magnitude[a][8:0];
+      high_square[a]   <= $signed(truncated[a][16:8]) * $signed(truncated[a][16:8]);
+      cross_product[a] <= $signed(truncated[a][16:8]) * $signed({1'b0, truncated[a][7:0]});
+      low_square[a]    <= truncated[a][7:0] * truncated[a][7:0];
     end
-    dt_pipe <= {dt_pipe[2:0], truncated};
+    square_over <= |over_range;
+    dt_pipe     <= {dt_pipe[1:0], truncated};
   end
 
-  logic [2:0][34:0] square;
+  logic [2:0][32:0] square;
+  logic             sum_over;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 3; a++)
-      square[a] <= {high_square[a], 18'b0} + {8'b0, cross_product[a], 10'b0} + {17'b0, low_square[a]};
+      square[a] <= {high_square[a], 16'b0} + {{7{cross_product[a][16]}}, cross_product[a], 9'b0} + {17'b0, low_square[a]};
+    sum_over <= square_over;
   end
 
-  // SUM AND CLAMP
-  logic [36:0] square_sum;
-  logic [21:0] distance2;
+  // SUM, CLAMP AND CUTOFF
+  // The cutoff test compares the unclamped sum with the cutoff at bit 10, so it needs no stage
+  // after the clamp. A clamped r2 fails every cutoff.
+  logic [34:0] square_sum;
+  logic [35:0] margin;
+  logic        clamp;
 
   assign square_sum = {2'b00, square[0]} + {2'b00, square[1]} + {2'b00, square[2]};
+  assign margin     = {3'b000, square[0]} + {3'b000, square[1]} + {3'b000, square[2]} - {4'b0000, cutoff2, 10'b0};
+  assign clamp      = sum_over | (|square_sum[34:32]);
 
   always_ff @(posedge clk) begin
-    if (|square_sum[36:32])
-      distance2 <= '1;
+    if (clamp)
+      r2 <= '1;
     else
-      distance2 <= square_sum[31:10];
+      r2 <= square_sum[31:10];
+    accept <= ~clamp & margin[35];
   end
 
-  // CUTOFF
-  always_ff @(posedge clk) begin
-    r2     <= distance2;
-    accept <= distance2 < cutoff2;
+  always_comb begin
+    for (int a = 0; a < 3; a++)
+      dt[a] = {dt_pipe[2][a][16], dt_pipe[2][a]};
   end
-
-  assign dt = dt_pipe[3];
 
 endmodule

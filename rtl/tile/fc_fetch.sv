@@ -65,9 +65,8 @@ module fc_fetch #(
 
   // LIST READ PIPELINE
   logic [1:0]       list_stage_valid;
-  logic [1:0][8:0]  list_stage_center;
   logic             list_word_valid;
-  logic [8:0]       list_word_center;
+  logic [8:0]       list_center;
   logic [ENTRIES-1:0][9:0] list_word;      // {valid, slot} in list order
 
   always_ff @(posedge clk) begin
@@ -80,16 +79,22 @@ module fc_fetch #(
     end
   end
 
+  // The list word is loaded only when its read returns and then stays for the whole center. Only
+  // one list read is in flight, and the next is issued after the queue has taken this center, so
+  // the later stages read the word and the flags in place instead of carrying copies.
   always_ff @(posedge clk) begin
-    list_stage_center <= {list_stage_center[0], center_next};
-    list_word_center  <= list_stage_center[1];
-    for (int m = 0; m < 4; m++)
-      for (int n = 0; n < 6; n++)
-        list_word[6*m+n] <= list_rdata[64*m+10*n +: 10];
+    if (list_read)
+      list_center <= center_next;
+    if (list_stage_valid[1]) begin
+      for (int m = 0; m < 4; m++)
+        for (int n = 0; n < 6; n++)
+          list_word[6*m+n] <= list_rdata[64*m+10*n +: 10];
+    end
   end
 
   // TAKEN FLAGS
   logic [ENTRIES-1:0] taken;
+  logic [ENTRIES-1:0] taken_held;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -102,12 +107,15 @@ module fc_fetch #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    taken_held <= taken;
+  end
+
   // PREFIX COUNT
   logic [ENTRIES-1:0][4:0] taken_before;   // inclusive count, one cycle after the flags
   logic                    count_stage_valid;
-  logic [8:0]              count_stage_center;
-  logic [ENTRIES-1:0]      count_stage_taken;
-  read_entry_t [ENTRIES-1:0] count_stage_entry;
+  logic                    place_stage_valid;
+  logic [ENTRIES-1:0][4:0] place_stage_count;
 
   fc_prefix_count #(
     .N     (ENTRIES),
@@ -119,37 +127,17 @@ module fc_fetch #(
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       count_stage_valid <= 1'b0;
-    else
-      count_stage_valid <= list_word_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    count_stage_center <= list_word_center;
-    count_stage_taken  <= taken;
-    for (int e = 0; e < ENTRIES; e++)
-      count_stage_entry[e] <= '{bank: ^list_word[e][8:0], slot: list_word[e][8:0]};
-  end
-
-  logic                      place_stage_valid;
-  logic [8:0]                place_stage_center;
-  logic [ENTRIES-1:0]        place_stage_taken;
-  logic [ENTRIES-1:0][4:0]   place_stage_count;
-  read_entry_t [ENTRIES-1:0] place_stage_entry;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
       place_stage_valid <= 1'b0;
-    else
+    end else begin
+      count_stage_valid <= list_word_valid;
       place_stage_valid <= count_stage_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
-    place_stage_center <= count_stage_center;
-    place_stage_taken  <= count_stage_taken;
-    place_stage_count  <= taken_before;
-    place_stage_entry  <= count_stage_entry;
+    place_stage_count <= taken_before;
   end
 
   // COMPACTION INTO THE NEXT READ QUEUE
@@ -159,15 +147,12 @@ module fc_fetch #(
     for (int q = 0; q < ENTRIES; q++) begin
       compacted[q] = '0;
       for (int e = q; e < ENTRIES; e++)
-        if (place_stage_taken[e] && place_stage_count[e] == 5'(q + 1))
-          compacted[q] = compacted[q] | place_stage_entry[e];
+        if (taken_held[e] && place_stage_count[e] == 5'(q + 1))
+          compacted[q] = compacted[q] | read_entry_t'({^list_word[e][8:0], list_word[e][8:0]});
     end
   end
 
-  logic [8:0]                next_center;
-  logic [4:0]                next_count;
-  read_entry_t [ENTRIES-1:0] next_entry;
-  logic                      queue_load;
+  logic queue_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,21 +170,12 @@ module fc_fetch #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place_stage_valid) begin
-      next_center <= place_stage_center;
-      next_count  <= place_stage_count[ENTRIES-1];
-      next_entry  <= compacted;
-    end
-  end
-
   // READ QUEUE OF THE CURRENT CENTER
   // The center itself is the queue's first entry. It is read alone, so its position is in a
   // register before the first neighbor's arrives and no select sits in front of the subtract.
   read_entry_t [ENTRIES:0] queue;
   logic [4:0]              queue_remaining;
   logic                    queue_first;
-  logic [8:0]              queue_center;
   logic [5:0]              credits;
   logic                    read_go;
   logic                    read_pair;
@@ -223,7 +199,7 @@ module fc_fetch #(
       credits         <= 6'(FIFO_DEPTH);
     end else begin
       if (queue_load) begin
-        queue_remaining <= next_count + 5'd1;
+        queue_remaining <= place_stage_count[ENTRIES-1] + 5'd1;
         queue_first     <= 1'b1;
       end else if (read_go) begin
         queue_remaining <= queue_remaining - (read_pair ? 5'd2 : 5'd1);
@@ -235,9 +211,8 @@ module fc_fetch #(
 
   always_ff @(posedge clk) begin
     if (queue_load) begin
-      queue[0]     <= '{bank: ^next_center, slot: next_center};
-      queue[ENTRIES:1] <= next_entry;
-      queue_center <= next_center;
+      queue[0]         <= '{bank: ^list_center, slot: list_center};
+      queue[ENTRIES:1] <= compacted;
     end else if (read_go) begin
       if (read_pair)
         queue <= {{2{read_entry_t'('0)}}, queue[ENTRIES:2]};
@@ -262,7 +237,6 @@ module fc_fetch #(
   typedef struct packed {
     logic       swap;          // the first entry in list order is in bank 1
     logic       last;
-    logic [8:0] center;
   } read_tag_t;
 
   typedef struct packed {
@@ -286,7 +260,7 @@ module fc_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    read_tag[0] <= '{swap: head_bank, last: read_last, center: queue_center};
+    read_tag[0] <= '{swap: head_bank, last: read_last};
     for (int b = 0; b < 2; b++) begin
       bank_tag[0][b].is_center <= queue_first & (head_bank == b[0]);
       bank_tag[0][b].slot      <= (head_bank == b[0]) ? queue[0].slot : queue[1].slot;
@@ -390,6 +364,17 @@ module fc_fetch #(
   assign bank_returned[1] = cycle_valid & distance_valid[1] & ~bank_kept[1];
   assign returned         = {1'b0, bank_returned[0]} + {1'b0, bank_returned[1]};
 
+  // Centers are fetched in slot order from slot 0, so the end marker's center slot is the number
+  // of markers since the start.
+  logic [8:0] marker_center;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start)
+      marker_center <= '0;
+    else if (cycle_valid && cycle_tag.last)
+      marker_center <= marker_center + 9'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       accepted_count <= '0;
@@ -415,7 +400,7 @@ module fc_fetch #(
     push_slot[1] <= distance_slot[~first_bank];
     push_dt[1]   <= distance_dt[~first_bank];
     push_r2[1]   <= distance_r2[~first_bank];
-    push_slot[2] <= cycle_tag.center;
+    push_slot[2] <= marker_center;
     push_count   <= (accepted_total > 5'(KEEP)) ? 4'(KEEP) : accepted_total[3:0];
   end
 

@@ -42,8 +42,8 @@ module fc_front
   input  logic                  retire_ready
 );
 
-  localparam int FIFO_DEPTH = 32;
-  localparam int FIFO_WIDTH = 86;    // {marker, slot, dt z y x, r2}
+  localparam int FIFO_DEPTH = 27;    // two centers of twelve kept neighbors and their markers
+  localparam int FIFO_WIDTH = 83;    // {marker, slot, dt z y x, r2}
 
   // LOAD WRITES
   // Every macro pin is driven straight from a register of this stage, so load data, enables and
@@ -199,13 +199,17 @@ module fc_front
   end
 
   // NEIGHBOR FIFO
+  // A kept neighbor has r2 below the 22-bit cutoff, so every dt is within 17 bits and the FIFO
+  // drops the copy of the sign.
   logic [2:0][FIFO_WIDTH-1:0] push_entry;
   logic [FIFO_WIDTH-1:0]      head_entry;
   logic                       fifo_empty;
 
-  assign push_entry[0] = {1'b0, push_slot[0], push_dt[0], push_r2[0]};
-  assign push_entry[1] = {1'b0, push_slot[1], push_dt[1], push_r2[1]};
-  assign push_entry[2] = {1'b1, push_slot[2], 54'b0, 18'b0, push_count};
+  for (genvar n = 0; n < 2; n++) begin : g_push
+    assign push_entry[n] = {1'b0, push_slot[n], push_dt[n][2][16:0], push_dt[n][1][16:0], push_dt[n][0][16:0], push_r2[n]};
+  end
+
+  assign push_entry[2] = {1'b1, push_slot[2], 51'b0, 18'b0, push_count};
 
   fc_nbr_fifo #(
     .WIDTH  (FIFO_WIDTH),
@@ -250,9 +254,9 @@ module fc_front
     .rst_n        (rst_n),
     .start        (start),
     .fifo_empty   (fifo_empty),
-    .head_marker  (head_entry[85]),
-    .head_slot    (head_entry[84:76]),
-    .head_dt      (head_entry[75:22]),
+    .head_marker  (head_entry[82]),
+    .head_slot    (head_entry[81:73]),
+    .head_dt      (head_entry[72:22]),
     .head_r2      (head_entry[21:0]),
     .fifo_pop     (fifo_pop),
     .center_seq   (center_seq_next),

@@ -16,19 +16,18 @@ module fc_interp (
   end
 
   // PARTIAL PRODUCTS
-  // The 32 x 14 product is split on the fraction into chunks of 4, 4, 3 and 3 bits.
+  // The 32 x 14 product is split on the fraction into chunks of 5, 5 and 4 bits, three radix-4
+  // digits each.
   logic [31:0]        value_held;
-  logic signed [35:0] product_13_10;
-  logic signed [35:0] product_9_6;
-  logic signed [34:0] product_5_3;
-  logic signed [34:0] product_2_0;
+  logic signed [36:0] product_13_9;
+  logic signed [36:0] product_8_4;
+  logic signed [35:0] product_3_0;
 
   always_ff @(posedge clk) begin
-    value_held    <= value;
-    product_13_10 <= $signed(slope) * $signed({1'b0, fraction_held[13:10]});
-    product_9_6   <= $signed(slope) * $signed({1'b0, fraction_held[9:6]});
-    product_5_3   <= $signed(slope) * $signed({1'b0, fraction_held[5:3]});
-    product_2_0   <= $signed(slope) * $signed({1'b0, fraction_held[2:0]});
+    value_held   <= value;
+    product_13_9 <= $signed(slope) * $signed({1'b0, fraction_held[13:9]});
+    product_8_4  <= $signed(slope) * $signed({1'b0, fraction_held[8:4]});
+    product_3_0  <= $signed(slope) * $signed({1'b0, fraction_held[3:0]});
   end
 
   // SUM
@@ -36,10 +35,9 @@ module fc_interp (
   logic [45:0] total;
 
   assign total = {value_held, 14'b0}
-               + {product_13_10, 10'b0}
-               + {{4{product_9_6[35]}}, product_9_6, 6'b0}
-               + {{8{product_5_3[34]}}, product_5_3, 3'b0}
-               + {{11{product_2_0[34]}}, product_2_0};
+               + {product_13_9[36:0], 9'b0}
+               + {{5{product_8_4[36]}}, product_8_4, 4'b0}
+               + {{10{product_3_0[35]}}, product_3_0};
 
   always_ff @(posedge clk) begin
     result <= total[45:14];

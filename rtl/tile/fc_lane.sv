@@ -2,7 +2,7 @@
 module fc_lane
   import fc_pkg::*;
 #(
-  parameter int BUFFER_DEPTH = 16
+  parameter int BUFFER_DEPTH = 10
 ) (
   input  logic     clk,
   input  logic     rst_n,
@@ -26,11 +26,17 @@ module fc_lane
 );
 
   // A triplet accepted at edge 0 is in cycle n of the schedule while
-  // live[n] is set. Every shared multiplier and value register is used for
-  // at most four consecutive cycles of a triplet, so triplets four or more
-  // cycles apart never collide and the pipeline has no stall.
-  localparam int LAST_CYCLE = 25;
+  // live[n] is set. Every multiplier takes its operations of one triplet
+  // inside four consecutive cycles, and every value register is read at
+  // most four cycles after it is written, so triplets four or more cycles
+  // apart never collide and the pipeline has no stall.
+  localparam int LAST_CYCLE  = 15;
+  localparam int FORCE_BITS  = 26;     // -((G u + B u) >>> 10) of 18-bit values
+  localparam int CENTER_BITS = 28;
+  localparam int ENTRY_BITS  = 9 + 3 * FORCE_BITS;
   localparam logic signed [17:0] S_FLOOR = -18'sd109227;        // sat18(-131072 + 1/3)
+  localparam logic [36:0] THIRD_ROW = 37'(ONE_THIRD) << 16;
+  localparam logic [35:0] FORCE_ROUNDING = 36'd1023;
 
   function automatic logic signed [17:0] sat18(input logic signed [39:0] x);
     if (x > 40'sd131071) begin
@@ -62,19 +68,20 @@ module fc_lane
   localparam int CREDIT_BITS = $clog2(BUFFER_DEPTH + 1);
 
   logic [CREDIT_BITS-1:0] credits;
-  logic [CREDIT_BITS-1:0] credits_next;
+  logic [CREDIT_BITS-1:0] credits_issued;
   logic                   update_pop;
 
-  assign update_pop   = update_valid & update_ready;
-  assign credits_next = credits - (accept ? CREDIT_BITS'(2) : '0) + CREDIT_BITS'(update_pop);
+  // The scatter's ready comes late, so it only picks between two compares.
+  assign credits_issued = credits - (accept ? CREDIT_BITS'(2) : '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits    <= CREDIT_BITS'(BUFFER_DEPTH);
       lane_ready <= 1'b0;
     end else begin
-      credits    <= credits_next;
-      lane_ready <= ~accept & ~live[0] & ~live[1] & (credits_next >= CREDIT_BITS'(2));
+      credits    <= credits_issued + CREDIT_BITS'(update_pop);
+      lane_ready <= ~accept & ~live[0] & ~live[1]
+                  & (update_pop ? (credits_issued >= CREDIT_BITS'(1)) : (credits_issued >= CREDIT_BITS'(2)));
     end
   end
 
@@ -92,36 +99,20 @@ module fc_lane
   // four cycles before the next triplet overwrites it.
   logic signed [17:0] carry4_invr_j;
   logic signed [17:0] carry4_invr_k;
-  logic signed [17:0] carry8_invr_j;
-  logic signed [17:0] carry8_invr_k;
   logic signed [17:0] carry4_u_j [3];
   logic signed [17:0] carry4_u_k [3];
   logic signed [17:0] carry8_u_j [3];
   logic signed [17:0] carry8_u_k [3];
-  logic signed [17:0] carry12_u_j [3];
-  logic signed [17:0] carry12_u_k [3];
-  logic signed [17:0] carry16_u_j [3];
-  logic signed [17:0] carry16_u_k [3];
-  logic signed [17:0] carry20_u_j [3];
-  logic signed [17:0] carry20_u_k [3];
+  logic signed [17:0] carry12_uy_k;
   logic [8:0] carry4_slot_j;
   logic [8:0] carry4_slot_k;
   logic [8:0] carry8_slot_j;
   logic [8:0] carry8_slot_k;
   logic [8:0] carry12_slot_j;
   logic [8:0] carry12_slot_k;
-  logic [8:0] carry16_slot_j;
-  logic [8:0] carry16_slot_k;
-  logic [8:0] carry20_slot_j;
-  logic [8:0] carry20_slot_k;
-  logic [8:0] carry24_slot_j;
-  logic [8:0] carry24_slot_k;
   logic [1:0] carry4_seq;
   logic [1:0] carry8_seq;
   logic [1:0] carry12_seq;
-  logic [1:0] carry16_seq;
-  logic [1:0] carry20_seq;
-  logic [1:0] carry24_seq;
 
   always_ff @(posedge clk) begin
     if (live[3]) begin
@@ -134,8 +125,6 @@ module fc_lane
       carry4_seq    <= operands.seq;
     end
     if (live[7]) begin
-      carry8_invr_j <= carry4_invr_j;
-      carry8_invr_k <= carry4_invr_k;
       carry8_u_j    <= carry4_u_j;
       carry8_u_k    <= carry4_u_k;
       carry8_slot_j <= carry4_slot_j;
@@ -143,330 +132,433 @@ module fc_lane
       carry8_seq    <= carry4_seq;
     end
     if (live[11]) begin
-      carry12_u_j    <= carry8_u_j;
-      carry12_u_k    <= carry8_u_k;
+      carry12_uy_k   <= carry8_u_k[1];
       carry12_slot_j <= carry8_slot_j;
       carry12_slot_k <= carry8_slot_k;
       carry12_seq    <= carry8_seq;
     end
-    if (live[15]) begin
-      carry16_u_j    <= carry12_u_j;
-      carry16_u_k    <= carry12_u_k;
-      carry16_slot_j <= carry12_slot_j;
-      carry16_slot_k <= carry12_slot_k;
-      carry16_seq    <= carry12_seq;
-    end
-    if (live[19]) begin
-      carry20_u_j    <= carry16_u_j;
-      carry20_u_k    <= carry16_u_k;
-      carry20_slot_j <= carry16_slot_j;
-      carry20_slot_k <= carry16_slot_k;
-      carry20_seq    <= carry16_seq;
-    end
-    if (live[23]) begin
-      carry24_slot_j <= carry20_slot_j;
-      carry24_slot_k <= carry20_slot_k;
-      carry24_seq    <= carry20_seq;
-    end
   end
 
-  // MULTIPLIER OPERANDS
-  // Issue cycles: m0 0-3, m1 0 and 3, m2 6-7, m3 10-13, m4 14-17,
-  // m5 15-18, m6 18-20, m7 19-21. A product is read three cycles after its
-  // issue, and the value made from it four cycles after.
-  logic signed [17:0] mul_a [8];
-  logic signed [17:0] mul_b [8];
-  logic signed [35:0] product [8];
-
+  // VALUES
+  logic signed [21:0] dot_high;              // (u_j . u_k + 1/3 << 16) >>> 16, unclamped
   logic signed [17:0] c_val;
-  logic signed [17:0] s_val;
   logic signed [17:0] e_val;
   logic signed [17:0] aj_val;
   logic signed [17:0] ak_val;
-  logic signed [17:0] aj_late;
-  logic signed [17:0] ak_late;
-  logic signed [17:0] p_val;
-  logic signed [17:0] q_val;
-  logic signed [17:0] c_mid;
-  logic signed [17:0] c_late;
-  logic signed [17:0] bj_val;
-  logic signed [17:0] bk_val;
   logic signed [17:0] tj_val;
   logic signed [17:0] tk_val;
+  logic signed [17:0] bj_val;
+  logic signed [17:0] bk_val;
   logic signed [17:0] gj_val;
   logic signed [17:0] gk_val;
 
+  // MULTIPLIER SCHEDULE
+  // Cycles of each multiplier's operations, with the cycle of the first
+  // operation that uses each result:
+  //   m0  0-2 u_j . u_k + 1/3 (s in 4), 3 A_j (6)
+  //   m1  1 E (4), 2 A_k (7), 4 P (6)
+  //   m2  4 Q (6), 6 B_j (8), 7 B_k (9)
+  //   m3  6 T_j (8), 7 T_k (9), 8 G_j (10), 9 G_k (11)
+  //   m4  9 and 11 -B_j u_k + 1023, 10 and 12 F_j in x and y
+  //   m5  10 and 12 -B_k u_j + 1023, 11 and 13 F_k in x and y
+  //   m6  9 and 11 the same in z for j and k, 10 F_j and 12 F_k in z
+  // A force takes the carry-save pair of the cycle before from its own
+  // multiplier as two addends. A negated product x * -y is formed as x
+  // times ~y + 1, the increment entering the Booth coding of ~y.
+  // G = T - (B c >>> 16) is taken as (T << 16 | 65535) - B c >>> 16, and
+  // F = -(V >>> 10) as (1023 - V) >>> 10, so both round as the
+  // specification does.
+  localparam int MULTIPLIERS = 7;
+
+  logic [MULTIPLIERS-1:0] a_load;
+  logic signed [17:0]     a_next [MULTIPLIERS];
+  logic signed [17:0]     a_held [MULTIPLIERS];
+  logic [MULTIPLIERS-1:0] b_load;
+  logic signed [17:0]     b_next [MULTIPLIERS];
+  logic [MULTIPLIERS-1:0] b_increment;
+  logic [MULTIPLIERS-1:4] force_cycle;      // the operation adds the pair of the cycle before
+  logic signed [17:0]     s_next;
+  logic signed [17:0]     p_next;
+  logic signed [17:0]     q_next;
+  logic signed [17:0]     b_product_next;
+  logic signed [17:0]     g_next;
+  logic [36:0]            dot_addend [3];
+  logic [36:0]            dot_sum;
+  logic [36:0]            dot_carry;
+  logic [35:0]            addend0 [1:MULTIPLIERS-1];
+  logic [35:0]            addend1 [1:MULTIPLIERS-1];
+  logic [35:0]            addend2 [1:MULTIPLIERS-1];
+  logic [35:0]            mul_sum [1:MULTIPLIERS-1];
+  logic [35:0]            mul_carry [1:MULTIPLIERS-1];
+
+  // MULTIPLIER LOADS
+  // Both operands of every multiplier are loaded a cycle ahead of the
+  // operation, b already Booth-coded, so no select or coding lies on the
+  // path into the tree. A value made in that same cycle is taken from its
+  // final sum.
   always_comb begin
-    // cos theta terms, E and A_j
-    if (live[1]) begin
-      mul_a[0] = operands.j.uz;
-      mul_b[0] = operands.k.uz;
-    end else if (live[2]) begin
-      mul_a[0] = operands.j.e;
-      mul_b[0] = operands.k.e;
-    end else if (live[3]) begin
-      mul_a[0] = operands.j.de;
-      mul_b[0] = operands.k.e;
-    end else begin
-      mul_a[0] = operands.j.ux;
-      mul_b[0] = operands.k.ux;
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      a_next[m]      = '0;
+      b_next[m]      = '0;
+      b_increment[m] = 1'b0;
     end
 
-    // cos theta term and A_k
+    // u by axis, then de_j and e_k
+    a_load[0] = accept | live[0] | live[1] | live[2];
+    b_load[0] = a_load[0];
+    if (accept) begin
+      a_next[0] = issue_triplet.j.ux;
+      b_next[0] = issue_triplet.k.ux;
+    end else if (live[0]) begin
+      a_next[0] = operands.j.uy;
+      b_next[0] = operands.k.uy;
+    end else if (live[1]) begin
+      a_next[0] = operands.j.uz;
+      b_next[0] = operands.k.uz;
+    end else begin
+      a_next[0] = operands.j.de;
+      b_next[0] = operands.k.e;
+    end
+
+    // E, A_k, P
+    a_load[1] = live[0] | live[1] | live[3];
+    b_load[1] = live[0] | live[3];
+    if (live[0]) begin
+      a_next[1] = operands.k.e;
+      b_next[1] = operands.j.e;
+    end else if (live[1]) begin
+      a_next[1] = operands.k.de;
+    end else begin
+      a_next[1] = s_next;
+      b_next[1] = s_next;
+    end
+
+    // Q, B_j, B_k
+    a_load[2] = live[3] | live[5];
+    b_load[2] = live[3] | live[5] | live[6];
     if (live[3]) begin
-      mul_a[1] = operands.k.de;
-      mul_b[1] = operands.j.e;
+      a_next[2] = s_next;
+      b_next[2] = e_val;
+    end else if (live[5]) begin
+      a_next[2] = q_next;
+      b_next[2] = carry4_invr_j;
     end else begin
-      mul_a[1] = operands.j.uy;
-      mul_b[1] = operands.k.uy;
+      b_next[2] = carry4_invr_k;
     end
 
-    // Q, then P
-    mul_a[2] = s_val;
-    if (live[7]) begin
-      mul_b[2] = s_val;
+    // T_j, T_k, then -B c for G_j and G_k
+    a_load[3] = live[5] | live[7] | live[8];
+    b_load[3] = live[5] | live[6] | live[7];
+    if (live[5]) begin
+      a_next[3] = p_next;
+      b_next[3] = aj_val;
+    end else if (live[6]) begin
+      b_next[3] = ak_val;
     end else begin
-      mul_b[2] = e_val;
+      a_next[3]      = b_product_next;
+      b_next[3]      = ~c_val;
+      b_increment[3] = 1'b1;
     end
 
-    // B_j, B_k, T_j, T_k
-    if (live[11]) begin
-      mul_a[3] = q_val;
-      mul_b[3] = carry8_invr_k;
-    end else if (live[12]) begin
-      mul_a[3] = aj_late;
-      mul_b[3] = p_val;
-    end else if (live[13]) begin
-      mul_a[3] = ak_late;
-      mul_b[3] = p_val;
+    // B or G times -u by axis for the forces
+    a_load[4] = live[8] | live[9] | live[10] | live[11];
+    b_load[4] = a_load[4];
+    a_load[6] = a_load[4];
+    b_load[6] = live[8] | live[9] | live[11];
+    if (live[8]) begin
+      a_next[4] = bj_val;
+      b_next[4] = ~carry8_u_k[0];
+      a_next[6] = bj_val;
+      b_next[6] = ~carry8_u_k[2];
+    end else if (live[9]) begin
+      a_next[4] = g_next;
+      b_next[4] = ~carry8_u_j[0];
+      a_next[6] = g_next;
+      b_next[6] = ~carry8_u_j[2];
+    end else if (live[10]) begin
+      a_next[4] = bj_val;
+      b_next[4] = ~carry8_u_k[1];
+      a_next[6] = bk_val;
     end else begin
-      mul_a[3] = q_val;
-      mul_b[3] = carry8_invr_j;
+      a_next[4] = gj_val;
+      b_next[4] = ~carry8_u_j[1];
+      a_next[6] = gk_val;
+      b_next[6] = ~carry8_u_k[2];
     end
 
-    // B_j times c, then B_j times u_k
-    mul_a[4] = bj_val;
-    if (live[15]) begin
-      mul_b[4] = carry12_u_k[0];
-    end else if (live[16]) begin
-      mul_b[4] = carry16_u_k[1];
-    end else if (live[17]) begin
-      mul_b[4] = carry16_u_k[2];
+    a_load[5] = live[9] | live[10] | live[11] | live[12];
+    b_load[5] = a_load[5];
+    if (live[9]) begin
+      a_next[5] = bk_val;
+      b_next[5] = ~carry8_u_j[0];
+    end else if (live[10]) begin
+      a_next[5] = g_next;
+      b_next[5] = ~carry8_u_k[0];
+    end else if (live[11]) begin
+      a_next[5] = bk_val;
+      b_next[5] = ~carry8_u_j[1];
     end else begin
-      mul_b[4] = c_late;
+      a_next[5] = gk_val;
+      b_next[5] = ~carry12_uy_k;
     end
 
-    // B_k times c, then B_k times u_j
-    mul_a[5] = bk_val;
-    if (live[16]) begin
-      mul_b[5] = carry16_u_j[0];
-    end else if (live[17]) begin
-      mul_b[5] = carry16_u_j[1];
-    end else if (live[18]) begin
-      mul_b[5] = carry16_u_j[2];
-    end else begin
-      mul_b[5] = c_late;
-    end
-
-    // G_j times u_j
-    mul_a[6] = gj_val;
-    if (live[19]) begin
-      mul_b[6] = carry16_u_j[1];
-    end else if (live[20]) begin
-      mul_b[6] = carry20_u_j[2];
-    end else begin
-      mul_b[6] = carry16_u_j[0];
-    end
-
-    // G_k times u_k
-    mul_a[7] = gk_val;
-    if (live[20]) begin
-      mul_b[7] = carry20_u_k[1];
-    end else if (live[21]) begin
-      mul_b[7] = carry20_u_k[2];
-    end else begin
-      mul_b[7] = carry16_u_k[0];
+    for (int m = 4; m < MULTIPLIERS; m++) begin
+      b_increment[m] = 1'b1;
     end
   end
 
-  for (genvar m = 0; m < 8; m++) begin : g_mul
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      if (a_load[m]) begin
+        a_held[m] <= a_next[m];
+      end
+    end
+  end
+
+  assign force_cycle[4] = live[10] | live[12];
+  assign force_cycle[5] = live[11] | live[13];
+  assign force_cycle[6] = live[10] | live[12];
+
+  // ADDENDS
+  always_comb begin
+    dot_addend[0] = (live[1] | live[2]) ? dot_sum : '0;
+    dot_addend[1] = (live[1] | live[2]) ? dot_carry : '0;
+    dot_addend[2] = live[2] ? THIRD_ROW : '0;
+
+    for (int m = 1; m < MULTIPLIERS; m++) begin
+      addend0[m] = '0;
+      addend1[m] = '0;
+      addend2[m] = '0;
+    end
+    if (live[8]) begin
+      addend0[3] = {{2{tj_val[17]}}, tj_val, 16'hffff};
+    end
+    if (live[9]) begin
+      addend0[3] = {{2{tk_val[17]}}, tk_val, 16'hffff};
+    end
+    for (int m = 4; m < MULTIPLIERS; m++) begin
+      addend0[m] = force_cycle[m] ? mul_sum[m] : FORCE_ROUNDING;
+      addend1[m] = force_cycle[m] ? mul_carry[m] : '0;
+    end
+  end
+
+  // MULTIPLIERS
+  fc_mul18 #(
+    .WIDTH (37)
+  ) u_mul_dot (
+    .clk         (clk),
+    .b_load      (b_load[0]),
+    .b_next      (b_next[0]),
+    .b_increment (b_increment[0]),
+    .a           (a_held[0]),
+    .addend0     (dot_addend[0]),
+    .addend1     (dot_addend[1]),
+    .addend2     (dot_addend[2]),
+    .sum         (dot_sum),
+    .carry       (dot_carry)
+  );
+
+  for (genvar m = 1; m < MULTIPLIERS; m++) begin : g_mul
     fc_mul18 u_mul (
-      .clk     (clk),
-      .a       (mul_a[m]),
-      .b       (mul_b[m]),
-      .product (product[m])
+      .clk         (clk),
+      .b_load      (b_load[m]),
+      .b_next      (b_next[m]),
+      .b_increment (b_increment[m]),
+      .a           (a_held[m]),
+      .addend0     (addend0[m]),
+      .addend1     (addend1[m]),
+      .addend2     (addend2[m]),
+      .sum         (mul_sum[m]),
+      .carry       (mul_carry[m])
     );
   end
 
-  // COS THETA
-  logic signed [36:0] dot_pair;
-  logic signed [37:0] dot_sum;
-  logic signed [21:0] dot_scaled;
+  // FINAL SUMS
+  logic signed [36:0] dot_total;
+  logic signed [35:0] total [1:MULTIPLIERS-1];
+
+  assign dot_total = dot_sum + dot_carry;
+
+  for (genvar m = 1; m < MULTIPLIERS; m++) begin : g_total
+    assign total[m] = mul_sum[m] + mul_carry[m];
+  end
+
+  // COS THETA AND S
+  // The third was added in the tree, so s is the clamped sum and c is
+  // found from it a cycle later.
+  always_comb begin
+    if (dot_total >>> 16 > 37'sd131071) begin
+      s_next = 18'sd131071;
+    end else if (dot_total >>> 16 < 37'(S_FLOOR)) begin
+      s_next = S_FLOOR;
+    end else begin
+      s_next = 18'(dot_total >>> 16);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (live[3]) begin
-      dot_pair <= 37'(product[0]) + 37'(product[1]);
+      dot_high <= 22'(dot_total >>> 16);
+    end
+    if (live[5]) begin
+      c_val <= sat18(40'(dot_high) - 40'(ONE_THIRD));
+    end
+  end
+
+  // PRODUCTS
+  assign p_next         = sat18(40'(total[1] >>> 16));
+  assign q_next         = sat18(40'(total[2] >>> 15));
+  assign b_product_next = sat18(40'(total[2] >>> 16));
+  assign g_next         = sat18(40'(total[3] >>> 16));
+
+  always_ff @(posedge clk) begin
+    if (live[2]) begin
+      e_val <= sat18(40'(total[1] >>> 14));
+    end
+    if (live[3]) begin
+      ak_val <= sat18(40'(total[1] >>> 14));
     end
     if (live[4]) begin
-      dot_sum <= 38'(dot_pair) + 38'(product[0]);
+      aj_val <= sat18(40'(dot_total >>> 14));
     end
-  end
-
-  assign dot_scaled = 22'(dot_sum >>> 16);
-
-  // s is clamped from the unsaturated c so that both come out of one stage.
-  always_ff @(posedge clk) begin
-    if (live[5]) begin
-      c_val <= sat18(40'(dot_scaled));
-      s_val <= (dot_scaled < -22'sd131072) ? S_FLOOR : sat18(40'(dot_scaled) + 40'(ONE_THIRD));
+    if (live[7]) begin
+      bj_val <= b_product_next;
+      tj_val <= sat18(40'(total[3] >>> 16));
     end
-  end
-
-  // CUTOFF PRODUCTS
-  always_ff @(posedge clk) begin
-    if (live[5]) begin
-      e_val <= sat18(40'(product[0] >>> 14));
+    if (live[8]) begin
+      bk_val <= b_product_next;
+      tk_val <= sat18(40'(total[3] >>> 16));
     end
-    if (live[6]) begin
-      aj_val <= sat18(40'(product[0] >>> 14));
-      ak_val <= sat18(40'(product[1] >>> 14));
-    end
-    if (live[10]) begin
-      aj_late <= aj_val;
-      ak_late <= ak_val;
-    end
-  end
-
-  // Q AND PENALTY
-  always_ff @(posedge clk) begin
     if (live[9]) begin
-      q_val <= sat18(40'(product[2] >>> 15));
-      c_mid <= c_val;
+      gj_val <= g_next;
     end
     if (live[10]) begin
-      p_val <= sat18(40'(product[2] >>> 16));
-    end
-  end
-
-  // B AND T
-  always_ff @(posedge clk) begin
-    if (live[13]) begin
-      bj_val <= sat18(40'(product[3] >>> 16));
-      c_late <= c_mid;
-    end
-    if (live[14]) begin
-      bk_val <= sat18(40'(product[3] >>> 16));
-    end
-    if (live[15]) begin
-      tj_val <= sat18(40'(product[3] >>> 16));
-    end
-    if (live[16]) begin
-      tk_val <= sat18(40'(product[3] >>> 16));
-    end
-  end
-
-  // G
-  always_ff @(posedge clk) begin
-    if (live[17]) begin
-      gj_val <= sat18(40'(tj_val) - 40'(product[4] >>> 16));
-    end
-    if (live[18]) begin
-      gk_val <= sat18(40'(tk_val) - 40'(product[5] >>> 16));
+      gk_val <= g_next;
     end
   end
 
   // FORCES ON J AND K
-  // B times u comes out three cycles ahead of G times u for the same axis,
-  // so it waits in a delay line.
-  logic signed [35:0] bu_j_delay [3];
-  logic signed [35:0] bu_k_delay [3];
+  logic signed [FORCE_BITS-1:0] force_j [3];
+  logic signed [FORCE_BITS-1:0] force_k [3];
 
   always_ff @(posedge clk) begin
-    bu_j_delay <= '{product[4], bu_j_delay[0], bu_j_delay[1]};
-    bu_k_delay <= '{product[5], bu_k_delay[0], bu_k_delay[1]};
-  end
-
-  // -((a + b) >>> 10) is taken as (~a + ~b + 1025) >>> 10, one carry chain.
-  logic signed [37:0] fj_sum;
-  logic signed [37:0] fk_sum;
-  logic [31:0]        fj_axis;
-  logic [31:0]        fk_axis;
-
-  assign fj_sum  = 38'(~product[6]) + 38'(~bu_j_delay[2]) + 38'sd1025;
-  assign fk_sum  = 38'(~product[7]) + 38'(~bu_k_delay[2]) + 38'sd1025;
-  assign fj_axis = 32'(fj_sum >>> 10);
-  assign fk_axis = 32'(fk_sum >>> 10);
-
-  force_t force_j;
-  force_t force_k;
-
-  always_ff @(posedge clk) begin
-    if (live[21]) begin
-      force_j.fx <= fj_axis;
+    if (live[11]) begin
+      force_j[0] <= total[4][35:10];
+      force_j[2] <= total[6][35:10];
     end
-    if (live[22]) begin
-      force_j.fy <= fj_axis;
-      force_k.fx <= fk_axis;
+    if (live[12]) begin
+      force_k[0] <= total[5][35:10];
     end
-    if (live[23]) begin
-      force_j.fz <= fj_axis;
-      force_k.fy <= fk_axis;
+    if (live[13]) begin
+      force_j[1] <= total[4][35:10];
+      force_k[2] <= total[6][35:10];
     end
-    if (live[24]) begin
-      force_k.fz <= fk_axis;
+    if (live[14]) begin
+      force_k[1] <= total[5][35:10];
     end
   end
 
   // FORCE ON THE CENTER
+  logic signed [CENTER_BITS-1:0] center_axis [3];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       center_valid <= 1'b0;
     end else begin
-      center_valid <= live[25];
+      center_valid <= live[15];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (live[25]) begin
-      center_seq      <= carry24_seq;
-      center_force.fx <= ~force_j.fx + ~force_k.fx + 32'd2;
-      center_force.fy <= ~force_j.fy + ~force_k.fy + 32'd2;
-      center_force.fz <= ~force_j.fz + ~force_k.fz + 32'd2;
+    if (live[13]) begin
+      center_axis[0] <= ~CENTER_BITS'(force_j[0]) + ~CENTER_BITS'(force_k[0]) + CENTER_BITS'(2);
+    end
+    if (live[14]) begin
+      center_axis[2] <= ~CENTER_BITS'(force_j[2]) + ~CENTER_BITS'(force_k[2]) + CENTER_BITS'(2);
+    end
+    if (live[15]) begin
+      center_axis[1] <= ~CENTER_BITS'(force_j[1]) + ~CENTER_BITS'(force_k[1]) + CENTER_BITS'(2);
+      center_seq     <= carry12_seq;
     end
   end
 
-  // OUTPUT BUFFER
-  logic    update_push;
-  update_t push_update;
-  logic    buffer_full;
+  assign center_force.fx = 32'(center_axis[0]);
+  assign center_force.fy = 32'(center_axis[1]);
+  assign center_force.fz = 32'(center_axis[2]);
 
-  assign update_push = live[24] | live[25];
+  // OUTPUT BUFFER
+  // The head entry sits in its own register in front of the others, so the
+  // scatter sees a register and its late ready only enables loads.
+  logic                  update_push;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic [ENTRY_BITS-1:0] head_entry;
+  logic                  head_open;
+  logic                  store_push;
+  logic                  store_pop;
+  logic                  stored_valid;
+  logic [ENTRY_BITS-1:0] stored_entry;
+  logic                  store_full;
+
+  assign update_push = live[14] | live[15];
 
   always_comb begin
-    if (live[25]) begin
-      push_update = {carry24_slot_k, force_k};
+    if (live[15]) begin
+      push_entry = {carry12_slot_k, force_k[2], force_k[1], force_k[0]};
     end else begin
-      push_update = {carry24_slot_j, force_j};
+      push_entry = {carry12_slot_j, force_j[2], force_j[1], force_j[0]};
+    end
+  end
+
+  assign update_pop = update_valid & update_ready;
+  assign head_open  = ~update_valid | update_ready;
+  assign store_pop  = head_open & stored_valid;
+  assign store_push = update_push & (stored_valid | ~head_open);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else if (head_open) begin
+      update_valid <= stored_valid | update_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_open) begin
+      head_entry <= stored_valid ? stored_entry : push_entry;
     end
   end
 
   fc_update_fifo #(
-    .DEPTH (BUFFER_DEPTH)
+    .DEPTH (BUFFER_DEPTH - 1),
+    .WIDTH (ENTRY_BITS)
   ) u_buffer (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (update_push),
-    .push_update (push_update),
-    .pop         (update_pop),
-    .head        (update),
-    .not_empty   (update_valid),
-    .full        (buffer_full)
+    .push        (store_push),
+    .push_update (push_entry),
+    .pop         (store_pop),
+    .head        (stored_entry),
+    .not_empty   (stored_valid),
+    .full        (store_full)
   );
 
+  assign update.slot     = head_entry[ENTRY_BITS-1 -: 9];
+  assign update.value.fz = 32'($signed(head_entry[3*FORCE_BITS-1:2*FORCE_BITS]));
+  assign update.value.fy = 32'($signed(head_entry[2*FORCE_BITS-1:FORCE_BITS]));
+  assign update.value.fx = 32'($signed(head_entry[FORCE_BITS-1:0]));
+
   // A push never meets a full buffer, because every push was reserved at issue.
+  // The check starts after the first reset, since the state before it is arbitrary.
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(update_push && buffer_full && !update_pop))
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b1 && reset_seen === 1'b1) begin
+      assert (!(store_push && store_full && !store_pop))
         else $error("lane output buffer overflow");
     end
   end

@@ -10,7 +10,7 @@ module fc_pair
   input  logic              fifo_empty,
   input  logic              head_marker,
   input  logic [8:0]        head_slot,
-  input  logic [2:0][17:0]  head_dt,
+  input  logic [2:0][16:0]  head_dt,       // kept neighbors need 17 bits
   input  logic [21:0]       head_r2,       // kept count in [3:0] of a marker
   output logic              fifo_pop,
 
@@ -83,17 +83,18 @@ module fc_pair
   end
 
   // ENTRY TAGS THROUGH THE PIPELINE
+  // Each field is carried only to the last stage that reads it.
   typedef struct packed {
     logic            marker;
     logic [1:0]      seq;
     logic [3:0]      index;      // staging entry, or kept count of a marker
     logic [8:0]      slot;
-    logic [2:0][17:0] dt;
-    logic [13:0]     fraction;
   } pair_tag_t;
 
-  logic [DEPTH:1]            valid;
-  pair_tag_t [DEPTH:1]       tag;
+  logic [DEPTH:1]             valid;
+  pair_tag_t [DEPTH:1]        tag;
+  logic [6:1][2:0][16:0]      dt;
+  logic [2:1][13:0]           fraction;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -103,13 +104,13 @@ module fc_pair
   end
 
   always_ff @(posedge clk) begin
-    tag[1].marker   <= head_marker;
-    tag[1].seq      <= seq;
-    tag[1].index    <= head_marker ? head_r2[3:0] : index;
-    tag[1].slot     <= head_slot;
-    tag[1].dt       <= head_dt;
-    tag[1].fraction <= head_r2[13:0];
-    tag[DEPTH:2]    <= tag[DEPTH-1:1];
+    tag[1].marker <= head_marker;
+    tag[1].seq    <= seq;
+    tag[1].index  <= head_marker ? head_r2[3:0] : index;
+    tag[1].slot   <= head_slot;
+    tag[DEPTH:2]  <= tag[DEPTH-1:1];
+    dt            <= {dt[5:1], head_dt};
+    fraction      <= {fraction[1], head_r2[13:0]};
   end
 
   // TABLE WORDS
@@ -132,7 +133,7 @@ module fc_pair
     .clk      (clk),
     .value    (table0_word[31:0]),
     .slope    (table0_word[63:32]),
-    .fraction (tag[2].fraction),
+    .fraction (fraction[2]),
     .result   (inverse_r)
   );
 
@@ -140,7 +141,7 @@ module fc_pair
     .clk      (clk),
     .value    (table0_word[95:64]),
     .slope    (table0_word[127:96]),
-    .fraction (tag[2].fraction),
+    .fraction (fraction[2]),
     .result   (cutoff_term)
   );
 
@@ -148,7 +149,7 @@ module fc_pair
     .clk      (clk),
     .value    (table1_word[31:0]),
     .slope    (table1_word[63:32]),
-    .fraction (tag[2].fraction),
+    .fraction (fraction[2]),
     .result   (cutoff_slope)
   );
 
@@ -156,58 +157,57 @@ module fc_pair
     .clk      (clk),
     .value    (table1_word[95:64]),
     .slope    (table1_word[127:96]),
-    .fraction (tag[2].fraction),
+    .fraction (fraction[2]),
     .result   (pair_force_over_r)
   );
 
   // STAGE 6: OPERAND WIDTHS AND TWO-BODY PARTIAL PRODUCTS
-  // The 32 x 18 force product is split on dt into a signed 3-bit chunk and three unsigned 5-bit chunks.
-  logic [17:0]             invr18;
+  // The 32 x 17 force product is split on dt into a signed 2-bit chunk and three unsigned 5-bit chunks.
+  // Only the low 46 bits of each product reach the result, so the chunks are kept at that width.
   logic [2:0][17:0]        invr18_axis;   // one copy an axis
   logic [17:0]             e18;
   logic [17:0]             de18;
-  logic [2:0][34:0]        force_17_15;
-  logic [2:0][36:0]        force_14_10;
+  logic [2:0][30:0]        force_16_15;
+  logic [2:0][35:0]        force_14_10;
   logic [2:0][36:0]        force_9_5;
   logic [2:0][36:0]        force_4_0;
 
   always_ff @(posedge clk) begin
-    invr18 <= saturate18($signed(inverse_r) >>> 4);
     for (int a = 0; a < 3; a++)
       invr18_axis[a] <= saturate18($signed(inverse_r) >>> 4);
     e18    <= saturate18($signed(cutoff_term) >>> 6);
     de18   <= saturate18($signed(cutoff_slope) >>> 6);
     for (int a = 0; a < 3; a++) begin
-      force_17_15[a] <= $signed(pair_force_over_r) * $signed(tag[5].dt[a][17:15]);
-      force_14_10[a] <= $signed(pair_force_over_r) * $signed({1'b0, tag[5].dt[a][14:10]});
-      force_9_5[a]   <= $signed(pair_force_over_r) * $signed({1'b0, tag[5].dt[a][9:5]});
-      force_4_0[a]   <= $signed(pair_force_over_r) * $signed({1'b0, tag[5].dt[a][4:0]});
+      force_16_15[a] <= $signed(pair_force_over_r) * $signed(dt[5][a][16:15]);
+      force_14_10[a] <= $signed(pair_force_over_r) * $signed({1'b0, dt[5][a][14:10]});
+      force_9_5[a]   <= $signed(pair_force_over_r) * $signed({1'b0, dt[5][a][9:5]});
+      force_4_0[a]   <= $signed(pair_force_over_r) * $signed({1'b0, dt[5][a][4:0]});
     end
   end
 
   // STAGE 7: UNIT VECTOR PARTIAL PRODUCTS AND TWO-BODY FORCE
-  // The 18 x 18 unit vector product is split on invr18 into a signed and two unsigned 6-bit chunks.
+  // The 17 x 18 unit vector product is split on invr18 into a signed and two unsigned 6-bit chunks.
   // Each axis multiplies by its own copy of invr18, which keeps the fanout of the chunk encoding
   // inside one multiplier; synthesis must keep the copies apart.
   logic [17:0]             invr18_held;
   logic [17:0]             e18_held;
   logic [17:0]             de18_held;
-  logic [2:0][23:0]        unit_17_12;
-  logic [2:0][24:0]        unit_11_6;
-  logic [2:0][24:0]        unit_5_0;
+  logic [2:0][22:0]        unit_17_12;
+  logic [2:0][23:0]        unit_11_6;
+  logic [2:0][23:0]        unit_5_0;
   logic [2:0][31:0]        pair_force;
 
   always_ff @(posedge clk) begin
-    invr18_held <= invr18;
+    invr18_held <= invr18_axis[0];
     e18_held    <= e18;
     de18_held   <= de18;
     for (int a = 0; a < 3; a++) begin
       logic [45:0] product;
-      unit_17_12[a] <= $signed(tag[6].dt[a]) * $signed(invr18_axis[a][17:12]);
-      unit_11_6[a]  <= $signed(tag[6].dt[a]) * $signed({1'b0, invr18_axis[a][11:6]});
-      unit_5_0[a]   <= $signed(tag[6].dt[a]) * $signed({1'b0, invr18_axis[a][5:0]});
-      product        = {force_17_15[a][30:0], 15'b0}
-                     + {force_14_10[a][35:0], 10'b0}
+      unit_17_12[a] <= $signed(dt[6][a]) * $signed(invr18_axis[a][17:12]);
+      unit_11_6[a]  <= $signed(dt[6][a]) * $signed({1'b0, invr18_axis[a][11:6]});
+      unit_5_0[a]   <= $signed(dt[6][a]) * $signed({1'b0, invr18_axis[a][5:0]});
+      product        = {force_16_15[a], 15'b0}
+                     + {force_14_10[a], 10'b0}
                      + {{4{force_9_5[a][36]}}, force_9_5[a], 5'b0}
                      + {{9{force_4_0[a][36]}}, force_4_0[a]};
       pair_force[a] <= product[45:14];
@@ -220,9 +220,9 @@ module fc_pair
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic [35:0] product;
-      product = {unit_17_12[a], 12'b0}
-              + {{5{unit_11_6[a][24]}}, unit_11_6[a], 6'b0}
-              + {{11{unit_5_0[a][24]}}, unit_5_0[a]};
+      product = {unit_17_12[a][22], unit_17_12[a], 12'b0}
+              + {{6{unit_11_6[a][23]}}, unit_11_6[a], 6'b0}
+              + {{12{unit_5_0[a][23]}}, unit_5_0[a]};
       unit[a] = saturate18(32'($signed(product[35:14])));
     end
   end

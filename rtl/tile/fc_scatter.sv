@@ -2,8 +2,7 @@
 module fc_scatter
   import fc_pkg::*;
 #(
-  parameter int LANES       = 2,
-  parameter int QUEUE_DEPTH = 2
+  parameter int LANES = 2
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -38,34 +37,18 @@ module fc_scatter
   localparam int SOURCES    = LANES + 1;       // the retire is the last source
   localparam int GRANT_BITS = $clog2(SOURCES);
 
-  // SOURCE QUEUES
-  logic [SOURCES-1:0] source_push;
-  update_t [SOURCES-1:0] source_in;
-  logic [SOURCES-1:0] source_pop;
+  // SOURCES
+  // Every source holds its request until it is taken: a lane's own output
+  // buffer and the center ring's retire register are its queue, so their
+  // heads are served directly and ready is the grant.
   update_t [SOURCES-1:0] source_head;
-  logic [SOURCES-1:0] source_waiting;
-  logic [SOURCES-1:0] source_full;
+  logic [SOURCES-1:0]    source_waiting;
+  logic [SOURCES-1:0]    source_pop;
 
-  assign source_push = {retire_valid & retire_ready, lane_valid & lane_ready};
-  assign source_in   = {retire_update, lane_update};
-
-  for (genvar s = 0; s < SOURCES; s++) begin : g_queue
-    fc_update_fifo #(
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .push        (source_push[s]),
-      .push_update (source_in[s]),
-      .pop         (source_pop[s]),
-      .head        (source_head[s]),
-      .not_empty   (source_waiting[s]),
-      .full        (source_full[s])
-    );
-  end
-
-  assign lane_ready   = ~source_full[LANES-1:0];
-  assign retire_ready = ~source_full[LANES];
+  assign source_head    = {retire_update, lane_update};
+  assign source_waiting = {retire_valid, lane_valid};
+  assign lane_ready     = source_pop[LANES-1:0];
+  assign retire_ready   = source_pop[LANES];
 
   // PORT REQUESTS
   // A position write clears the accumulators of its one or two records. The
@@ -92,6 +75,13 @@ module fc_scatter
   logic [3:0]        read_valid;
   logic [3:0][127:0] read_record;
   logic [3:0]        bank_busy;
+
+  logic              reset_seen;        // for the assertion below only
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic                     port_clear_low;
@@ -168,9 +158,10 @@ module fc_scatter
       end
     end
 
-    // A readout and a write of one bank in one cycle must be to one slot.
+    // A readout and a write of one bank in one cycle must be to one slot; the check starts
+    // after the first reset, since the state before it is arbitrary.
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n === 1'b1 && reset_seen === 1'b1) begin
         assert (!(port_read && port_write && fo_slot != (port_add ? wr_addr : port_clear_low ? slot_low : slot_high)))
           else $error("port readout and write to different slots of bank %0d", b);
       end

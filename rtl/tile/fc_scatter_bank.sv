@@ -18,12 +18,13 @@ module fc_scatter_bank (
   output logic         busy
 );
 
-  // Stage A reads the macros, B registers their output, C forms the new
-  // record and D writes it. A record still on its way to the macros is
-  // taken from D, E or F instead, newest first: the read in A misses the
-  // writes of the three requests ahead of it, since a read and a write of
-  // one address in one cycle return the old word. A readout is an add of
-  // zero and writes its record back, so it returns the record from D.
+  // Stage A reads the macros, B waits for them, C forms the new record and
+  // D writes it. The read in A misses the writes of the three requests
+  // ahead of it, since a read and a write of one address in one cycle
+  // return the old word. The two oldest of them are taken from D or E as
+  // the macro word is registered, in the one gate level the macro output
+  // allows, and the newest from D in C. A readout is an add of zero and
+  // writes its record back, so it returns the record from D.
 
   // STAGE A
   logic         a_valid;
@@ -88,10 +89,7 @@ module fc_scatter_bank (
   logic [95:0]  b_operand;
   logic         c_valid;
   logic [6:0]   c_addr;
-  logic         e_write;
-  logic [6:0]   e_addr;
   logic [127:0] e_record;
-  logic [127:0] f_record;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,16 +108,17 @@ module fc_scatter_bank (
   end
 
   // FORWARDING MATCHES
-  // Compared one stage early, against the requests that will sit in D, E
-  // and F when this one reaches C.
+  // Each is compared one stage ahead of its use and registered one-hot.
+  logic b_take_d;
+  logic b_take_e;
+  logic b_take_macro;
   logic c_from_d;
-  logic c_from_e;
-  logic c_from_f;
 
   always_ff @(posedge clk) begin
-    c_from_d <= c_valid & (c_addr == b_addr);
-    c_from_e <= d_write & (d_addr == b_addr);
-    c_from_f <= e_write & (e_addr == b_addr);
+    b_take_d     <= c_valid & (c_addr == a_addr);
+    b_take_e     <= d_write & (d_addr == a_addr) & ~(c_valid & (c_addr == a_addr));
+    b_take_macro <= ~(c_valid & (c_addr == a_addr)) & ~(d_write & (d_addr == a_addr));
+    c_from_d     <= c_valid & (c_addr == b_addr);
   end
 
   // STAGE C
@@ -142,23 +141,15 @@ module fc_scatter_bank (
     c_clear   <= b_clear;
     c_addr    <= b_addr;
     c_operand <= b_operand;
-    c_stored  <= {high_read, low_read};
+    c_stored  <= ({128{b_take_d}} & d_record)
+               | ({128{b_take_e}} & e_record)
+               | ({128{b_take_macro}} & {high_read, low_read});
   end
 
   logic [127:0] c_old;
   logic [127:0] c_new;
 
-  always_comb begin
-    if (c_from_d) begin
-      c_old = d_record;
-    end else if (c_from_e) begin
-      c_old = e_record;
-    end else if (c_from_f) begin
-      c_old = f_record;
-    end else begin
-      c_old = c_stored;
-    end
-  end
+  assign c_old = c_from_d ? d_record : c_stored;
 
   always_comb begin
     if (c_clear) begin
@@ -189,19 +180,9 @@ module fc_scatter_bank (
 
   assign read_record = d_record;
 
-  // RECENT WRITES
+  // LAST WRITE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      e_write <= 1'b0;
-    end else begin
-      e_write <= d_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    e_addr   <= d_addr;
     e_record <= d_record;
-    f_record <= e_record;
   end
 
   assign busy = a_valid | b_valid | c_valid | d_write;

@@ -2,18 +2,19 @@
 module fc_update_fifo
   import fc_pkg::*;
 #(
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int WIDTH = $bits(update_t)
 ) (
-  input  logic    clk,
-  input  logic    rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  input  logic    push,
-  input  update_t push_update,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_update,
 
-  input  logic    pop,
-  output update_t head,
-  output logic    not_empty,
-  output logic    full
+  input  logic             pop,
+  output logic [WIDTH-1:0] head,
+  output logic             not_empty,
+  output logic             full
 );
 
   localparam int PTR_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -43,7 +44,7 @@ module fc_update_fifo
   assign full      = (fill == (PTR_BITS+1)'(DEPTH));
 
   // STORAGE
-  update_t entries [DEPTH];
+  logic [WIDTH-1:0] entries [DEPTH];
 
   always_ff @(posedge clk) begin
     if (push) begin

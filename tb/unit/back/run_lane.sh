@@ -1,13 +1,11 @@
 #!/bin/bash
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
-out=${OUT:-build/back/lane}
+out=${OUT:-${BUILD:-build/back}/lane}
 tile=${TILE_RTL:-rtl/tile}
 mkdir -p "$out"
-# The record member named force is a keyword; build from a copy with it renamed.
-sed 's/force_t     force;/force_t     value;/' rtl/lib/fc_pkg.sv > build/back/fc_pkg.sv
 verilator --binary --timing -j 4 -Wno-fatal --top-module tb_fc_lane -Mdir "$out" -o sim \
-  build/back/fc_pkg.sv "$tile"/fc_mul18.sv "$tile"/fc_update_fifo.sv "$tile"/fc_lane.sv \
+  rtl/lib/fc_pkg.sv "$tile"/fc_mul18.sv "$tile"/fc_update_fifo.sv "$tile"/fc_lane.sv \
   tb/unit/back/tb_fc_lane.sv > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 "$out/sim" "+seed=${1:-1}" | tee "$out/run.log"
 grep -q '^1 passed, 0 failed' "$out/run.log"

@@ -2,7 +2,7 @@
 # Each mutant must make its unit testbench fail.
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-root=build/back/mutants
+root=${BUILD:-build/back}/mutants
 failures=0
 
 mutant() {
@@ -25,12 +25,16 @@ mutant() {
   fi
 }
 
-mutant forward_f run_scatter.sh fc_scatter_bank.sv 's/c_from_f <= e_write & (e_addr == b_addr);/c_from_f <= 1'"'"'b0;/'
-mutant forward_order run_scatter.sh fc_scatter_bank.sv 's/if (c_from_d) begin/if (c_from_d \&\& !c_from_e) begin/'
+mutant forward_e run_scatter.sh fc_scatter_bank.sv 's/b_take_e     <= d_write .*/b_take_e     <= 1'"'"'b0;/'
+mutant forward_order run_scatter.sh fc_scatter_bank.sv 's/ \& ~(c_valid \& (c_addr == a_addr));/;/'
+mutant forward_d run_scatter.sh fc_scatter_bank.sv 's/assign c_old = c_from_d ? d_record : c_stored;/assign c_old = c_stored;/'
 mutant readout_adds run_scatter.sh fc_scatter.sv "0,/request_operand\[b\] = '0;/s//request_operand[b] = wr_data[95:0];/"
-mutant s_floor run_lane.sh fc_lane.sv 's/(dot_scaled < -22'"'"'sd131072) ? S_FLOOR : //'
+mutant s_floor run_lane.sh fc_lane.sv 's/s_next = S_FLOOR;/s_next = -18'"'"'sd131072;/'
+mutant g_rounding run_lane.sh fc_lane.sv '0,/tj_val, 16'"'"'hffff}/s//tj_val, 16'"'"'h0000}/'
+mutant f_rounding run_lane.sh fc_lane.sv 's/FORCE_ROUNDING = 36'"'"'d1023;/FORCE_ROUNDING = 36'"'"'d0;/'
+mutant booth_sign run_lane.sh fc_mul18.sv 's/row\[0\]\[20\] = ~digit_row\[0\]\[18\];/row[0][20] = digit_row[0][18];/'
 mutant interval run_lane.sh fc_lane.sv 's/~accept \& ~live\[0\] \& ~live\[1\]/~accept \& ~live[0]/'
-mutant credits run_lane.sh fc_lane.sv 's/(credits_next >= CREDIT_BITS'"'"'(2))/(credits_next >= CREDIT_BITS'"'"'(1))/'
+mutant credits run_lane.sh fc_lane.sv 's/(credits_issued >= CREDIT_BITS'"'"'(2))/(credits_issued >= CREDIT_BITS'"'"'(1))/'
 
 echo "$failures mutants not caught"
 [ "$failures" -eq 0 ]

@@ -2,7 +2,7 @@
 module tb_fc_lane;
   import fc_pkg::*;
 
-  localparam int LATENCY = 27;                 // accept edge to the edge that takes the center force
+  localparam int LATENCY = 17;                 // accept edge to the edge that takes the center force
 
   logic     clk = 1'b0;
   logic     rst_n = 1'b0;

@@ -65,10 +65,6 @@
   "bench": {
     "top": "tb_cluster",
     "files": [
-      "tb/macros/ICGx2_ASAP7_75t_R.v",
-      "tb/macros/fakeram_256x128.v",
-      "tb/macros/fakeram_256x64.v",
-      "tb/macros/fakeregfile_128x64.v",
       "tb/tb_cluster.sv"
     ],
     "inc": [],

@@ -53,10 +53,6 @@
       "rtl/spine/fc_reset_ctrl.sv",
       "rtl/spine/fc_sequencer.sv",
       "rtl/spine/fc_spine_port.sv",
-      "tb/macros/ICGx2_ASAP7_75t_R.v",
-      "tb/macros/fakeram_256x128.v",
-      "tb/macros/fakeram_256x64.v",
-      "tb/macros/fakeregfile_128x64.v",
       "tb/tb_cluster.sv"
     ],
     "inc": [],

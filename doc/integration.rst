@@ -1,6 +1,72 @@
 Nightjar-FC integration notes
 =============================
 
+These notes give what chip integration needs beyond the ports and registers
+of the interface notes: the block's edges, clocks, resets, supplies, scan
+chains, hand-off views, and the tile's port budgets.
+
+Placement on the chip
+---------------------
+
+The cluster is a rectangle about 1.3 times as tall as wide. The flit links
+(``rx_*``, ``tx_*``) and ``clk`` are on the south edge, where the mesh router
+abuts the cluster. APB (``apb_*``, ``pclk``, ``presetn``) and the step
+handshake (``step_*``) are on the north edge. Scan ports share the north edge.
+Signals use M1 to M7 inside the cluster, so the chip routes over it on M8 and
+above only where it leaves the supply straps clear.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - what the chip provides
+   * - ``clk``
+     - the HBM3 controller clock, 1.4 GHz, delivered to the south pin; the
+       cluster's own tree starts there
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - asynchronous assertion and release, synchronized inside. The router's
+       end of both links must be reset with it and hold no credits while it is
+       low
+   * - ``presetn``
+     - asynchronous assertion, synchronized inside
+   * - ``scan_en``
+     - 0 in functional mode, 1 in shift; both clocks run at 100 MHz in shift
+
+After ``rst_n`` ends, the cluster returns eight inbound credits once its
+tiles have left reset, so the router must not send before the first credit.
+At reset the router must end an outbound packet that the reset cut short.
+
+Supplies
+--------
+
+The top's supply pins are its M8 straps (``VDD`` and ``VSS``), fed at their
+crossings with the chip's M9 straps, which we assume at a 40 um pitch. The
+specification gives 3% static IR drop per rail in all, shared as 2% in the top
+grid and 1% inside each tile.
+
+Scan
+----
+
+The cluster has ``CLUSTER_CHAINS`` = 54 chains: twelve for each tile in tile
+order (bits 0 to 11 for ``u_tile_sw``, then ``u_tile_se``, ``u_tile_nw`` and
+``u_tile_ne``), then five ``clk`` chains of the spine, then the spine's
+``pclk`` chain in the last bit. ASAP7's scan flop has only an inverting
+output, so a chain inverts its data at every flop. The chain lengths are
+reported by the flow for each build.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off set into ``build/views/``: the cluster GDS,
+the tile's LEF abstract and Liberty views at the slow, typical and fast
+corners, the final netlists of both levels, SPEF of both levels per corner,
+the SDC of each mode, and the pin placement (the top's DEF pins).
+
 Tile port budgets
 -----------------
 

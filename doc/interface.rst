@@ -119,7 +119,8 @@ Cluster ports
      - in, out
      - ``CLUSTER_CHAINS``
      - ``clk``, ``pclk``
-     - scan chains: four tiles' chains, then the spine's; the last is the ``pclk`` chain
+     - scan chains: four tiles' chains, then the spine's; the last is the ``pclk``
+       chain. ``scan_out`` is defined only while ``scan_en`` is 1
 
 Inbound link
 ------------

@@ -7,13 +7,7 @@ def = "build/cluster/7_finish.def"
 gds = "build/cluster/7_finish.gds"
 
 # PORT BUDGETS
-# Scan ports, and the functional ports while the chains shift; the specification's limits give the rest.
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.290]
-output_ns = [0.0, 0.290]
-
+# Scan ports in shift, and the functional ports while the chains shift; the specification's limits give the rest.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]

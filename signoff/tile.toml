@@ -18,12 +18,6 @@ output_ns = [0.0, 0.110]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.180]
-output_ns = [0.0, 0.110]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -2,7 +2,7 @@
 # LVT buffers only, so the tree sees one threshold voltage at every corner.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set hold_margin 6
+set hold_margin 10
 
 # PIN LOCATION
 proc iterm_location {iterm} {

@@ -5,9 +5,18 @@ global_placement -timing_driven -routability_driven -density 0.68
 set reports [report_stage 4_place]
 stitch_scan_chains $reports/scan_chains.txt
 
+# PORT BUFFERS
+# Every port that switches gets its own buffer, so no port pin meets logic directly.
+buffer_ports -inputs -outputs
+
 # REPAIR AT THE SLOW CORNER
+# The scan enable is constant under the functional constraints, so the repair would
+# leave its tree unbuilt; it is released for repair_design alone, which buffers it
+# to the slew limit that shift mode needs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

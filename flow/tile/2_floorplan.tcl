@@ -125,20 +125,24 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # PINS
 # All pins on the west edge, on M4 and M6 in turn, grouped by port in the order of
-# the data flow from south to north, with clk at the middle of the edge.
-set pin_pitch 0.192                     ;# four M4 tracks, three M6 tracks
+# the data flow from south to north, with clk at the middle of the edge. The static
+# configuration goes to the north end, so both halves of the edge hold about as
+# many pins.
+# Pins spread over most of the edge, so that the spine's wiring to each tile row
+# is not crowded into one band (the denser pitch of 0.192 um overflowed M3 there).
+set pin_pitch 0.384                     ;# eight M4 tracks, six M6 tracks
 proc ports_like {pattern} {
   set names [lmap port [get_ports $pattern] {get_name $port}]
   lsort -dictionary $names
 }
 set south {}
-foreach pattern {scan_en scan_in* cfg_box_x* cfg_box_y* cfg_box_z* cfg_cutoff2* \
-                 wr_valid wr_kind* wr_addr* wr_mask* wr_data*} {
+foreach pattern {scan_en scan_in* wr_valid wr_kind* wr_addr* wr_mask* wr_data*} {
   lappend south {*}[ports_like $pattern]
 }
 set north {}
 foreach pattern {rst_n ctl_start ctl_busy ctl_overflow ctl_triplets* \
-                 fo_valid fo_slot* fo_rvalid fo_rdata* scan_out*} {
+                 fo_valid fo_slot* fo_rvalid fo_rdata* scan_out* \
+                 cfg_box_x* cfg_box_y* cfg_box_z* cfg_cutoff2*} {
   lappend north {*}[ports_like $pattern]
 }
 set placed [expr {[llength $south] + [llength $north] + 1}]

@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow at full size. Times are in ps at the slow
 corner (setup) and at the fast corner (hold), from the flow's own reports
-after the stage named. Overflow is global routing's, DRC the router's
+after the stage named (the last stage reached, unless the row says
+otherwise). Overflow is global routing's, DRC the router's
 violation count after detailed routing, and area the cell area with the
 utilization of the core (macros counted).
 
@@ -70,5 +71,45 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,441 (88%)
+   * - 06
+     - 5bd7c33
+     - tile
+     - 7_finish
+     - +9.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 26,000 (60%)
+   * - 07
+     - 5bd7c33
+     - cluster
+     - global route failed
+     - -57.8 at 5_cts
+     - -117
+     - +7.8
+     - 2,821
+     -
+     -
+   * - 08
+     - 4ceef15
+     - tile
+     - 7_finish
+     - +13.7
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 26,886 (62%)
+   * - 09
+     - 4ceef15
+     - cluster
+     - 7_finish
+     - -4.0
+     - -4.0
+     - +1.7
+     - 0
+     - 0
+     - 181,507 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -16,3 +16,9 @@ read_def $build/$latest.def
 
 save_image -resolution 0.1 $build/reports/$latest.png
 puts "image: $build/reports/$latest.png"
+
+# A small picture without the supply grid, for the documents.
+set um_per_pixel [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 600.0}]
+save_image -resolution $um_per_pixel -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build/reports/${latest}_signals.png
+puts "image: $build/reports/${latest}_signals.png"

@@ -46,11 +46,10 @@ module fc_sequencer (
   logic [31:0] triplet_acc;
 
   // PIN REGISTERS
+  // The pin register has no reset, so nothing but the pin's own buffer lies in the
+  // 300 ps that the handshake's input budget leaves; the state machine ignores it in reset.
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      start_in <= 1'b0;
-    else
-      start_in <= step_start;
+    start_in <= step_start;
   end
 
   // STATE

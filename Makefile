@@ -104,9 +104,55 @@ equiv: $(LEVELS:%=equiv-%)
 $(LEVELS:%=equiv-%): equiv-%: build/%/synth/netlist.v
 	$(call equivalence,$*,$(call last_netlist,$*),$(RTL_$*))
 
+# OWN CHECKS
+# The project's scripts for what the sign-off command does not measure. Flat timing
+# reads the netlists and parasitics that the sign-off runs write.
+CHECKS := build/checks
+FINAL_tile := build/tile/7_finish.v
+FINAL_cluster := build/cluster/7_finish.v
+SIGNED_tile := build/signoff/tile
+SIGNED_cluster := build/signoff/cluster
+.PHONY: checks flat-timing idle-power $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%)
+
+checks: $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%) check-floorplan flat-timing idle-power
+
+scan-tile: tile
+	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(FINAL_tile) --top fc_tile --clock clk \
+	  --work $(CHECKS)/scan_tile
+scan-cluster: cluster
+	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(FINAL_cluster) $(FINAL_tile) --top fc_cluster \
+	  --clock clk --clock pclk --work $(CHECKS)/scan_cluster
+
+reset-tile: tile-synth
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile --rtl --work $(CHECKS)/reset_rtl_tile
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile build/tile/synth/netlist.v \
+	  --work $(CHECKS)/reset_gates_tile
+reset-cluster: tile-synth cluster-synth
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster --rtl --work $(CHECKS)/reset_rtl_cluster
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster build/cluster/synth/netlist.v \
+	  build/tile/synth/netlist.v --work $(CHECKS)/reset_gates_cluster
+
+$(LEVELS:%=slvt-%): slvt-%: %
+	python3 scripts/check_cells.py $(FINAL_$*) --lib-dir $(LIB_DIR)
+
+flat-timing:
+	STA="$(PNR)" scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_cluster)/layout/final.v \
+	  $(SIGNED_tile)/layout/final.v $(SIGNED_cluster)/parasitics/CORNER.spef \
+	  $(SIGNED_tile)/parasitics/CORNER.spef doc/integration.rst
+
+# The idle check needs the workload's activity on the final netlists of both levels.
+idle-power: $(CHECKS)/power/workload.vcd
+	STA="$(STA)" python3 scripts/check_idle_power.py $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v \
+	  --vcd $(CHECKS)/power/workload.vcd --log $(CHECKS)/power/workload.log --scope tb_cluster/dut \
+	  --sdc constraints/cluster_func.sdc --work $(CHECKS)/power
+# No step of the flow writes that activity yet: a dump of the whole gate-level workload
+# run is too large to keep, so the check fails here until a windowed dump exists.
+$(CHECKS)/power/workload.vcd:
+	@echo "FAIL: no gate-level activity of the workload windows ($@)"; exit 1
+
 # SIGN-OFF
 # The tile signs off first, since the cluster's levels check reads its result.
-signoff: signoff-tile signoff-cluster
+signoff: signoff-tile signoff-cluster checks
 signoff-cluster: signoff-tile
 $(LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS)

@@ -52,17 +52,22 @@ told apart by ``tab`` in their instance path (``u_front.u_table0``).
 Outline
 ~~~~~~~
 
-The three tall columns (tables, lists, coordinates) each stack 168 um of macros,
-and a row needs at least 14 um beside a macro to get a tap, so the core must be at
-least 196 um tall. We keep the plan's outline. The die is 150.012 by 210.060 um,
-2,738 sites by 770 rows inside a margin of four rows (1.08 um). The core is 30,738
-um2, of which 20,064 um2 are free of macros.
+The three tall columns (tables, lists, coordinates) each stack about 169 um of
+macros, and a row needs at least 14 um beside a macro to get a tap, so the core
+must be at least 198 um tall. The plan's outline of 150 by 210 um met that and
+was sized for 9,200 um2 of cells. The first synthesis of the whole tile gave
+16,214 um2 (run 01), and placement in the plan's outline stopped at 107% of the
+rows. At the plan's 63% with the macros counted, the core must hold
+(16,214 + 10,674) / 0.63 = 42,680 um2. We added 32 um to both sides. The die is
+181.98 by 241.92 um, 3,330 sites by 888 rows inside a margin of four rows
+(1.08 um). The core is 179.82 by 239.76 um, 43,114 um2, of which 32,440 um2 are
+free of macros.
 
-At 9,200 um2 of cells from the first synthesis the tile starts at 46% of the free
-area, or 65% with the macros counted as the plan counts them. Scan adds about 12%
-and the tree and repairs 8 to 24%, so the placed tile is expected at 56 to 64% of
-the free area. The check fails above 70%. A netlist much larger than the estimate
-needs a taller outline, and with it a taller cluster.
+The reduced RTL synthesized in run 08 to 85,338 cells and 13,262 um2, so the
+tile now starts at 56% with the macros counted (41% of the free area). Scan
+flops, taps, port buffers, the clock tree and repair bring the finished tile of
+run 08 to 16,212 um2 of cells, 50.0% of the free area and 62.4% with the
+macros, close to the plan's 63%. The check fails above 70% of the free area.
 
 Columns
 ~~~~~~~
@@ -88,45 +93,85 @@ From the pin edge (west in R0) eastward:
      - 44.93 to 53.29
      - four ``fakeregfile_128x64``, MY
    * - logic region
-     - 53.29 to 78.75
+     - 53.29 to 110.72
      - scatter, lanes, pair unit
    * - tables
-     - 78.75 to 95.47
+     - 110.72 to 127.44
      - two ``fakeram_256x128``, R0
    * - lists
-     - 95.47 to 112.19
+     - 127.44 to 144.16
      - four ``fakeram_256x64``, MY
    * - fetch channel
-     - 112.19 to 132.21
+     - 144.16 to 164.18
      - fetch datapath
    * - coordinates
-     - 132.21 to 148.93
+     - 164.18 to 180.90
      - two ``fakeram_256x128``, R0, flush with the core edge
 
 MY puts a macro's pins on its east edge. The accumulators face the scatter, the
 tables face the pair unit, and the lists and coordinates face each other across
 the fetch channel. Tables and lists stand back to back, since neither has pins on
 that side. The two macros of a bank sit side by side at the same height, in name
-order. The accumulator columns (y = 38.88 to 173.28 um) and the tall columns
-(21.6 to 189.6 um) are centered on the tile's middle, snapped to 2.16 um (rows and M4 tracks) in y and
+order. The 32 um of extra width all went to the logic region, which is 57.4 um
+wide against 25.5 um in the plan's outline. The accumulator columns (y = 54.00
+to 188.40 um) and the tall columns (36.72 to 206.35 um) are centred on the
+tile's middle (y = 120.96 um), snapped to 2.16 um (rows and M4 tracks) in y and
 0.432 um (sites and M5 tracks) in x.
+
+Stacked SRAMs of the tall columns stand two rows (0.54 um) apart, 0.53 to 0.58
+um after snapping, because abutting ones broke M4 spacing at the lowest pin of
+the upper macro. The register files of an accumulator column abut, and routed
+without a marker in run 08.
 
 Rows keep 2 um from every macro, so each band beside a macro holds at least 14 um
 of rows: the port band 15.06 um, the bank channel 14.42 um, the fetch channel
-16.0 um. Row pieces narrower than 14 um are dropped. Taps stand at most 25 um
-apart.
+16.02 um. Below and above the tall columns lie 33.6 and 32.5 um of rows. Row
+pieces narrower than 14 um are dropped. Taps stand at most 25 um apart.
 
 Pins
 ~~~~
 
-All 553 ports lie on the west edge, on M4 and M6 in turn, at a pitch of 0.192 um
-(four M4 tracks, three M6 tracks). ``clk`` is at the middle of the edge (y =
-105.03 um). Below it, from the middle downward, come the incoming writes in
-reverse order, so that reading from south to north they are ``scan_en``,
-``scan_in``, ``cfg_``, then ``wr_``. Above ``clk`` come ``rst_n``, ``ctl_``,
-``fo_`` and ``scan_out``. The pins span y = 28.8 to 134.8 um, beside the
-accumulator columns whose readout they carry. A mirrored tile keeps the same y
-order, so one pin plan serves all four tiles.
+All 557 ports lie on the west edge, on M4 and M6 in turn, at a pitch of 0.384
+um (eight M4 tracks, six M6 tracks), so pins on one layer are 0.768 um apart.
+``clk`` is at the middle of the edge (y = 120.97 um). Below it, from the middle
+downward, come the incoming writes in reverse order, so that reading from south
+to north they are ``scan_en``, ``scan_in``, then ``wr_``. Above ``clk`` come
+``rst_n``, ``ctl_``, ``fo_``, ``scan_out`` and the static ``cfg_`` pins at the
+north end, which leaves 284 pins below ``clk`` and 272 above. A mirrored tile
+keeps the same y order, so one pin plan serves all four tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - y (um)
+   * - ``scan_en``, ``scan_in``
+     - 13
+     - 11.92 to 16.52
+   * - ``wr_``
+     - 271
+     - 16.91 to 120.59
+   * - ``clk``
+     - 1
+     - 120.97
+   * - ``rst_n``, ``ctl_``
+     - 6
+     - 121.36 to 123.28
+   * - ``fo_``
+     - 139
+     - 123.66 to 176.66
+   * - ``scan_out``
+     - 12
+     - 177.04 to 181.26
+   * - ``cfg_``
+     - 115
+     - 181.64 to 225.42
+
+The pins span 213.5 um of the 241.92 um edge. At the earlier pitch of 0.192 um
+they took 107 um, and the spine's wiring to each tile row crowded into that
+band and overflowed M3. Global routing of the cluster failed with an overflow
+of 2,821 (run 07).
 
 Power grid
 ~~~~~~~~~~
@@ -152,15 +197,17 @@ Power grid
      - 5.4
 
 Vias join M1 to M2, M2 to M5 and M5 to M6, and each SRAM's M4 bars to the M5
-straps that cross it. The M5 pitch was set by the drop: at 2.7 um the macros alone
-gave 0.59%, at 1.35 um 0.25% (Liberty macro power, 92.5 mW, sources on the M6
-straps). The drop gathers in the via stacks from the rails and in the SRAM bars,
-not along the straps, so more M6 changed little. The two M5 straps take about 7 of
-the 28 M5 tracks in each 1.35 um.
+straps that cross it. The M5 pitch was set by the drop in the plan's outline: at
+2.7 um the macros alone gave 0.59%, at 1.35 um 0.25% (Liberty macro power, 92.5
+mW, sources on the M6 straps). In the built tile the macros alone give 0.27%
+(1.7 mV, run 08). The drop gathers in the via stacks from the rails and in the
+SRAM bars, not along the straps, so more M6 changed little. The two M5 straps
+take about 7 of the 28 M5 tracks in each 1.35 um.
 
-With the development netlist placed, the drop reached 3.8% at one spot, where 18
-mW of adders at default activity sat in about 800 um2. That density is far above
-the real tile's, so the figure does not rule on the grid. The 1% limit is judged by
+With the placed tile of run 08 at the tool's default activity (333 mW), the
+worst drop is 7.1 mV on ``VDD`` and 6.8 mV on ``VSS``, 1.13% and 1.08% of 0.63
+V. That is above the tile's 1.0% share, but the default activity is not the
+workload's, so the figure does not rule on the grid. The 1% limit is judged by
 sign-off on the workload's activity.
 
 Cluster
@@ -174,23 +221,30 @@ Outline
 
    * - item
      - size (um)
-   * - width: two tiles, two channels of 4.0, spine of 30.0
-     - 338.04 (6,260 sites)
-   * - height: south band 14.0, two tiles, row gap 6.0, north band 8.0
-     - 448.20 (1,660 rows)
+   * - width: two tiles of 181.98, two channels of 4.0, spine of 30.0
+     - 401.976 (7,444 sites)
+   * - height: south band 14.0, two tiles of 241.92, row gap 6.0, north band 8.0
+     - 511.92 (1,892 rows and two rows of space)
    * - south tiles, lower edge
      - 14.016
    * - north tiles, lower edge
-     - 230.016
+     - 261.888
    * - spine column
-     - 154.01 to 184.03
+     - 185.98 to 216.00
 
-The outline is 1.33 times as tall as wide. Tile origins sit on a 0.192 um grid in
-y, where the M4 and M6 tracks of tile and cluster agree, which leaves 5.94 um
-between the tile rows and 8.12 um for the north band. West tiles (``u_tile_sw``,
-``u_tile_nw``) are MY and east tiles R0. Rows run to the die edge and stop at
-every tile edge, so the 4 um channels hold no cells and no row piece is left
-without a tap.
+The cluster grew with the tile from the plan's 338 by 448 um. The outline is
+1.27 times as tall as wide. Tile origins sit on a 0.192 um grid in y, where the
+M4 and M6 tracks of tile and cluster agree, which leaves 5.95 um between the
+tile rows and 8.11 um for the north band. West tiles (``u_tile_sw``,
+``u_tile_nw``) are MY and east tiles R0. Rows run to the east and west die
+edges and stop at every tile edge, so the 4 um channels hold no cells and no
+row piece is left without a tap. At the south and north edges the core stops
+two rows (0.54 um) short of the die, so the ends of the upright M5 and M7
+straps stay inside it. Without that space the straps ended 9 nm outside the die
+and left 88 router markers.
+
+The core outside the tiles is 29,247 um2. The spine's 5,409 um2 of cells at
+finish fill 18.5% of it, and 88.4% of the core with the tiles counted (run 09).
 
 Pins
 ~~~~
@@ -217,18 +271,22 @@ Pins
      - ``pclk``, ``presetn``, ``apb_``, ``scan_out``
      - M5, M7
 
-The pitch is 0.576 um (12 M5 tracks, 9 M7 tracks). Each link takes 259 pins over
-149 um of its half of the south edge, above the inbound buffer and outbound queue
-in the south band.
+The pitch is 0.576 um (12 M5 tracks, 9 M7 tracks), and the cluster has 714
+pins. Each link takes 259 pins over 149 um of its half of the south edge (x =
+51.8 to 200.4 um for ``rx_``), above the inbound buffer and outbound queue in the
+south band. The north edge holds 58 pins west of the centreline, 54 of them
+``scan_in``, and 137 east of it, 54 of them ``scan_out``.
 
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the south edge on the centreline. Its trunk runs up the spine
-to the four root gates, one beside each tile's ``clk`` pin, which is at the middle
-of the tile's pin edge (y = 119.0 and 335.1 um). The south gates are 105 um from
-the entry and the north gates 321 um, so the trunk is balanced by delay, not by
-length. Clock wires are estimated on M5, at 19 ohm/um instead of the platform's 51.
+``clk`` enters at the south edge on the centreline (x = 200.99 um). Its trunk
+runs up the spine to the four root gates, one beside each tile's ``clk`` pin,
+which is at the middle of the tile's pin edge (y = 134.99 and 382.86 um). The
+gates stand at y = 134.7 and 382.6 um, so the south gates are about 150 um of
+wire from the entry and the north gates about 397 um. The trunk is therefore
+balanced by delay, not by length. Clock wires are estimated on M5, at 19
+ohm/um instead of the platform's 51.
 
 Power grid
 ~~~~~~~~~~
@@ -239,7 +297,8 @@ it, and the M8 straps are the cluster's supply pins. Over each tile, the M7 stra
 land on the tile's M6 pins. Via arrays from M5 upward use a cut pitch of 0.078 um,
 the V6 and V7 cut of 0.032 um plus their spacing of 0.046 um. The chip's M9 straps
 feed the M8 straps where they cross, at a 40 um pitch. The top's share of the drop
-is 2%.
+is 2%. With the spine placed and no tile current, the worst drop in run 09 is
+5.0 mV on ``VDD`` and 10.5 mV on ``VSS`` (0.80% and 1.67%).
 
 Scan
 ----
@@ -254,14 +313,40 @@ The cluster stitches only the ports that do not run into a tile, with the
 ``pclk`` flops on the last of them. Each placed stage writes its chains to
 ``reports/4_place/scan_chains.txt``.
 
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+     - plain flops
+   * - tile (run 08)
+     - 12
+     - 1,715 or 1,716, 20,583 in all
+     - none
+   * - spine (run 09)
+     - 5 on ``clk``, 1 on ``pclk``
+     - 1,787 or 1,788 on ``clk``, 78 on ``pclk``
+     - the first stages of the two handshake synchronizers
+
+Placement also builds the scan-enable tree. ``scan_en`` is held at 0 by the
+functional constraints, so repair would leave it unbuffered. It is released for
+``repair_design`` alone, which buffers it to the slew limit that shift mode
+needs. In run 08, 1,006 buffers in up to 15 levels drive the tile's 20,583
+``SE`` pins, 960 clock-gate enables and 12 other gates. In run 09, 396
+buffers drive the spine's 9,691 loads.
+
 Placement
 ---------
 
 Placement is timing- and routability-driven at a target density of 0.68, at the
 slow corner alone, with SRAM delays derated by 10% since their views are typical.
-Chains are stitched next, then ``repair_design``, detailed placement and
+Chains are stitched next. Every port that switches then gets its own buffer, so
+no port pin meets logic directly (555 buffers in the tile in run 08, 629 in the
+spine in run 09). Then come ``repair_design``, detailed placement and
 ``repair_timing`` for setup. The stage is judged by a setup WNS within 36 ps (5%)
-of the period. The SRAMs' clock-to-output is 240 ps at SS, a third of the period,
+of the period. Run 08 placed the tile with +13.2 ps and run 09 the cluster with
++57.2 ps. The SRAMs' clock-to-output is 240 ps at SS, a third of the period,
 so paths from a macro read allow one level of logic before a register.
 
 Floorplan check
@@ -297,16 +382,20 @@ fails on any of the following.
 
 Buffers and inverter pairs that repair puts on a chain are followed. A database
 with one accumulator turned to R90 and one ``SI`` pin cut gave nine faults and
-exit code 1.
+exit code 1. The placed databases of runs 08 and 09 pass, at 47.3% of the free
+area in the tile and 16.3% in the spine.
 
 Not yet done
 ------------
 
-The clock tree, routing and the finishing stage are not written yet, and the
-scripts have run only on a development netlist with the real ports and macros.
-The cluster's drop analysis sees no tile current, since the tile's abstract
-carries none. The tile's timing view for the cluster is written from the placed
-tile with ideal clocks, and only at the slow corner.
+- The cluster misses setup by 4.0 ps on one path, from ``step_start`` to the
+  sequencer's input register, after routing (run 09).
+- The floorplan check reads the latest stage, and on a routed database it stops
+  after the signal-layer test. The passes above are from the placed databases.
+- The cluster's drop analysis sees no tile current, since the tile's abstract
+  carries none.
+- Flat timing across both levels has not been run on the databases of runs 08
+  and 09, so the insertion and skew limits are unjudged.
 
 Clock tree and routing
 ----------------------
@@ -323,8 +412,16 @@ were estimated.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so
 the port delays count from the registers' mean clock arrival. Setup and hold are
-then repaired with the slow and fast corners loaded together. Hold is repaired to
-6 ps, because hold inside a block reads 4 to 6 ps worse in flat timing than alone.
+then repaired with the slow and fast corners loaded together. Hold is repaired
+with a margin of 10 ps, because hold inside a block reads 4 to 6 ps worse in
+flat timing than alone, and extraction takes a few ps more. In run 08 the
+tile's hold slack went from 10.1 ps on the repaired global routes to 8.5 ps
+after extraction and 7.3 ps at finish.
+
+In run 08 the tree has 1,577 buffers in eight levels for 20,607 sinks. The
+measured figures in the clock budget below are from each level's own reports at
+the slow corner after finish, with the 5% derates counted, which widen the
+spread by about 30 ps.
 
 Cluster clock tree
 ~~~~~~~~~~~~~~~~~~
@@ -337,6 +434,10 @@ gives its insertion delay (``max_clock_tree_path``), and the tree builder counts
 it as the delay behind each tile pin, so tile registers and spine registers are
 balanced. The skew limit is 30 ps. Repair follows as in the tile.
 
+The cluster's reports count the tiles' trees through the tile's timing view,
+so its figures cover both levels. The 120 ps limit is judged by the flat timing
+script, which has not run on the databases of runs 08 and 09.
+
 .. list-table:: Clock budget
    :header-rows: 1
 
@@ -344,14 +445,20 @@ balanced. The skew limit is 30 ps. Repair follows as in the tile.
      - limit (ps)
      - tile tree
      - cluster tree
+     - tile, run 08
+     - both levels, run 09
    * - skew
      - 120
      - 40
      - 30, plus the tile's own
+     - 76 rising, 85 falling
+     - 121 rising, 137 falling
    * - insertion
      - 650
      - about 200
      - about 200 to the tile pin, plus the tile's own
+     - 242 to 329
+     - 439 to 588
 
 Routing
 ~~~~~~~
@@ -387,11 +494,14 @@ Finishing and views
 Every row gap is filled with the filler of its threshold voltage. No decap cells
 are added, since after routing they can break spacing to the wires. The supplies
 are connected again, and the final database, DEF and netlist (without fillers) are
-written. The GDS is merged with KLayout from the DEF, the kit's cell GDS and, at
+written, 105,429 cells in the tile (run 08) and 34,243 in the spine (run 09).
+The GDS is merged with KLayout from the DEF, the kit's cell GDS and, at
 the cluster, the tile's GDS, with the platform's layer map and pins on datatype
 251. The kit's memories have no layout, so their cells stay empty. A picture of
 the final DEF goes to ``reports/7_finish.png``, drawn by OpenROAD, since the
-router draws none.
+router draws none. The small pictures of tile and cluster in ``doc/images``
+are drawn the same way from the final DEFs of runs 08 and 09, about 600 pixels
+wide and without the supply nets.
 
 The tile's views for the cluster and for hand-off are written from the finished
 tile, each timing model in a session with its corner alone, and from constraints
@@ -416,15 +526,13 @@ The abstract and the three models are also copied to ``build/tile/abstract``, so
 the cluster is laid out and signed off against the routed tile. The cluster
 therefore starts once the tile is finished.
 
-Development runs
-~~~~~~~~~~~~~~~~
+Full-size runs
+~~~~~~~~~~~~~~
 
-The later stages have run only on the development netlist (3,200 cells in the
-tile, with the real ports and macros, and a cluster with four root gates added).
-The figures show that the scripts work, not what the real design will give. The
-cluster run used port budgets of 150 ps on the scan ports, because the development
-cluster wires the tiles' scan ports straight to its own, from the north edge to
-the south tiles.
+Runs 08 and 09 took the tile and the cluster from commit 4ceef15 to GDS. The
+figures are from each stage's own reports, setup at the slow corner and hold at
+the fast one, on extracted wires after routing. Area is the cell area with the
+macros or tiles.
 
 .. list-table::
    :header-rows: 1
@@ -436,40 +544,69 @@ the south tiles.
      - overflow
      - router violations
      - area (um2)
+   * - tile 4_place
+     - +13.2
+     - 0
+     -
+     -
+     -
+     - 26,007
    * - tile 5_cts
-     - 14.5
+     - +12.3
      - 0
-     - 6.1
+     - +9.4
      -
      -
-     - 11,587
-   * - tile 6_route (extracted)
-     - 15.0
+     - 26,658
+   * - tile 6_route
+     - +13.7
      - 0
-     - 7.8
+     - +8.5
      - 0
-     - 5
-     - 11,606
+     - 0
+     - 26,886
+   * - tile 7_finish
+     - +13.7
+     - 0
+     - +7.3
+     -
+     -
+     - 26,886
+   * - cluster 4_place
+     - +57.2
+     - 0
+     -
+     -
+     -
+     - 180,859
    * - cluster 5_cts
-     - -10.6
-     - -28.5
-     - 6.7
-     -
-     -
-     - 126,980
-   * - cluster 6_route (extracted)
-     - -14.5
-     - -27.8
-     - 7.5
+     - +9.3
      - 0
-     - 88
-     - 127,086
+     - +10.0
+     -
+     -
+     - 181,181
+   * - cluster 6_route
+     - -4.0
+     - -4.0
+     - +1.7
+     - 0
+     - 0
+     - 181,507
+   * - cluster 7_finish
+     - -4.0
+     - -4.0
+     - +1.7
+     -
+     -
+     - 181,507
 
-At the slow corner the cluster's clock reaches registers between 320 and 406 ps,
-the tiles' own trees included, with a spread of 79 ps that includes the 5% derates.
-The tile alone spreads 62 ps with its SRAM clock pins.
+On the first global routes the tile read -81 ps and the cluster -43 ps, and
+repair on those routes brought them to +8.6 and +11.9 ps before detailed
+routing. On its first global routes the tile's tightest spot needed 109% of
+the tracks that detailed routing can fill, and 1.0% of the die was above 100%.
+It routed without a marker. Neither level has an antenna fault.
 
-Two faults of the earlier stages remain. The five markers in the tile are M4
-spacing faults at the lowest pin of an SRAM whose neighbor below abuts it. A gap
-of 0.54 um between stacked SRAMs routed without a marker. The 88 markers in the
-cluster are supply straps on M5 and M7 that end 9 nm outside the die.
+Two faults of the development runs are gone. The five M4 markers at stacked
+SRAMs went with the two-row gap, and the 88 strap markers in the cluster with
+the rows of space at the south and north edges.

@@ -357,3 +357,55 @@ Each lane completes one triplet every four cycles, so four tiles of two lanes
 peak at 2.0 triplets a cycle. The sustained crystalline-silicon workload must
 reach 1.7. The figure is the step's triplets over its compute cycles, as the
 ``TRIPLETS`` and ``COMPUTE_CYCLES`` registers give them.
+
+Floorplan and clocking
+----------------------
+
+The cluster is 401.98 um wide and 511.92 um tall. The spine is a 30 um column
+on the vertical centreline, and the four tiles stand in two columns beside it,
+west tiles MY and east tiles R0, so every tile's pin edge faces the spine
+across a 4 um channel. A 14 um band along the south edge holds the inbound
+buffer and outbound queue, and an 8 um band along the north edge holds the
+APB, sequencer and reset logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - cluster
+     - 401.98 x 511.92
+   * - tile
+     - 181.98 x 241.92
+   * - spine column
+     - 30.0
+   * - channel between a tile and the spine
+     - 4.0
+   * - gap between the tile rows
+     - 5.95
+   * - south band, north band
+     - 14.0, 8.1
+
+From its pin edge outward, a tile holds the port registers, two columns of
+accumulator macros (MY), the scatter, lanes and pair unit, the table macros
+(R0), the list macros (MY), the fetch datapath and the coordinate macros (R0)
+at the outer edge. No macro is turned by 90 degrees, because the macros' M4
+pins must leave horizontally. The finished tile fills 62% of its core with the
+macros counted.
+
+All 557 tile ports lie on the pin edge on M4 and M6, at a pitch of 0.384 um.
+``clk`` is at the middle of the edge, the writes and ``scan_in`` lie below it,
+and the readout, control, ``scan_out`` and the static ``cfg_`` pins lie above
+it, with ``cfg_`` at the north end. The cluster's flit links and ``clk`` are on
+the south edge, and APB, handshake, resets and scan are on the north edge, all
+on M5 and M7 at a pitch of 0.576 um.
+
+``clk`` enters at the middle of the south edge and runs up a trunk in the spine
+to the four root gates, each placed beside its tile's ``clk`` pin, 135 um and
+383 um above the south edge. The trunk is balanced by delay against each tile's
+own tree. Tiles route M1 to M6 with supply pins on M6, and the cluster routes
+to M7 with supply pins on M8.
+
+The floorplan notes (*Floorplan and clocking*) derive these sizes from the
+macros and the synthesized area, and give the measured figures of the full-size
+runs.

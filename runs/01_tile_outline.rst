@@ -15,8 +15,8 @@ their 16-entry output buffers, the scatter's forwarding registers and the
 front end's FIFO and staging buffer carry most of them.
 
 Fix: the tile grows to 182 by 242 um. With the macros counted, as the plan
-counts them, the tile then starts at 64% (16,214 + 10,674 um2 of 44,044 um2
-of core), near the 63% target. The extra width goes to the logic region
+counts them, the tile then starts at 62% (16,214 + 10,674 um2 of a
+43,114 um2 core inside the 44,044 um2 die), near the 63% target. The extra width goes to the logic region
 between the accumulator columns and the tables. The cluster grows with it, to
 about 402 by 512 um (aspect 1.27).
 

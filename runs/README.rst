@@ -97,7 +97,7 @@ utilization of the core (macros counted).
      - 7_finish
      - +13.7
      - 0
-     - +8.5
+     - +7.3
      - 0
      - 0
      - 26,886 (62%)

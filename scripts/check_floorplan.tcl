@@ -222,24 +222,47 @@ if {[$block getMaxRoutingLayer] != $top_layer} {
 } else {
   pass "signal routing up to M$top_layer"
 }
+# The routed layers of signal nets are read from the stage's DEF, whose NETS section
+# holds only signal and clock nets.
 set high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-      incr high
+set routed 0
+if {[file exists $build/$stage.def]} {
+  set def [open $build/$stage.def]
+  set in_nets 0
+  set net_high 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} {
+      continue
+    }
+    if {[regexp {^END NETS} $line]} {
       break
     }
+    if {[regexp {^\s*-\s} $line]} {
+      if {$net_high > $top_layer} {
+        incr high
+      }
+      set net_high 0
+    }
+    foreach {match level} [regexp -all -inline {(?:ROUTED|NEW) M(\d+)} $line] {
+      incr routed
+      if {$level > $net_high} {
+        set net_high $level
+      }
+    }
   }
+  if {$net_high > $top_layer} {
+    incr high
+  }
+  close $def
 }
 if {$high} {
   fail "$high signal nets are routed above M$top_layer"
+} elseif {$routed} {
+  pass "signal nets routed on M$top_layer and below"
 }
 set supply_layer [dict get $target supply_layer]
 foreach name {VDD VSS} {

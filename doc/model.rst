@@ -197,18 +197,32 @@ Cases
        slots 258 and 259 with their old atoms, one of which would be accepted
        by two centers if it were read
    * - ``overflow``
-     - tile 2 has a center with 16 list entries and 14 accepted neighbors,
-       the 13th and 14th in list order dropped, among ordinary centers in
-       tiles 0 and 2
+     - every tile walks 13 probe centers with 0, 1, 2, 3, 4, 6, 8, 9, 12, 13
+       and 16 accepted neighbors (12 three times), so every tile overflows.
+       Each list fills all 24 entries with four kinds: accepted, taken but
+       beyond the cutoff, valid bit clear on an atom inside the cutoff, and
+       a slot at or above the home or halo count. Every entry position is
+       accepted in some center that keeps all its neighbors and holds each
+       other kind in some center. The last two centers take all 24 entries,
+       with 12 and 16 accepted. Six atoms around each center are home
+       atoms, so entries name home and halo slots alike. Each center has two
+       pairs of near atoms 11 and 19 degrees apart, whose triplets drive
+       ``P`` above three quarters of its range
    * - ``liquid``
      - a random packing at 1.10 times the crystal's density with 2.0 A
        minimum distance, tile 1 loaded with 256 home and 256 halo atoms,
        62 of 256 centers overflowing (up to 15 accepted, up to 18 list
        entries)
    * - ``conflicts``
-     - a cuboctahedron of 13 atoms with 2.3 A edges, all in accumulator bank 0
-       (home slots 0, 4, ..., halo slots 256, 260, ...), 150 triplets, each
-       center's first neighbor updated by 6 to 11 triplets in a row
+     - every tile walks 20 centers, each inside a cuboctahedron of 12 halo
+       atoms with 2.3 A edges, keeping 12, 11 or 10 of them in turn (the
+       rest sit at 3.95 A, listed, and 4.6 A, not listed). The halo atoms
+       of the center in home slot ``s`` lie in accumulator bank ``s - 1``,
+       so both lanes update one bank, each center's first neighbor takes 9
+       to 11 triplets in a row, and the retire of the center before meets
+       those updates in its own bank. Every bank of every tile takes five
+       centers' updates. The first atom of each cuboctahedron is home to the
+       next tile (tile 3's to tile 0), which takes its merge add
    * - ``reassign``
      - a crystal of 2 by 2 by 2 cells with one cell a tile. The second load
        rotates every tile's halo by one slot, so every halo slot takes another

@@ -143,7 +143,10 @@ writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
        write. ``STEPS`` and the configuration survive.
    * - ``overflow``
      - overflow
-     - Overflow bit of the right tile, its clearing, exact forces.
+     - Overflow bits of all four tiles and their clearing one at a time.
+       Exact forces from full 24-entry lists that mix taken, invalid and
+       unloaded entries at every position, and from centers with 0, 1, 2,
+       12 and more than 12 accepted neighbors in every tile.
    * - ``small``
      - small
      - Centers with 0, 1 and 2 accepted neighbors, and a halo smaller than
@@ -165,8 +168,9 @@ writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
      - Dense liquid-like case with a 4-cycle credit delay.
    * - ``conflicts``
      - conflicts
-     - Scatter conflicts and forwarding, then again after a reset with random
-       outbound credit delays.
+     - Scatter conflicts and forwarding in every accumulator bank of every
+       tile, where both lanes and the center retire meet, then again after a
+       reset with random outbound credit delays.
    * - ``packets``
      - packets
      - The case's packet edge cases, with the framing count checked against
@@ -223,10 +227,10 @@ added or renamed.
 Results
 -------
 
-We ran the bench against the RTL and the cases as committed after the tile
-front end landed. Verilator wall times exclude the build (26 s with 4
-threads), and the twelve runs take about 2 s together. The four-state
-simulator gave the same verdicts.
+We ran the bench in Verilator against the RTL during the tile's area
+reduction, with the cases that give every tile full lists, overflowing
+centers and conflicts in every bank. Wall times exclude the build (35 to 42 s
+with 4 threads), and the twelve runs take about 4 s together.
 
 .. list-table::
    :header-rows: 1
@@ -236,43 +240,59 @@ simulator gave the same verdicts.
      - wall time (s)
    * - ``workload``
      - pass (1.92 triplets a cycle)
-     - 0.60
+     - 0.80
    * - ``backpressure``
      - pass
-     - 0.06
+     - 0.09
    * - ``apb``
      - pass
-     - 0.04
+     - 0.06
    * - ``reset_clk``
      - pass
-     - 0.11
+     - 0.12
    * - ``reset_apb``
      - pass
-     - 0.08
+     - 0.12
    * - ``overflow``
-     - fail (scatter assertion, and wrong forces with assertions off)
-     - 0.05
+     - pass
+     - 0.21
    * - ``small``
      - pass
-     - 0.04
+     - 0.06
    * - ``early_start``
      - pass
      - 0.07
    * - ``reassign``
      - pass
-     - 0.16
+     - 0.38
    * - ``liquid``
      - pass
-     - 0.73
+     - 1.65
    * - ``conflicts``
      - pass
-     - 0.06
+     - 0.42
    * - ``packets``
      - pass
-     - 0.03
+     - 0.07
 
-With the ``overflow`` run left out, the sign-off mutant check caught all 30
-mutants of its general draw and all 20 of its control-logic draw.
+In the four-state simulator the ``overflow``, ``conflicts`` and ``small``
+runs reached ``BENCH PASS`` but exited with 1, because the lane output
+buffer assertion fired in all eight lanes at the same early time (3213 in
+the simulator's report) in each of them, whatever the case. The other runs
+were not repeated there.
+
+The sign-off mutant check caught 25 of 30 mutants of its general draw and 18
+of 20 of its control-logic draw. The list-entry and prefix-count mutants that
+earlier cases missed are caught by ``overflow``, and a saturation constant of
+the penalty term by the narrow angles of the same case. Of the survivors, the
+round-robin ``pick`` mutant only forces a range check on an index that is
+always in range, two change only root gate enables, and one raises the pair
+unit's force valid for end markers, which carry a zero force. The other two
+(the write pointer and ``not_empty`` of lane 0's output buffer) need a lane 0
+update to lose its bank to a retire while its next update arrives. A retire
+reaches the bank in the cycles where lane 1 loses instead, so lane 1 fills its
+buffer about 1,000 times in ``conflicts`` and lane 0 never does there (at most
+twice a tile in ``workload``). Lane 0's buffer is not yet checked.
 
 Against the port list alone (an empty ``fc_cluster``) every run fails
 cleanly. In Verilator, whose undriven outputs read 0, each run ends at the

@@ -5,7 +5,7 @@ import numpy as np
 import sw
 import workload
 from packets import Packet, count_packet, list_packet, position_packet, table_packet
-from tile import Config, pack_list
+from tile import HOME_SLOTS, Config, pack_list
 from workload import SCALE, System, TileLoad, load_flits, neighbor_lists, tile_packets
 
 ANGSTROM = SCALE
@@ -123,33 +123,141 @@ def small_case():
 
 
 # OVERFLOW
-def overflow_case():
-    box = np.array([24.0, 24.0, 24.0])
-    center = box / 2
-    generator = np.random.default_rng(14)
-    shell = []
-    while len(shell) < 16:
-        direction = generator.normal(size=3)
-        direction /= np.linalg.norm(direction)
-        radius = generator.uniform(2.3, 3.6) if len(shell) < 14 else generator.uniform(3.85, 4.0)
-        point = center + direction * radius
-        if all(np.linalg.norm(point - other) >= 2.0 for other in shell):
-            shell.append(point)
-    others = random_packing(6, 2.2, 15, np.array([5.0, 5.0, 5.0]), radius=3.0)
-    points = [center] + shell + list(others)
+# Every tile walks 13 probe centers whose 24-entry lists mix accepted, taken but distant, invalid and
+# unloaded entries at every position. Home slots 0 to 12 hold the centers, then six atoms of each
+# center's surroundings. Each center's surroundings hold 16 atoms inside the cutoff and 8 beyond it.
+# The last two centers take all 24 entries, 12 and 16 of them accepted.
+PROBE_ACCEPTED = [0, 1, 2, 12, 13, 3, 6, 9, 12, 4, 8, 12, 16]
+PROBE_FULL = 2
+PROBE_NEAR = 16
+PROBE_FAR = 8
+PROBE_HOME_NEAR = 4                      # near atoms of each center in home slots, the rest in halo slots
+PROBE_HOME_FAR = 2
+PROBE_SPACING = 14.0
+ACCEPTED, DISTANT, INVALID, UNLOADED = range(4)
 
-    # the center and five shell atoms are home to tile 2, three shell atoms to tile 0, the rest elsewhere
-    owners = [(0, 2, 0)]
-    for index in range(16):
-        if index < 5:
-            owners.append((0, 2, index + 1))
-        elif index < 8:
-            owners.append((0, 0, index - 5))
+
+def shell(generator, center, count, inner, outer, separation, avoid=()):
+    points = []
+    while len(points) < count:
+        direction = generator.normal(size=3)
+        point = center + direction / np.linalg.norm(direction) * generator.uniform(inner, outer)
+        if all(np.linalg.norm(point - other) >= separation for other in list(avoid) + points):
+            points.append(point)
+    return points
+
+
+def narrow_partner(center, point, tilt):
+    """A point at 3.5 A from the center, at an angle of atan(tilt) from the point. Angles under about
+    27 degrees make the lanes' penalty term P exceed three quarters of its range."""
+    direction = (point - center) / np.linalg.norm(point - center)
+    across = np.cross(direction, [0.0, 0.0, 1.0] if abs(direction[2]) < 0.9 else [1.0, 0.0, 0.0])
+    turned = direction + tilt * across / np.linalg.norm(across)
+    return center + turned / np.linalg.norm(turned) * 3.5
+
+
+def probe_kinds(generator, accepted, full, coverage):
+    """Entry kinds of one list. Accepted entries go to the positions that have held them least, so every
+    position is accepted in some center that keeps all of its neighbors."""
+    order = sorted(range(24), key=lambda position: (coverage[position][ACCEPTED], generator.random()))
+    if accepted > 12:
+        order = list(generator.permutation(24))
+    kinds = [None] * 24
+    for position in order[:accepted]:
+        kinds[position] = ACCEPTED
+    distant_share = generator.uniform(0.1, 0.8)
+    for position in order[accepted:]:
+        missing = [kind for kind in (DISTANT, INVALID, UNLOADED) if coverage[position][kind] == 0]
+        if full:
+            kinds[position] = DISTANT
+        elif missing:
+            kinds[position] = missing[int(generator.integers(len(missing)))]
+        elif generator.random() < distant_share:
+            kinds[position] = DISTANT
         else:
-            owners.append((4, 1, index))
-    owners += [(0, 0, 3 + index) for index in range(len(others))]
+            kinds[position] = (INVALID, UNLOADED)[int(generator.integers(2))]
+    for position, kind in enumerate(kinds):
+        if accepted <= 12 or kind != ACCEPTED:
+            coverage[position][kind] += 1
+    return kinds
+
+
+def probe_tile(generator, tile, first_atom, origin):
+    """Points, owners and the tile's load for one tile of probe centers."""
+    centers = len(PROBE_ACCEPTED)
+    home_neighbors = PROBE_HOME_NEAR + PROBE_HOME_FAR
+    halo_neighbors = PROBE_NEAR + PROBE_FAR - home_neighbors
+    home_count = centers * (1 + home_neighbors)
+    halo_count = centers * halo_neighbors
+
+    # atoms: centers, then each center's near and far atoms
+    points, near_slots, far_slots = [], [], []
+    home = list(range(first_atom, first_atom + centers))
+    halo = []
+    for center in range(centers):
+        position = origin + np.array([center % 4, center // 4, 0]) * PROBE_SPACING
+        points.append(position)
+    for center in range(centers):
+        near = shell(generator, points[center], PROBE_NEAR, 2.2, 3.6, 1.7)
+        for first, tilt in ((0, 0.2), (2, 0.35)):
+            near[first + 1] = narrow_partner(points[center], near[first], tilt)
+        far = shell(generator, points[center], PROBE_FAR, 4.0, 5.2, 1.7, near)
+        slots = []
+        for index, point in enumerate(near + far):
+            atom = first_atom + len(points)
+            points.append(point)
+            is_home = index < PROBE_HOME_NEAR or PROBE_NEAR <= index < PROBE_NEAR + PROBE_HOME_FAR
+            if is_home:
+                slots.append(len(home))
+                home.append(atom)
+            else:
+                slots.append(HOME_SLOTS + len(halo))
+                halo.append(atom)
+        near_slots.append(slots[:PROBE_NEAR])
+        far_slots.append(slots[PROBE_NEAR:])
+    owners = {atom: (0, tile, slot) for slot, atom in enumerate(home)}
+    owners.update({atom: (1 + atom % 7, atom % 4, atom % 256) for atom in halo})
+
+    # lists of the centers, empty lists for the other home atoms
+    coverage = [[0] * 4 for _ in range(24)]
+    lists = []
+    for center, accepted in enumerate(PROBE_ACCEPTED):
+        kinds = probe_kinds(generator, accepted, center >= centers - PROBE_FULL, coverage)
+        chosen = iter(generator.permutation(near_slots[center])[:accepted])
+        others = [slot for index, slots in enumerate(near_slots) if index != center for slot in slots]
+        entries = []
+        for kind in kinds:
+            if kind == ACCEPTED:
+                entries.append(0x200 | int(next(chosen)))
+            elif kind == DISTANT:
+                pool = far_slots[center] if generator.random() < 0.5 else others
+                entries.append(0x200 | int(generator.choice(pool)))
+            elif kind == INVALID:
+                entries.append(int(generator.choice(near_slots[center])))
+            elif generator.random() < 0.5:
+                entries.append(0x200 | int(generator.integers(home_count, HOME_SLOTS)))
+            else:
+                entries.append(0x200 | HOME_SLOTS + int(generator.integers(halo_count, 256)))
+        lists.append(entries)
+    lists += [[] for _ in range(home_count - centers)]
+
+    missing = [position for position in range(24) if 0 in coverage[position]]
+    if missing:
+        raise RuntimeError(f"probe lists of tile {tile} miss a kind at positions {missing}")
+    return points, [owners[first_atom + index] for index in range(len(points))], TileLoad(home, halo, lists)
+
+
+def overflow_case():
+    generator = np.random.default_rng(14)
+    box = np.array([4, 4, 4], dtype=float) * PROBE_SPACING
+    points, owners, layouts = [], [], []
+    for tile in range(4):
+        origin = np.array([PROBE_SPACING / 2, PROBE_SPACING / 2, PROBE_SPACING * (tile + 0.5)])
+        tile_points, tile_owners, load = probe_tile(generator, tile, len(points), origin)
+        points += tile_points
+        owners += tile_owners
+        layouts.append(load)
     system = system_from(points, box, owners)
-    layouts = workload.cluster_layouts(system, 0)
     return Case("overflow", standard_config(0, system.box), [workload.cluster_load(system, layouts)])
 
 
@@ -178,40 +286,61 @@ def liquid_case():
 
 
 # CONFLICTS
-def conflicts_case():
-    box = np.array([30.0, 30.0, 30.0])
-    # a cuboctahedron of 2.3 A edges around one atom: every atom sees many of the others
+# Each tile walks 20 centers, each inside a cuboctahedron of 12 halo atoms with 2.3 A edges. The halo atoms
+# of the center in home slot s lie in accumulator bank s - 1, where the center before it retires, so
+# both lanes and the retire meet in one bank, and a lane that loses to the retire holds its next update
+# in its output buffer. Every bank takes the updates of five centers. Centers keep 12, 11 or 10
+# neighbors in turn, the others moved out to 3.95 A (listed) and 4.6 A (not listed). The first vertex
+# of each cuboctahedron is home to the next tile, which receives its merge adds.
+CONFLICT_CENTERS = 20
+CONFLICT_KEEP = [12, 11, 10]
+CONFLICT_SPACING = 10.0
+
+
+def cuboctahedron(center, edge=2.3):
     vertices = [(a, b, 0.0) for a in (-1, 1) for b in (-1, 1)]
     vertices += [(a, 0.0, b) for a in (-1, 1) for b in (-1, 1)]
     vertices += [(0.0, a, b) for a in (-1, 1) for b in (-1, 1)]
-    blob = [box / 2] + [box / 2 + np.array(vertex) * 2.3 / np.sqrt(2.0) for vertex in vertices]
+    return [center] + [center + np.array(vertex) * edge / np.sqrt(2.0) for vertex in vertices]
 
-    # blob atoms sit in accumulator bank 0: home slots 0, 4, ..., halo slots 256, 260, ...
-    centers, neighbors = blob[:5], blob[5:]
-    home_points = [None] * 17
-    halo_points = [None] * 29
-    for index, point in enumerate(centers):
-        home_points[4 * index] = point
-    for index, point in enumerate(neighbors):
-        halo_points[4 * index] = point
-    fillers = iter([np.array([2.0 + 5.5 * (n % 5), 2.0 + 5.5 * (n // 5 % 5), 3.0 + 22.0 * (n // 25)])
-                    for n in range(50)])
-    home_points = [point if point is not None else next(fillers) for point in home_points]
-    halo_points = [point if point is not None else next(fillers) for point in halo_points]
 
-    points = home_points + halo_points
-    owners = [(0, 0, slot) for slot in range(len(home_points))]
-    owners += [(5, 2, slot) if slot % 4 else (0, 1, slot // 4) for slot in range(len(halo_points))]
+def conflicts_case():
+    box = np.array([5, 4, 4]) * CONFLICT_SPACING
+    points, owners = [], []
+    homes = [[] for _ in range(4)]
+    halos = [[None] * (12 * CONFLICT_CENTERS) for _ in range(4)]
+    merged = [[] for _ in range(4)]
+
+    def add(point, owner):
+        points.append(point)
+        owners.append(owner)
+        return len(points) - 1
+
+    for tile in range(4):
+        receiver = (tile + 1) % 4
+        for slot in range(CONFLICT_CENTERS):
+            grid = np.array([slot % 5 + 0.5, slot // 5 + 0.5, tile + 0.5]) * CONFLICT_SPACING
+            blob = cuboctahedron(grid)
+            keep = CONFLICT_KEEP[slot % len(CONFLICT_KEEP)]
+            for vertex in range(keep + 1, 13):
+                radius = 3.95 if vertex == keep + 1 else 4.6
+                blob[vertex] = grid + (blob[vertex] - grid) * radius / 2.3
+            homes[tile].append(add(blob[0], (0, tile, slot)))
+            bank = (slot - 1) % 4
+            for index, point in enumerate(blob[1:]):
+                halo_slot = 4 * (12 * (slot // 4) + index) + bank
+                if index == 0:
+                    atom = add(point, (0, receiver, CONFLICT_CENTERS + len(merged[receiver])))
+                    merged[receiver].append(atom)
+                else:
+                    atom = add(point, (5, 2, halo_slot))
+                halos[tile][halo_slot] = atom
+
     system = system_from(points, box, owners)
-    home = list(range(len(home_points)))
-    halo = list(range(len(home_points), len(points)))
-    layouts = [TileLoad(home, halo, neighbor_lists(system, home, halo))]
-
-    # tile 1 holds the blob's halo atoms of this cluster, which receive the merge adds
-    merged = [atom for atom in halo if system.owners[atom][0] == 0]
-    tile1_home = sorted(merged, key=lambda atom: system.owners[atom][2])
-    layouts.append(TileLoad(tile1_home, [], [[] for _ in tile1_home]))
-    layouts += [TileLoad([], [], []), TileLoad([], [], [])]
+    layouts = []
+    for tile in range(4):
+        home = homes[tile] + merged[tile]
+        layouts.append(TileLoad(home, halos[tile], neighbor_lists(system, home, halos[tile])))
     return Case("conflicts", standard_config(0, system.box), [workload.cluster_load(system, layouts)])
 
 

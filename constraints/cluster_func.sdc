@@ -62,10 +62,10 @@ set_output_delay {*}$on_pclk -min 0 [get_ports scan_out\[$pclk_chain\]]
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # With scan_en held at 0 every scan flop takes its D input, so scan_in reaches no state;
-# the equivalence check with scan_en at 0 proves it.
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out is defined only in shift mode, so nothing samples it in functional mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# the equivalence check with scan_en at 0 proves it. Hold stays, so the flow repairs it.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# scan_out is defined only in shift mode, so nothing samples it in functional mode; hold stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n is asynchronous and reaches only the clk reset synchronizer, which must see it settle within one clk period.

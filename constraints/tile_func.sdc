@@ -39,7 +39,7 @@ set_input_delay {*}$on_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$on_clk -max 110 [get_ports scan_out*]
 set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
 # With scan_en held at 0 every scan flop takes its D input, so scan_in reaches no state;
-# the equivalence check with scan_en at 0 proves it.
-set_false_path -from [get_ports scan_in*]
-# scan_out is defined only in shift mode, so nothing samples it in functional mode.
-set_false_path -to [get_ports scan_out*]
+# the equivalence check with scan_en at 0 proves it. Hold stays, so the flow repairs it.
+set_false_path -setup -from [get_ports scan_in*]
+# scan_out is defined only in shift mode, so nothing samples it in functional mode; hold stays.
+set_false_path -setup -to [get_ports scan_out*]

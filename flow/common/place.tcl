@@ -15,7 +15,7 @@ buffer_ports -inputs -outputs
 # to the slew limit that shift mode needs.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement

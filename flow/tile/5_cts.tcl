@@ -19,9 +19,15 @@ estimate_parasitics -placement
 report_timing_summary $reports _tree
 
 # TIMING REPAIR AT BOTH CORNERS
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode's hold paths (scan inputs and chain links) are timed only with the scan
+# enable free, so a second hold pass runs without its case analysis.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 

@@ -104,6 +104,12 @@ equiv: $(LEVELS:%=equiv-%)
 $(LEVELS:%=equiv-%): equiv-%: build/%/synth/netlist.v
 	$(call equivalence,$*,$(call last_netlist,$*),$(RTL_$*))
 
+# SUPPLY FEED POINTS
+# The cluster's sign-off feeds its M8 straps where the chip's M9 straps cross them;
+# the committed list is rebuilt from the power grid with this target.
+power-sources: build/cluster/3_pdn.odb
+	python3 scripts/power_sources.py build/cluster/3_pdn.def --out signoff/cluster_power.toml
+
 # OWN CHECKS
 # The project's scripts for what the sign-off command does not measure. Flat timing
 # reads the netlists and parasitics that the sign-off runs write.
@@ -112,7 +118,7 @@ FINAL_tile := build/tile/7_finish.v
 FINAL_cluster := build/cluster/7_finish.v
 SIGNED_tile := build/signoff/tile
 SIGNED_cluster := build/signoff/cluster
-.PHONY: checks flat-timing idle-power $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%)
+.PHONY: power-sources checks flat-timing idle-power $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%)
 
 checks: $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%) check-floorplan flat-timing idle-power
 

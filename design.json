@@ -107,6 +107,8 @@
   },
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "Finding good prefix networks using Haskell"
+    ]
   }
 }

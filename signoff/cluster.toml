@@ -97,6 +97,12 @@ reason = "resets stay released while the chains shift"
 
 [[crossing]]
 scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only scan flops' SI pins, which ignore them while scan_en is held at 0"
+
+[[crossing]]
+scheme = "static"
 from = ["scan_en"]
 reason = "scan_en is held by case analysis in each mode and changes only between shift and capture"
 
@@ -106,3 +112,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[31]"]
+reason = "no register has a writable bit 31"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts at its setup phase, which APB3 always follows with the access phase, and ends with apb_pready"
+

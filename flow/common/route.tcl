@@ -14,7 +14,10 @@ report_timing_summary $reports _global
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+# The scan enable's tree is repaired too, so it is released from its case analysis here.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who were given only the requirements and the plan. Each finding below came
-with a failing case worked through by hand. A second reading of the plan
-against the requirements gave five more cases (S1 to S5). Every fix is in the
+The plan was reviewed before design work, independently of its writing and
+from the requirements and the plan alone. Each finding below came with a
+failing case worked through by hand. A second reading of the plan against the
+requirements gave five more cases (S1 to S5). Every fix is in the
 specification, and each row names the testbench run (``+test=NAME``) or flow
 run that covers it.
 
@@ -131,7 +131,7 @@ run that covers it.
        router ends a truncated outbound packet at reset.
      - ``reset_clk`` (reset mid-packet)
 
-The reviewers also checked and found sound the macro area and the 63% start,
+The review also checked and found sound the macro area and the 63% start,
 the outline and channels, the macro columns in a 210 um tile, the pin counts
 on the tile and south edges, the spine's vertical tracks, the memory widths
 and banking, the credit round trip, the tag fields, the force split over the

@@ -3,56 +3,72 @@
 Nightjar-FC is the Stillinger-Weber force cluster of a molecular-dynamics chip:
 four mirrored hardened tiles (`fc_tile`) around a spine (`fc_cluster`) in ASAP7
 at 1.4 GHz, with 64 SRAM macros. Each tile evaluates the two-body and
-three-body terms of its home atoms in one pass over their neighbors, and the
-spine loads the tiles from the inbound flit link, merges halo forces and sends
-forces out. The specification is in [doc/spec.rst](doc/spec.rst) and the ports,
-packets and registers in [doc/interface.rst](doc/interface.rst).
+three-body terms of its home atoms in one pass over their neighbors, with two
+triplet lanes. The spine loads the tiles from the inbound flit link, merges
+halo forces and sends forces out. The specification is
+[doc/spec.rst](doc/spec.rst), and the ports, packets and registers are in
+[doc/interface.rst](doc/interface.rst).
 
-![cluster layout](doc/images/cluster.png)
+![cluster layout, supply grid hidden](doc/images/cluster.png)
 
-**Not signed off.** The table below gives every target against its latest
-measured figure; the sign-off command has not yet passed at either level.
+**Not signed off.** No level has passed the sign-off command yet. The tables
+below give every target against its latest measured figure and what is still
+open.
 
 ## Targets
 
-Figures come from commit `COMMIT` unless a row says otherwise.
-
-| target | limit | measured | run | status |
-| --- | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C | 714 ps | | | |
-| triplets per cycle, crystalline silicon | at least 1.7 | | | |
-| inbound credit after its flit | at most 5 cycles | | | |
-| clock insertion across both levels | at most 650 ps | | | |
-| clock skew across both levels | at most 120 ps | | | |
-| idle power, standard cells | at most 15% of full load | | | |
-| SLVT cells | at most 25% | | | |
-| outline aspect (height over width) | about 1.3 | | | |
-| tile start utilization | 63% | | | |
-| channels between tiles and spine | at most 10 um | | | |
-| routing layers | tile M1-M6, top M7 | | | |
-| static IR drop | tile 1%, top 2% | | | |
+| target | limit | measured | source |
+| --- | --- | --- | --- |
+| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | TABLE_WNS | TABLE_WNS_SRC |
+| hold at SS, TT and FF | at least 0 | TABLE_HOLD | TABLE_HOLD_SRC |
+| triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload`, commit 321ed51 |
+| inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench, commit 321ed51 |
+| clock insertion across both levels | at most 650 ps | TABLE_INS | TABLE_INS_SRC |
+| clock skew across both levels | at most 120 ps | TABLE_SKEW | TABLE_SKEW_SRC |
+| idle power, standard cells | at most 15% of full load | not measured | `make idle-power` fails: no gate-level activity of the windows |
+| SLVT cells | at most 25% | tile 7.4%, spine 5.9% | `scripts/check_cells.py` on the final netlists, commit 4ceef15 |
+| outline (height over width) | about 1.3 | 401.98 by 511.92 um, 1.27 | run 09, commit 4ceef15 |
+| tile start utilization | 63% | 62.4% with macros | run 08, commit 4ceef15 |
+| channels between tiles and spine | at most 10 um | 4 um | floorplan, commit 4ceef15 |
+| routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, commit 4ceef15 |
+| static IR drop | tile 1%, top 2% | TABLE_IR | TABLE_IR_SRC |
+| tile cells | about 70,000 | 85,338 synthesized | runs/02, commit 4ceef15 |
+| spine cells | about 25,000 | 18,087 synthesized | runs/02, commit 4ceef15 |
 
 ## Using it
 
-The project needs the tools that `tools/README.rst` lists (synthesis, place
-and route, simulation and equivalence, with their versions), OpenROAD, Yosys,
-Verilator, KLayout, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and the installed `signoff` command, which is the project's
-sign-off.
+The project needs the tools that [tools/README.rst](tools/README.rst) lists
+(synthesis, place and route, simulation and equivalence, with their versions),
+OpenROAD, Yosys, Verilator, KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the installed `signoff` command,
+which is the project's sign-off.
+
+The test command is `make ci`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: design and bench checks, mutants, the flow at full size at both levels, early sign-off, equivalence and the floorplan check |
+| `make ci` | design and bench checks at both levels, mutants, the flow at full size through GDS at both levels, early sign-off, equivalence and the floorplan check |
 | `make model` | the reference model's self-checks; `python3 model/gen_cases.py` rebuilds the test cases |
 | `make bench` | the twelve testbench runs through the sign-off command |
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then `make checks` |
+| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
+| `make views` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC |
 
 `build/` holds every result and is never committed.
 
 ## Status
 
-| item | state |
-| --- | --- |
-| | |
+| item | state | where |
+| --- | --- | --- |
+| specification, interface notes, integration notes | written | `doc/` |
+| design review, with the plan's findings and five later cases | every case fixed, each with its test | [doc/design_review.rst](doc/design_review.rst) |
+| reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
+| RTL | complete at full size, `LANES` = 2 | `rtl/` |
+| testbench | twelve runs pass in Verilator and the four-state simulator | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
+| coverage | passes | sign-off, tile level |
+| mutants | 25 of 30 caught (26 needed), control 18 of 20 | `signoff/pending` |
+| flow | both levels through routing and GDS, no router violation | `flow/`, [runs/README.rst](runs/README.rst) |
+| own checks | scan shift and four-state reset pass at both levels; idle power not measured | [doc/checks.rst](doc/checks.rst) |
+| sign-off | STATUS_SIGNOFF | `signoff/pending` |
+| RTL freeze | not declared | |

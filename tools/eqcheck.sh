@@ -27,7 +27,21 @@ while read -r lib; do
   esac
   ref_libs+=(--lib "$lib")
   job_libs+=("'in/lib/$name'")
-done < "$synth/libraries.txt"
+done < <(
+  # Repair after synthesis may use SLVT cells, so every flavour of each library is read.
+  while read -r lib; do
+    [ -n "$lib" ] || continue
+    echo "$lib"
+    case $lib in
+      *_LVT_*) flavour=${lib/_LVT_/_SLVT_} ;;
+      *_RVT_*) flavour=${lib/_RVT_/_SLVT_} ;;
+      *) flavour= ;;
+    esac
+    if [ -n "$flavour" ] && [ -f "$flavour" ] && ! grep -qxF "$flavour" "$synth/libraries.txt"; then
+      echo "$flavour"
+    fi
+  done < "$synth/libraries.txt" | sort -u
+)
 
 # REFERENCE
 boxes=()

@@ -389,4 +389,4 @@ if {$failures} {
   puts "check_floorplan: $level FAILED, $failures faults"
   exit 1
 }
-puts "check_floorplan: $level passed"
+puts "check_floorplan: $::env(FC_LEVEL) passed"

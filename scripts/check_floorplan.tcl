@@ -386,7 +386,7 @@ if {![llength $lengths]} {
 
 # VERDICT
 if {$failures} {
-  puts "check_floorplan: $level FAILED, $failures faults"
+  puts "check_floorplan: $::env(FC_LEVEL) FAILED, $failures faults"
   exit 1
 }
 puts "check_floorplan: $::env(FC_LEVEL) passed"

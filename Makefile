@@ -146,15 +146,14 @@ flat-timing:
 	  $(SIGNED_tile)/layout/final.v $(SIGNED_cluster)/parasitics/CORNER.spef \
 	  $(SIGNED_tile)/parasitics/CORNER.spef doc/integration.rst
 
-# The idle check needs the workload's activity on the final netlists of both levels.
-idle-power: $(CHECKS)/power/workload.vcd
+# The idle check reads the gate-level activity of the workload's two windows on the final netlists.
+POWER := $(CHECKS)/power
+idle-power: $(POWER)/idle.saif
 	STA="$(STA)" python3 scripts/check_idle_power.py $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v \
-	  --vcd $(CHECKS)/power/workload.vcd --log $(CHECKS)/power/workload.log --scope tb_cluster/dut \
-	  --sdc constraints/cluster_func.sdc --work $(CHECKS)/power
-# No step of the flow writes that activity yet: a dump of the whole gate-level workload
-# run is too large to keep, so the check fails here until a windowed dump exists.
-$(CHECKS)/power/workload.vcd:
-	@echo "FAIL: no gate-level activity of the workload windows ($@)"; exit 1
+	  --saif idle=$(POWER)/idle.saif --saif full=$(POWER)/full.saif --log $(POWER)/workload.log \
+	  --scope tb_cluster/dut --sdc constraints/cluster_func.sdc --work $(POWER)/report
+$(POWER)/idle.saif: $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v tb/tb_cluster.sv $(GATE_WORKLOAD)
+	$(GATE_WORKLOAD) $(POWER) $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v
 
 # SIGN-OFF
 # The tile signs off first, since the cluster's levels check reads its result.

@@ -114,22 +114,71 @@ Idle power
 ----------
 
 The workload run (``+test=workload``) prints ``FIGURE idle_from_ns``,
-``idle_to_ns``, ``full_from_ns`` and ``full_to_ns``. ``check_idle_power.py``
-reads these from the run's printout, cuts the run's VCD into the two windows,
-each starting at time 0 with every value as it stood at the window's start,
-and runs ``idle_power.tcl`` on each window: typical libraries, the netlists
-linked flat, SPEF where given, the functional SDC, ``read_vcd`` under the
-cluster's instance and ``report_power``. Standard-cell power is the sum of the
-sequential, combinational and clock groups, so macros are left out. Idle power
-must be at most 15% of full load.
+``idle_to_ns``, ``full_from_ns`` and ``full_to_ns``. We measure both windows
+on the final netlists of both levels, with activity from a gate-level run of
+the same netlists.
 
-An RTL VCD annotates few nets of a netlist, and the timer then assumes default
-activity for the rest. The script therefore fails when the VCD annotates less
-than half of the pins, so the VCD must come from a gate-level run of the same
-netlists.
+``tools/gate_workload.sh`` writes the cell models as the scan check does and
+runs the whole workload on the netlists, which must end with ``BENCH PASS``.
+It then runs the workload twice more, once up to the end of each window, with
+the simulator counting every net's time at 0 and at 1 and its toggles from
+the window's start. Each of these runs writes a SAIF file of exactly its
+window (``idle.saif``, ``full.saif``). A VCD of the whole run would have to be
+cut afterwards, and even a dump switched on only around the windows slowed
+the simulator about sixtyfold (220 s for the first 2.5 us, against 4 s
+without a dump). Counting activity slows it about 25 times, so the two window
+runs take about four minutes side by side, and each file is under 30 MB.
 
-Seen to fail on the development tile driven by a small bench of its own, which
-has no clock gating: 1.27 mW idle against 4.71 mW at load (27%).
+``check_idle_power.py`` then does the following:
+
+- It reads the windows from the gate-level run's printout and fails without
+  ``BENCH PASS``, or when a SAIF file's duration differs from its window.
+- It writes each net's activity onto every cell and memory pin that the net
+  connects, in each instance of the tile. The simulator counts nets, but the
+  timer annotates only pins.
+- It runs ``idle_power.tcl`` once for both windows: typical libraries, the
+  netlists linked flat, SPEF where given, the functional SDC, then
+  ``read_saif`` under the cluster's instance and ``report_power`` for each
+  window.
+
+Standard-cell power is the sum of the sequential, combinational and clock
+groups, so macros are left out. Idle power must be at most 15% of full load.
+The check also fails when the activity annotates less than half of the pins,
+so activity from the RTL run, whose names do not match the netlists, cannot
+pass for the netlists' own.
+
+On the routed netlists of both levels the activity reached 1,681,106 pins
+(all but 4), and the check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - sequential
+     - combinational
+     - clock
+     - standard cells
+   * - idle, 1,100 cycles
+     - 2.39 mW
+     - 0.55 mW
+     - 3.67 mW
+     - 6.61 mW
+   * - full load, 6,620 cycles
+     - 94.7 mW
+     - 46.5 mW
+     - 56.6 mW
+     - 197.8 mW
+
+No SPEF was read, so switching power counts pin loads only and both figures
+are low. The memories' leakage (8.25 mW) is left out of both.
+
+Seen to fail with the two windows' activity files swapped (the idle file
+lasts 4,726,680 ps against a window of 785,400 ps), with an activity file
+from the RTL run (no nets under ``tb_cluster/dut``), with the flattened
+names escaped at their dots so that the timer found only the spine's cells
+(11% of the pins annotated), and on the development
+tile driven by a small bench of its own, which has no clock gating: 1.27 mW
+idle against 4.71 mW at load (27%).
 
 SLVT share
 ----------
@@ -172,3 +221,7 @@ from placement. Nothing in the table below is a figure of the design.
    * - idle power
      - development tile
      - fail, no clock gating
+   * - idle power
+     - routed cluster and tile netlists, gate-level workload (``BENCH PASS``),
+       no SPEF
+     - pass, 6.61 mW idle against 197.8 mW at full load (3.3%)

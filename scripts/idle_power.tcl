@@ -1,4 +1,3 @@
-# Run by scripts/check_idle_power.py, one session for each window of the workload.
 set nldm $::env(FC_PLATFORM)/lib/NLDM
 
 # LIBRARIES
@@ -31,7 +30,11 @@ foreach {path spef} $::env(POWER_SPEF) {
   }
 }
 
-# ACTIVITY
-read_vcd -scope $::env(POWER_SCOPE) $::env(POWER_VCD)
-report_activity_annotation
-report_power
+# ACTIVITY AND POWER OF EACH WINDOW
+# Both windows annotate the same pins, so the second read replaces every figure of the first.
+foreach {window saif} $::env(POWER_SAIF) {
+  puts "WINDOW $window"
+  read_saif -scope $::env(POWER_SCOPE) $saif
+  report_activity_annotation
+  report_power
+}

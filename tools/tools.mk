@@ -9,6 +9,8 @@ STA := sta -exit -no_init -no_splash -threads $(THREADS)
 # SIMULATION
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
+# Gate-level workload and the activity of its idle and full-load windows (WORK/idle.saif, WORK/full.saif).
+GATE_WORKLOAD := tools/gate_workload.sh
 
 # SYNTHESIS
 # synthesize LEVEL,SDC,RTL_FILES: build/LEVEL/synth/netlist.v, with the run's reports beside it.

@@ -9,7 +9,8 @@ STAGE_place := 4_place
 STAGE_cts := 5_cts
 STAGE_route := 6_route
 STAGE_finish := 7_finish
-ALL_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
+STAGE_eco := 8_eco
+ALL_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish 8_eco
 
 # A level's flow runs to the last stage that has a script.
 last_stage = $(lastword $(foreach stage,$(ALL_STAGES),$(if $(wildcard flow/$(1)/$(stage).tcl),$(stage))))
@@ -87,6 +88,7 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+$(eval $(call stage_rules,cluster,eco,finish))
 
 tile: $(if $(call last_stage,tile),build/tile/$(call last_stage,tile).odb,tile-synth)
 cluster: tile $(if $(call last_stage,cluster),build/cluster/$(call last_stage,cluster).odb,cluster-synth)
@@ -94,7 +96,7 @@ cluster: tile $(if $(call last_stage,cluster),build/cluster/$(call last_stage,cl
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/netlist.v)
-last_netlist = $(firstword $(wildcard $(foreach stage,7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
+last_netlist = $(firstword $(wildcard $(foreach stage,8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
 
 early: $(LEVELS:%=early-%)
 $(LEVELS:%=early-%): early-%:
@@ -115,7 +117,7 @@ power-sources: build/cluster/3_pdn.odb
 # reads the netlists and parasitics that the sign-off runs write.
 CHECKS := build/checks
 FINAL_tile := build/tile/7_finish.v
-FINAL_cluster := build/cluster/7_finish.v
+FINAL_cluster := build/cluster/8_eco.v
 SIGNED_tile := build/signoff/tile
 SIGNED_cluster := build/signoff/cluster
 .PHONY: power-sources checks flat-timing idle-power $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%)
@@ -167,7 +169,7 @@ $(LEVELS:%=signoff-%): signoff-%: %
 VIEWS_tile := build/tile/7_finish.gds build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib \
   build/tile/abstract/fc_tile_typical.lib build/tile/abstract/fc_tile_fast.lib build/signoff/tile/layout/final.v \
   constraints/tile_func.sdc constraints/tile_shift.sdc
-VIEWS_cluster := build/cluster/7_finish.gds build/signoff/cluster/layout/final.v \
+VIEWS_cluster := build/cluster/8_eco.gds build/signoff/cluster/layout/final.v \
   constraints/cluster_func.sdc constraints/cluster_shift.sdc
 
 views:

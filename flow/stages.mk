@@ -3,7 +3,7 @@
 # with its reports in build/LEVEL/reports/STAGE and its log in build/LEVEL/logs.
 
 FLOW_LEVELS := tile cluster
-FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish
+FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish 8_eco
 
 flow_env = FC_LEVEL=$(1) FC_BUILD=build/$(1) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM)
 
@@ -18,7 +18,7 @@ define flow_rules
 build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/common/kit.tcl
 	$$(call run_flow,$(1),flow/$(1)/$(2).tcl,$(2))
 endef
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 7_finish,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 7_finish 8_eco,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
 
 define flow_chain
 build/$(1)/2_floorplan.odb: build/$(1)/synth/netlist.v build/$(1)/synth/netlist.sdc flow/common/scan.tcl
@@ -46,9 +46,10 @@ FLOW_GDS_LEFS_cluster := build/tile/abstract/fc_tile.lef
 FLOW_GDS_CELLS_cluster := build/tile/7_finish.gds
 
 # merge_gds LEVEL,TOP: the kit's memories have no layout, so their cells stay empty.
+# merge_gds LEVEL,TOP,STAGE
 define merge_gds
-	python3 flow/common/gds.py --def build/$(1)/7_finish.def --top $(2) \
-	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/7_finish.gds --allow-empty 'fake.*' \
+	python3 flow/common/gds.py --def build/$(1)/$(3).def --top $(2) \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/$(3).gds --allow-empty 'fake.*' \
 	  --lef $(FLOW_GDS_LEFS) $(FLOW_GDS_LEFS_$(1)) --gds $(FLOW_GDS_CELLS) $(FLOW_GDS_CELLS_$(1)) \
 	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
 	tail -n 1 build/$(1)/logs/gds.log
@@ -67,7 +68,7 @@ endef
 
 build/tile/7_finish.odb: flow/common/views.tcl
 	$(call run_flow,tile,flow/tile/7_finish.tcl,7_finish)
-	$(call merge_gds,tile,fc_tile)
+	$(call merge_gds,tile,fc_tile,7_finish)
 	$(call draw_layout,tile)
 	$(call write_view,slow)
 	$(call write_view,fast)
@@ -78,7 +79,12 @@ build/tile/7_finish.odb: flow/common/views.tcl
 
 build/cluster/7_finish.odb:
 	$(call run_flow,cluster,flow/cluster/7_finish.tcl,7_finish)
-	$(call merge_gds,cluster,fc_cluster)
+
+# The cluster's last violations are mended by an ECO on the routed database.
+build/cluster/8_eco.odb: build/cluster/7_finish.odb flow/cluster/8_eco.tcl flow/common/kit.tcl flow/common/cts.tcl \
+  flow/common/gds.py flow/common/image.tcl
+	$(call run_flow,cluster,flow/cluster/8_eco.tcl,8_eco)
+	$(call merge_gds,cluster,fc_cluster,8_eco)
 	$(call draw_layout,cluster)
 
 # The routed tile's views replace those of the placed tile, so the cluster is laid out

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/cluster/synth/netlist.v"
-def = "build/cluster/7_finish.def"
-gds = "build/cluster/7_finish.gds"
+def = "build/cluster/8_eco.def"
+gds = "build/cluster/8_eco.gds"
 
 # PORT BUDGETS
 # Scan ports in shift, and the functional ports while the chains shift; the specification's limits give the rest.

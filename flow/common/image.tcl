@@ -2,7 +2,7 @@ source flow/common/kit.tcl
 
 # Layout pictures of every stage that has a DEF, for the reports and the README.
 read_kit_lefs
-set stages {2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish}
+set stages {2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish 8_eco}
 set latest ""
 foreach stage $stages {
   if {[file exists $build/$stage.def]} {

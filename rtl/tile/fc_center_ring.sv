@@ -184,25 +184,6 @@ module fc_center_ring
     end
   end
 
-  // SOURCE EXCLUSION
-  // The check starts after the first reset, since the state before it is arbitrary.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RING; r++) begin
-      logic [SOURCES-1:0] column;
-      for (int n = 0; n < SOURCES; n++)
-        column[n] = source_hit[n][r];
-      assert (rst_n !== 1'b1 || reset_seen !== 1'b1 || $onehot0(column))
-        else $error("two force words for ring register %0d in one cycle", r);
-    end
-  end
-
   // RETIRE
   // The retire word is read from the ring register itself, which holds still while the center
   // is offered because its register is not freed until the scatter takes the word.

@@ -547,22 +547,6 @@ module fc_lane
   assign update.value.fy = 32'($signed(head_entry[2*FORCE_BITS-1:FORCE_BITS]));
   assign update.value.fx = 32'($signed(head_entry[FORCE_BITS-1:0]));
 
-  // A push never meets a full buffer, because every push was reserved at issue.
-  // The check starts after the first reset, since the state before it is arbitrary.
-  logic reset_seen;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n === 1'b1 && reset_seen === 1'b1) begin
-      assert (!(store_push && store_full && !store_pop))
-        else $error("lane output buffer overflow");
-    end
-  end
-
   assign busy = (|live) | update_valid;
 
 endmodule

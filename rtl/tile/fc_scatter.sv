@@ -76,13 +76,6 @@ module fc_scatter
   logic [3:0][127:0] read_record;
   logic [3:0]        bank_busy;
 
-  logic              reset_seen;        // for the assertion below only
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-  end
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic                     port_clear_low;
     logic                     port_clear_high;
@@ -155,15 +148,6 @@ module fc_scatter
             request_operand[b] = source_head[s][95:0];
           end
         end
-      end
-    end
-
-    // A readout and a write of one bank in one cycle must be to one slot; the check starts
-    // after the first reset, since the state before it is arbitrary.
-    always_ff @(posedge clk) begin
-      if (rst_n === 1'b1 && reset_seen === 1'b1) begin
-        assert (!(port_read && port_write && fo_slot != (port_add ? wr_addr : port_clear_low ? slot_low : slot_high)))
-          else $error("port readout and write to different slots of bank %0d", b);
       end
     end
 

@@ -1,0 +1,80 @@
+source flow/common/kit.tcl
+source flow/common/cts.tcl
+
+open_stage 7_finish {slow fast}
+read_constraints_after_tree
+set reports [report_stage 8_eco]
+
+# PARASITICS OF THE ROUTED LAYOUT
+array set clock_layers {tile M5-M6 cluster M5-M7}
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary $reports _before
+
+# HOLD BUFFERS ON LATE INPUT PATHS
+# Hold repair before routing padded the flit inputs for a fast-corner clock arrival that
+# the routed tree no longer has: rx_flit[15] kept 52 ps of hold slack behind seven hold
+# buffers while its setup slack was 5 ps by this extraction and -17 ps by sign-off's.
+# A hold buffer on a path within the setup margin comes out while its endpoint keeps
+# more hold slack than the margin plus one buffer's fast-corner delay.
+set setup_target 30
+set buffer_hold 20
+remove_fillers
+global_route -start_incremental
+set removed 0
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $setup_target] {
+  set endpoint [get_property $path endpoint]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [get_cells -quiet -of_objects $pin]
+    if {[llength $inst] && [string match hold* [get_name $inst]] && [get_name $inst] ni $buffers} {
+      lappend buffers [get_name $inst]
+    }
+  }
+  foreach buffer $buffers {
+    if {[get_property $endpoint slack_min] < $hold_margin + $buffer_hold} {
+      break
+    }
+    remove_buffers $buffer
+    incr removed
+  }
+}
+puts "eco: $removed hold buffers removed"
+
+# REPAIR
+# Setup is repaired to a margin that covers the gap between this extraction and
+# sign-off's, and hold only where an endpoint now misses.
+repair_timing -setup -setup_margin 25
+repair_timing -hold -hold_margin 0 -hold_missed_only
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# DETAILED ROUTE OF THE CHANGED NETS
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set markers 0
+if {[file exists $reports/drc.rpt]} {
+  set file [open $reports/drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "eco: $markers router violations"
+
+# FILL AND SUPPLIES
+filler_placement $filler_masters
+check_placement -verbose -report_file_name $reports/check_placement.rpt
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# FINAL DATABASE AND NETLIST
+save_stage 8_eco
+write_verilog -remove_cells $filler_masters $build/8_eco.v
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary $reports
+report_timing_paths $reports

@@ -111,5 +111,35 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,507 (88%)
+   * - 10
+     - b3c85bc
+     - tile
+     - 7_finish
+     - +10.9
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 26,000 (60%)
+   * - 10
+     - b3c85bc
+     - cluster
+     - 7_finish
+     - +4.9 (sign-off -16.8)
+     - 0 (sign-off -349)
+     - +8.8
+     - 0
+     - 0
+     - 181,500 (88%)
+   * - 11
+     - 9af479b
+     - cluster
+     - 8_eco
+     - +30.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 181,500 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -40,9 +40,9 @@ set_output_delay {*}$on_clk -min 0 [get_ports step_done]
 set pclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_scan_in [get_ports {scan_in[*]} -filter "name != scan_in\[$pclk_chain\]"]
 set clk_scan_out [get_ports {scan_out[*]} -filter "name != scan_out\[$pclk_chain\]"]
-set_input_delay {*}$on_clk -max 0 $clk_scan_in
+set_input_delay {*}$on_clk -max 100 $clk_scan_in
 set_input_delay {*}$on_clk -min 0 $clk_scan_in
-set_output_delay {*}$on_clk -max 0 $clk_scan_out
+set_output_delay {*}$on_clk -max 100 $clk_scan_out
 set_output_delay {*}$on_clk -min 0 $clk_scan_out
 
 # PCLK: APB

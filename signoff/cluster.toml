@@ -7,7 +7,14 @@ def = "build/cluster/8_eco.def"
 gds = "build/cluster/8_eco.gds"
 
 # PORT BUDGETS
-# Scan ports in shift, and the functional ports while the chains shift; the specification's limits give the rest.
+# Scan ports (held to the cycle alone in functional mode, where setup to them is false), and the
+# functional ports while the chains shift; the specification's limits give the rest.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]

@@ -409,3 +409,11 @@ to M7 with supply pins on M8.
 The floorplan notes (*Floorplan and clocking*) derive these sizes from the
 macros and the synthesized area, and give the measured figures of the full-size
 runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9af479b, after the first full pass of both levels
+through routing and sign-off. A later change to the RTL needs a reason from a
+sign-off report, a review finding or a failing test, and is made as an ECO
+where the frozen database allows.

@@ -275,14 +275,15 @@ with 4 threads), and the twelve runs take about 4 s together.
      - pass
      - 0.07
 
-In the four-state simulator the ``overflow``, ``conflicts`` and ``small``
-runs reached ``BENCH PASS`` but exited with 1, because the lane output
-buffer assertion fired in all eight lanes at the same early time (3213 in
-the simulator's report) in each of them, whatever the case. The other runs
-were not repeated there.
+The RTL's internal assertions were removed at commit 9af479b, because a
+random start state fired them before reset in gate simulation of the cluster,
+where the tiles run as RTL. The ``small`` run passes in the four-state
+simulator with exit 0 since then. The other runs were not repeated there.
 
-The sign-off mutant check caught 25 of 30 mutants of its general draw and 18
-of 20 of its control-logic draw. The list-entry and prefix-count mutants that
+At commit 321ed51 the sign-off mutant check caught 25 of 30 mutants of its
+general draw and 18 of 20 of its control-logic draw; on the frozen RTL
+(commit 9af479b) it caught 24 of 30 and passed its control-logic draw, with one
+more root-gate survivor in the sequencer. The list-entry and prefix-count mutants that
 earlier cases missed are caught by ``overflow``, and a saturation constant of
 the penalty term by the narrow angles of the same case. Of the survivors, the
 round-robin ``pick`` mutant only forces a range check on an index that is

@@ -144,7 +144,7 @@ $(LEVELS:%=slvt-%): slvt-%: %
 	python3 scripts/check_cells.py $(FINAL_$*) --lib-dir $(LIB_DIR)
 
 flat-timing:
-	STA="$(PNR)" scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_cluster)/layout/final.v \
+	STA="$(PNR)" FLAT_SPEF_NAMES=kit scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_cluster)/layout/final.v \
 	  $(SIGNED_tile)/layout/final.v $(SIGNED_cluster)/parasitics/CORNER.spef \
 	  $(SIGNED_tile)/parasitics/CORNER.spef doc/integration.rst
 

@@ -70,16 +70,35 @@ the SDC of each mode, and the pin placement (the top's DEF pins).
 Tile port budgets
 -----------------
 
+The budgets count from the mean clock arrival at the tile's registers, at the
+slow corner with the 5% late derate, and hold for all four tiles, whether
+placed R0 or MY, and in both rows. The next section derives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - max (ps)
+     - min (ps)
+   * - ``rst_n``, ``wr_*``, ``fo_valid``, ``fo_slot*``, ``ctl_start``, ``cfg_*``
+     - input
+     - 180
+     - 0
+   * - ``fo_rvalid``, ``fo_rdata*``, ``ctl_busy``, ``ctl_overflow``, ``ctl_triplets*``
+     - output
+     - 110
+     - 0
+
+Derivation of the tile port budgets
+-----------------------------------
+
 Every tile port is registered on both sides of the boundary, next to the
 tile's spine-facing edge, so each crossing is one short path from a spine
 register to a tile register or back. We split that path at the tile pin. The
 tile's constraints hold its own half, and the spine keeps the rest of the
-cycle. The same budgets hold for all four tiles, whether placed R0 or MY, and
-in both rows.
-
-The budgets count from the mean clock arrival at the tile's registers, as the
-sign-off timing does. The figures below are for the slow corner (SS, 0.63 V,
-100 C) with the 5% late derate applied.
+cycle. The figures below are for the slow corner (SS, 0.63 V, 100 C) with
+the 5% late derate applied.
 
 .. list-table::
    :header-rows: 1
@@ -107,33 +126,10 @@ both levels. The cluster's tree balances each root gate's output against the
 spine's port registers to within 50 ps, which leaves 70 ps for the spread
 inside each level.
 
-From these terms:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - delay
-     - max (ps)
-     - min (ps)
-   * - ``rst_n``, ``wr_*``, ``fo_valid``, ``fo_slot``, ``ctl_start``,
-       ``cfg_*``
-     - input
-     - 180 (clock-to-output, wire, skew)
-     - 0
-   * - ``fo_rvalid``, ``fo_rdata``, ``ctl_busy``, ``ctl_overflow``,
-       ``ctl_triplets``
-     - output
-     - 110 (wire, setup, skew)
-     - 0
-   * - ``scan_in``, ``scan_out`` in functional mode
-     - input, output
-     - 180, 110
-     - 0
-   * - ``scan_in``, ``scan_out`` in shift mode
-     - input, output
-     - 2000, 2000
-     - 0
+The input budget is the clock-to-output, the wire and the skew, and the output
+budget the wire, the setup and the skew. The scan ports take the same budgets
+in functional mode, where setup to them is a false path, and 2,000 ps in shift
+mode, a fifth of its period.
 
 An input budget of 180 ps leaves the tile 714 - 25 - 180 = 509 ps from its
 pin to the setup of its port register, and an output budget of 110 ps leaves

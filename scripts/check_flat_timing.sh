@@ -3,7 +3,7 @@ set -u
 
 if [ $# -ne 6 ]; then
   echo "usage: $0 OUT CLUSTER_NETLIST TILE_NETLIST CLUSTER_SPEF TILE_SPEF BUDGETS"
-  echo "Each SPEF path holds the word CORNER, which stands for slow and fast."
+  echo "Each SPEF path holds the word CORNER, which stands for slow and fast, or SS and FF with FLAT_SPEF_NAMES=kit."
   exit 2
 fi
 if [ -z "${STA:-}" ]; then
@@ -22,7 +22,9 @@ for file in "$2" "$3" "$6"; do
   [ -f "$file" ] || { echo "FAIL: missing $file"; missing=1; }
 done
 for corner in slow fast; do
-  for file in "${4//CORNER/$corner}" "${5//CORNER/$corner}"; do
+  spef_corner=$corner
+  if [ "${FLAT_SPEF_NAMES:-}" = kit ]; then spef_corner=$([ $corner = slow ] && echo SS || echo FF); fi
+  for file in "${4//CORNER/$spef_corner}" "${5//CORNER/$spef_corner}"; do
     [ -f "$file" ] || { echo "FAIL: missing $file"; missing=1; }
   done
 done

@@ -46,12 +46,19 @@ if {[llength $tiles] != 4} {
 
 # PARASITICS
 # The tile's SPEF is read once for each placed copy, under its instance.
-read_spef [string map [list CORNER $corner] $::env(FLAT_CLUSTER_SPEF)]
+set spef_corner $corner
+if {[info exists ::env(FLAT_SPEF_NAMES)] && $::env(FLAT_SPEF_NAMES) eq "kit"} {
+  set spef_corner [dict get {slow SS fast FF} $corner]
+}
+read_spef [string map [list CORNER $spef_corner] $::env(FLAT_CLUSTER_SPEF)]
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] [string map [list CORNER $corner] $::env(FLAT_TILE_SPEF)]
+  read_spef -path [get_full_name $tile] [string map [list CORNER $spef_corner] $::env(FLAT_TILE_SPEF)]
 }
 
 # CONSTRAINTS
+# The port delays count from the mean clock arrival, which the constraints place only
+# once the tree is built, as sign-off reads them.
+set ::clock_tree_built 1
 read_sdc [string map [list MODE $mode] $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
 # The memories have a typical view only, so they keep the derate that each level applies.

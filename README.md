@@ -11,29 +11,30 @@ halo forces and sends forces out. The specification is
 
 ![cluster layout, supply grid hidden](doc/images/cluster.png)
 
-**Not signed off.** No level has passed the sign-off command yet. The tables
-below give every target against its latest measured figure and what is still
-open.
+**Not signed off.** The tile gives SIGNOFF PASS (commit 9af479b). The cluster
+does not yet: its misses stand in `signoff/pending`. The tables below give
+every target against its latest measured figure and what is still open.
 
 ## Targets
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | TABLE_WNS | TABLE_WNS_SRC |
-| hold at SS, TT and FF | at least 0 | TABLE_HOLD | TABLE_HOLD_SRC |
+| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | tile +15.9 ps; cluster -1.6 ps (one flit input); flat +12.6 ps | sign-off and `make flat-timing`, commit 9af479b |
+| hold at SS, TT and FF | at least 0 | tile +3.9 ps; cluster met; flat +3.9 ps | sign-off and `make flat-timing`, commit 9af479b |
 | triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload`, commit 321ed51 |
 | inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench, commit 321ed51 |
-| clock insertion across both levels | at most 650 ps | TABLE_INS | TABLE_INS_SRC |
-| clock skew across both levels | at most 120 ps | TABLE_SKEW | TABLE_SKEW_SRC |
-| idle power, standard cells | at most 15% of full load | not measured | `make idle-power` fails: no gate-level activity of the windows |
-| SLVT cells | at most 25% | tile 7.4%, spine 5.9% | `scripts/check_cells.py` on the final netlists, commit 4ceef15 |
+| clock insertion across both levels | at most 650 ps | 585.5 ps at SS | `make flat-timing`, commit 9af479b |
+| clock skew across both levels | at most 120 ps | 54.0 ps at SS, 31.2 ps at FF | `make flat-timing`, commit 9af479b |
+| idle power, standard cells | at most 15% of full load | 3.3% (6.61 of 197.8 mW) | `make idle-power`, final netlists of commit f8f8c84, no SPEF |
+| SLVT cells | at most 25% | tile 7.4%, spine 5.9% | `make slvt-tile slvt-cluster`, commit 4ceef15 |
 | outline (height over width) | about 1.3 | 401.98 by 511.92 um, 1.27 | run 09, commit 4ceef15 |
 | tile start utilization | 63% | 62.4% with macros | run 08, commit 4ceef15 |
 | channels between tiles and spine | at most 10 um | 4 um | floorplan, commit 4ceef15 |
 | routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, commit 4ceef15 |
-| static IR drop | tile 1%, top 2% | TABLE_IR | TABLE_IR_SRC |
+| static IR drop | tile 1%, top 2% | tile passes; cluster CLUSTER_IR | sign-off, commit 9af479b |
 | tile cells | about 70,000 | 85,338 synthesized | runs/02, commit 4ceef15 |
 | spine cells | about 25,000 | 18,087 synthesized | runs/02, commit 4ceef15 |
+| tile port budgets in every placed context | hold | outputs over by up to 273 ps at SS | `make flat-timing`, commit 9af479b |
 
 ## Using it
 
@@ -66,9 +67,9 @@ The test command is `make ci`.
 | reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
 | testbench | twelve runs pass in Verilator and the four-state simulator | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
-| coverage | passes | sign-off, tile level |
-| mutants | 25 of 30 caught (26 needed), control 18 of 20 | `signoff/pending` |
-| flow | both levels through routing and GDS, no router violation | `flow/`, [runs/README.rst](runs/README.rst) |
-| own checks | scan shift and four-state reset pass at both levels; idle power not measured | [doc/checks.rst](doc/checks.rst) |
+| coverage | passes at both levels | sign-off |
+| mutants | tile passes; cluster 24 of 30 (26 needed), control passes | `signoff/pending` |
+| flow | both levels through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
+| own checks | scan shift, four-state reset, SLVT, floorplan, idle power and flat slack pass; tile port budgets miss in place | [doc/checks.rst](doc/checks.rst) |
 | sign-off | STATUS_SIGNOFF | `signoff/pending` |
-| RTL freeze | not declared | |
+| RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

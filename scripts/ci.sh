@@ -20,8 +20,8 @@ step() {
 
 # SOURCES AND BENCH
 step design-files python3 scripts/design_files.py --check
-step tile-bench signoff run signoff/tile.toml -j 4 --only lock,design,bench --out build/ci/signoff-tile
-step cluster-bench signoff run signoff/cluster.toml -j 4 --only lock,design,bench --out build/ci/signoff-cluster
+step tile-bench signoff run signoff/tile.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-tile
+step cluster-bench signoff run signoff/cluster.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-cluster
 
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while

@@ -48,7 +48,7 @@ The test command is `make ci`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | design and bench checks at both levels, mutants, the flow at full size through GDS at both levels, early sign-off, equivalence and the floorplan check |
+| `make ci` | design, bench and coverage checks at both levels, mutants, the flow at full size through GDS at both levels, early sign-off, equivalence and the floorplan check |
 | `make model` | the reference model's self-checks; `python3 model/gen_cases.py` rebuilds the test cases |
 | `make bench` | the twelve testbench runs through the sign-off command |
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level |

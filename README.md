@@ -71,5 +71,5 @@ The test command is `make ci`.
 | mutants | tile passes; cluster 24 of 30 (26 needed), control passes | `signoff/pending` |
 | flow | both levels through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
 | own checks | scan shift, four-state reset, SLVT, floorplan, idle power and flat slack pass; tile port budgets miss in place | [doc/checks.rst](doc/checks.rst) |
-| sign-off | STATUS_SIGNOFF | `signoff/pending` |
+| sign-off | tile SIGNOFF PASS; cluster open: setup -1.6 ps on one flit input, static IR 3.3% against 2%, mutants 24 of 30 | `signoff/pending`, `runs/signoff.csv` |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

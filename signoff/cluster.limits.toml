@@ -59,3 +59,7 @@ ir_drop_pct = 2.0                   # the top grid's share of 3% per rail
 [[goal]]
 figure = "bench_triplets_per_cycle" # sustained crystalline-silicon run, four tiles of two lanes
 min = 1.7
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: four tiles at their 63% start, spine and channels
+max = 206000

@@ -29,3 +29,7 @@ ir_drop_pct = 1.0                   # the tile's share of 3% per rail
 macro_mw.fakeram_256x128 = 5.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 3.0
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze, from the 63% start utilization
+max = 44100

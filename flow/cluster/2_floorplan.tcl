@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/scan.tcl
+source flow/common/cts.tcl
 
 # DESIGN
 read_kit_lefs
@@ -107,6 +108,102 @@ if {$placed != [llength [get_ports *]]} {
 # SCAN FLOPS
 # A synchronizer's first stage keeps its plain flop.
 swap_scan_flops {*sync*stage1* *stage1_reg*}
+
+# PORT REGISTER REGIONS
+# The spine's registers for a tile's ports are held in a strip beside that tile's pin
+# edge, one region for each band of the pin column, so that every crossing is a short
+# wire and the tile's port budgets hold in all four placed contexts. A cell joins the
+# band of the tile pin that its nets reach, directly or through one other cell, over
+# nets of at most eight pins, which leaves out the clock, resets and enables. The root
+# clock gate is left to the clock tree stage.
+set strip_width 6.0
+set band_height 16.0
+set block [ord::get_db_block]
+proc microns {value} {
+  ord::microns_to_dbu $value
+}
+proc net_cells {net skip} {
+  set cells {}
+  if {[llength [$net getITerms]] > 8} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $skip && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set region_cells 0
+foreach tile_name $tiles {
+  set tile [$block findInst $tile_name]
+  set box [$tile getBBox]
+  if {[$tile getOrient] eq "MY"} {
+    set x0 [expr {[$box xMax] + [microns $channel]}]
+    set x1 [expr {$x0 + [microns $strip_width]}]
+  } else {
+    set x1 [expr {[$box xMin] - [microns $channel]}]
+    set x0 [expr {$x1 - [microns $strip_width]}]
+  }
+
+  # Cells on a tile pin's net (a port register, or the inverter or enable mux in front
+  # of one), then the port registers one net further in.
+  set band_of [dict create]
+  set band_pins [dict create]
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set y [lindex [iterm_location $iterm] 1]
+    set band [expr {int(($y - [$box yMin]) / [microns $band_height])}]
+    dict lappend band_pins $band $y
+    foreach inst [net_cells $net $tile] {
+      if {![dict exists $band_of [$inst getName]]} {
+        dict set band_of [$inst getName] $band
+      }
+    }
+  }
+  foreach name [dict keys $band_of] {
+    set band [dict get $band_of $name]
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach inst [net_cells $net $tile] {
+        if {[string match {g_port*u_port.*} [$inst getName]] && ![dict exists $band_of [$inst getName]]} {
+          dict set band_of [$inst getName] $band
+        }
+      }
+    }
+  }
+  if {![dict size $band_of]} {
+    error "floorplan: no spine cells meet the pins of $tile_name"
+  }
+
+  # One region and group for each band, over the band's pins and 2 um beyond.
+  set members [dict create]
+  dict for {name band} $band_of {
+    dict lappend members $band $name
+  }
+  dict for {band names} $members {
+    set ys [dict get $band_pins $band]
+    set y0 [expr {max([$box yMin], [tcl::mathfunc::min {*}$ys] - [microns 2.0])}]
+    set y1 [expr {min([$box yMax], [tcl::mathfunc::max {*}$ys] + [microns 2.0])}]
+    set region_name ports_[string range $tile_name [string last _ $tile_name]+1 end]_$band
+    set region [odb::dbRegion_create $block $region_name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $region_name]
+    foreach name $names {
+      $group addInst [$block findInst $name]
+      incr region_cells
+    }
+  }
+}
+puts "floorplan: $region_cells spine port cells in regions beside the tile pins"
 
 # REPORTS
 set reports [report_stage 2_floorplan]

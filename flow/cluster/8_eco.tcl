@@ -21,22 +21,35 @@ set setup_target 30
 set buffer_hold 20
 remove_fillers
 global_route -start_incremental
-set removed 0
+set candidates [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $setup_target] {
-  set endpoint [get_property $path endpoint]
-  set buffers {}
+  set endpoint [get_full_name [get_property $path endpoint]]
   foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set inst [get_cells -quiet -of_objects $pin]
-    if {[llength $inst] && [string match hold* [get_name $inst]] && [get_name $inst] ni $buffers} {
-      lappend buffers [get_name $inst]
+    set inst [get_cells -quiet -of_objects [get_property $point pin]]
+    if {[llength $inst] && [string match hold* [get_name $inst]]} {
+      dict lappend candidates $endpoint [get_name $inst]
     }
   }
-  foreach buffer $buffers {
-    if {[get_property $endpoint slack_min] < $hold_margin + $buffer_hold} {
+}
+
+# Buffers are removed only after the search, since each removal deletes pins that
+# the other paths still hold.
+set removed 0
+set gone {}
+dict for {endpoint buffers} $candidates {
+  set pin [get_pins -quiet $endpoint]
+  if {![llength $pin]} {
+    set pin [get_ports $endpoint]
+  }
+  foreach buffer [lsort -unique $buffers] {
+    if {$buffer in $gone} {
+      continue
+    }
+    if {[get_property $pin slack_min] < $hold_margin + $buffer_hold} {
       break
     }
     remove_buffers $buffer
+    lappend gone $buffer
     incr removed
   }
 }

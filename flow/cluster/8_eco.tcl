@@ -9,6 +9,7 @@ set reports [report_stage 8_eco]
 array set clock_layers {tile M5-M6 cluster M5-M7}
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 report_timing_summary $reports _before
 
 # HOLD BUFFERS ON LATE INPUT PATHS
@@ -76,5 +77,6 @@ write_verilog -remove_cells $filler_masters $build/8_eco.v
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 report_timing_summary $reports
 report_timing_paths $reports

@@ -15,8 +15,9 @@ proc iterm_location {iterm} {
 }
 
 # PORT BUDGETS AFTER THE TREE
-# The constraints place port delays at the registers' mean clock arrival, which only
-# exists once the tree does, so they are read again.
+# The constraints place port delays at the register nearest the mean clock arrival, which
+# only exists once the tree does, so they are read again. That register is chosen on the
+# wires loaded at the time, so every extraction or estimate is followed by another reading.
 proc read_constraints_after_tree {} {
   set ::clock_tree_built 1
   read_sdc $::build/synth/netlist.sdc

@@ -19,6 +19,7 @@ write_verilog -remove_cells $filler_masters $build/7_finish.v
 
 # REPORTS
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 report_timing_summary $reports
 report_timing_paths $reports
 set cells 0

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $signal_layers($level) 0.25
 # No -allow_congestion, so the stage stops here on overflow.
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints_after_tree
 report_timing_summary $reports _global
 
 # REPAIR ON GLOBAL ROUTES
@@ -29,6 +30,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
+read_constraints_after_tree
 report_timing_summary $reports _repaired
 
 # A route that is far from timing costs an hour and settles nothing, so the stage

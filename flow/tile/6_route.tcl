@@ -12,5 +12,6 @@ save_stage 6_route
 
 # REPORTS ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 report_timing_summary $reports
 report_timing_paths $reports

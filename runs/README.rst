@@ -141,5 +141,15 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,500 (88%)
+   * - 12
+     - 2ef445a
+     - cluster
+     - 8_eco
+     - +30.1 (sign-off +31.1)
+     - 0 (sign-off 0)
+     - +11.5 (sign-off +10.9)
+     - 0
+     - 0
+     - 181,463 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -111,10 +111,13 @@ Correlation before and after
 ----------------------------
 
 Run 12 reran ``6_route``, ``7_finish`` and ``8_eco`` of the cluster with the fix
-(commit 2ef445a) from run 11's clock-tree database and tile views. Sign-off
-timed its ``8_eco`` database with ``--only slack``. Differences are flow minus
-sign-off over the 20 worst endpoints by sign-off. A positive difference means
-that the flow is optimistic.
+(commit 2ef445a) from run 11's clock-tree database and tile views. Run 13 then
+rebuilt both levels with make from the same commit, as a clean checkout
+would: the tile's stages and views, the cluster's synthesis against the new
+tile view and every cluster stage. Sign-off timed each ``8_eco`` database with
+``--only slack``. Differences are flow minus sign-off over the 20 worst
+endpoints by sign-off. A positive difference means that the flow is
+optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -122,55 +125,69 @@ that the flow is optimistic.
    * - figure (ps)
      - run 11, flow as it was
      - run 11, constraints read again
-     - run 12, fixed flow
+     - run 12
+     - run 13
    * - setup WNS at SS, flow
      - +30.4
      - +11.4
      - +30.1
+     - +27.0
    * - setup WNS at SS, sign-off
      - -1.6
      - -1.6
      - +31.1
+     - +24.9
    * - setup difference, mean (range)
      - +22.0 (+16.5 to +34.6)
      - +2.9 (-2.5 to +15.6)
      - -0.5 (-1.8 to -0.1)
+     - -1.0 (-4.0 to +19.1)
    * - hold WNS at FF, flow
      - +8.8
      - +8.8
      - +11.5
+     - +5.1
    * - hold WNS at FF, sign-off
      - +8.4
      - +8.4
      - +10.9
+     - +8.4
    * - hold difference, mean (range)
      - +0.6 (-0.4 to +1.1)
      - +0.7 (+0.2 to +1.1)
      - +0.8 (-0.1 to +1.8)
+     - -1.1 (-4.7 to +0.7)
 
-The sign-off run passed every slack item at every mode and corner. Its only
-failure was the pending row ``cluster:slack:setup/func/SS``, under which
-nothing fails any more.
+Both sign-off runs passed every slack item at every mode and corner. Run 12's
+only failure was the pending row ``cluster:slack:setup/func/SS``, under which
+nothing fails any more, and run 13 passed with that row removed.
 
 What remains off
 ----------------
 
-- Long M7 wires still read low. Over run 12's 328 setup endpoints with less than
-  100 ps of sign-off slack, the difference has a median of -1.3 ps and runs from
-  -9.6 to +5.5 ps between the 5th and 95th percentiles, but reaches +18.6 ps on
-  ``u_inbound.flit_in[22]`` and +15.6 to +16.8 ps on three other flit inputs.
-- Output ports read pessimistic in the flow, by up to 49 ps (``step_done``). With
-  sign-off's SPEF the flow's timing gives 36.1 ps there against sign-off's
-  96.5 ps, so the gap lies in the timing of output delays, not in the
-  parasitics. We did not trace it further.
-- Hold at FF is up to 5.8 ps optimistic in the flow (median +0.8 ps over 17,387
-  endpoints), within the 10 ps hold margin of the routing stage.
+- Long M7 wires still read low. In run 13 the input ``tx_credit`` reaches
+  ``u_outbound.credit_in`` over 220 um of M7 in three nets, which the flow's
+  extraction puts 4 to 13% under sign-off's, so the flow reads 66.2 ps where
+  sign-off reads 47.2 ps. Over run 13's 271 setup endpoints with less than
+  100 ps of sign-off slack the difference has a median of -2.0 ps and runs from
+  -6.1 to +2.1 ps between the 5th and 95th percentiles, but reaches +25.3 ps on
+  ``u_inbound.flit_in[20]``. Run 12 shows the same spread (up to +18.6 ps on
+  ``u_inbound.flit_in[22]``).
+- Output ports read pessimistic in the flow, by up to 53 ps (``tx_flit[5]`` in
+  run 13, ``step_done`` by 49 ps in run 12). With sign-off's SPEF the flow's
+  timing gives 36.1 ps at ``step_done`` in run 12 against sign-off's 96.5 ps, so
+  the gap lies in the timing of output delays, not in the parasitics. We did
+  not trace it further.
+- Hold at FF reads within 1 ps of sign-off in the median. Over endpoints with
+  less than 30 ps of hold slack the flow is at most 7.4 ps optimistic (run 13),
+  within the 10 ps hold margin of the routing stage.
 - The placement estimate after the clock tree (``5_cts.tcl`` at both levels)
   and the tile's timing views still read the constraints before their
   parasitics. They were not changed.
 - On run 11's tile database the extra reading changes nothing at the worst
   path. The flow reports +10.9 ps of setup and +6.2 ps of hold, sign-off
-  +15.9 ps and +3.9 ps (at an SRAM data input).
-- Not run: a whole sign-off run, the tile's views and sign-off of the tile.
-  The 25 ps setup margin of the ECO, which covered the old gap, was left as it
-  is.
+  +15.9 ps and +3.9 ps (at an SRAM data input). Run 13's tile reports +12.5 ps
+  and +7.5 ps, and sign-off (``--only slack``) measures +15.7 ps and +3.7 ps, so
+  the tile's hold at FF still reads 3.8 ps optimistic.
+- Not run: a whole sign-off run at either level. The 25 ps setup margin of the
+  ECO, which covered the old gap, was left as it is.

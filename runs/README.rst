@@ -151,5 +151,25 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,463 (88%)
+   * - 13
+     - 2ef445a
+     - tile
+     - 7_finish
+     - +12.5 (sign-off +15.7)
+     - 0
+     - +7.5 (sign-off +3.7)
+     - 0
+     - 0
+     - 27,109 (63%)
+   * - 13
+     - 2ef445a
+     - cluster
+     - 8_eco
+     - +27.0 (sign-off +24.9)
+     - 0 (sign-off 0)
+     - +5.1 (sign-off +8.4)
+     - 0
+     - 0
+     - 181,674 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -52,6 +52,7 @@ detailed_route -output_drc $reports/drc_first.rpt -verbose 1
 # again. Shift mode's hold paths (scan inputs and chain links) are timed only with the
 # scan enable free, so a second hold pass runs without its case analysis.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_constraints_after_tree
 report_timing_summary $reports _routed
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin

@@ -100,10 +100,10 @@ module fc_scatter
     always_comb begin
       pick = '0;
       for (int step = 1; step <= SOURCES; step++) begin
-        int s;
-        s = (int'(last_grant) + step) % SOURCES;
-        if (pick == '0 && wanting[s]) begin
-          pick[s] = 1'b1;
+        for (int s = 0; s < SOURCES; s++) begin
+          if (pick == '0 && wanting[s] && (int'(last_grant) + step) % SOURCES == s) begin
+            pick[s] = 1'b1;
+          end
         end
       end
     end

@@ -402,4 +402,42 @@ def packets_case():
     return Case("packets", standard_config(0, system.box), [first, second])
 
 
-ALL = [workload_case, small_case, overflow_case, liquid_case, conflicts_case, reassign_case, packets_case]
+# RETIRES
+# Each tile walks 32 centers of three neighbors, so the lanes wait on the pair unit between centers and
+# the first triplets of a center reach the scatter while the center before it retires. The neighbors of
+# the center in home slot s lie in accumulator bank s - 1, where that retire goes, so lane 0 loses its bank
+# to the retire or to lane 1 about once a center and holds its next update in its output buffer.
+RETIRE_CENTERS = 32
+RETIRE_NEIGHBORS = 3
+RETIRE_SPACING = 10.0
+
+
+def retires_case():
+    generator = np.random.default_rng(33)
+    box = np.array([8, 4, 4]) * RETIRE_SPACING
+    points, owners = [], []
+    homes = [[] for _ in range(4)]
+    halos = [[None] * (RETIRE_CENTERS * RETIRE_NEIGHBORS) for _ in range(4)]
+    for tile in range(4):
+        filled = [0] * 4
+        for slot in range(RETIRE_CENTERS):
+            grid = np.array([slot % 8 + 0.5, slot // 8 + 0.5, tile + 0.5]) * RETIRE_SPACING
+            blob = cuboctahedron(grid)
+            homes[tile].append(len(points))
+            points.append(blob[0])
+            owners.append((0, tile, slot))
+            bank = (slot - 1) % 4
+            for vertex in generator.permutation(12)[:RETIRE_NEIGHBORS]:
+                halo_slot = 4 * filled[bank] + bank
+                filled[bank] += 1
+                halos[tile][halo_slot] = len(points)
+                points.append(blob[1 + vertex])
+                owners.append((5, 2, halo_slot))
+
+    system = system_from(points, box, owners)
+    layouts = [TileLoad(homes[tile], halos[tile], neighbor_lists(system, homes[tile], halos[tile])) for tile in range(4)]
+    return Case("retires", standard_config(0, system.box), [workload.cluster_load(system, layouts)])
+
+
+ALL = [workload_case, small_case, overflow_case, liquid_case, conflicts_case, reassign_case, packets_case,
+       retires_case]

@@ -1297,6 +1297,12 @@ module tb_cluster;
     run_case("conflicts");
   endtask
 
+  // The bench holds twelve runs at most, so this case follows the conflicts run.
+  task automatic test_retires();
+    reset_clk(10);
+    run_case("retires");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1313,7 +1319,7 @@ module tb_cluster;
       "early_start":  test_early_start();
       "reassign":     test_reassign();
       "liquid":       begin tx_delay = 4; run_case("liquid"); end
-      "conflicts":    test_conflicts();
+      "conflicts":    begin test_conflicts(); test_retires(); end
       "packets":      run_case("packets");
       default:        fail($sformatf("unknown run +test=%s", test_name));
     endcase

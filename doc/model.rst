@@ -234,6 +234,12 @@ Cases
        ones, a position header of length 0 and one list packet a center. The
        second load rewrites tile 0 and 1 only, with one-record and
        two-record packets
+   * - ``retires``
+     - every tile walks 32 centers with three accepted neighbors each, at
+       vertices of a cuboctahedron with 2.3 A edges. The halo atoms of the
+       center in home slot ``s`` lie in accumulator bank ``s - 1``. The lanes
+       wait on the pair unit between centers, so lane 0's first update of a
+       center meets the retire of the center before, or lane 1, in that bank
 
 Case files
 ~~~~~~~~~~

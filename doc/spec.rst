@@ -416,4 +416,7 @@ RTL freeze
 The RTL is frozen at commit 9af479b, after the first full pass of both levels
 through routing and sign-off. A later change to the RTL needs a reason from a
 sign-off report, a review finding or a failing test, and is made as an ECO
-where the frozen database allows.
+where the frozen database allows. The frozen RTL was changed once after
+freeze, by the commit that removes the range check from the scatter's round
+robin, because the cluster's mutant report showed that check to be true in
+every state.

@@ -167,10 +167,12 @@ writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
      - liquid
      - Dense liquid-like case with a 4-cycle credit delay.
    * - ``conflicts``
-     - conflicts
+     - conflicts, retires
      - Scatter conflicts and forwarding in every accumulator bank of every
        tile, where both lanes and the center retire meet, then again after a
-       reset with random outbound credit delays.
+       reset with random outbound credit delays. After one more reset, the
+       retires case fills lane 0's output buffer in every tile, which
+       happens only when lane 0 loses its bank to a retire or to lane 1.
    * - ``packets``
      - packets
      - The case's packet edge cases, with the framing count checked against
@@ -293,7 +295,11 @@ unit's force valid for end markers, which carry a zero force. The other two
 update to lose its bank to a retire while its next update arrives. A retire
 reaches the bank in the cycles where lane 1 loses instead, so lane 1 fills its
 buffer about 1,000 times in ``conflicts`` and lane 0 never does there (at most
-twice a tile in ``workload``). Lane 0's buffer is not yet checked.
+twice a tile in ``workload``). Since then the retires case, which the
+``conflicts`` run takes after its own, fills lane 0's buffer 32 times in
+every tile with nonzero forces, and the round robin's range check is out of
+the RTL, as the record of run 12 describes. With that case, ``conflicts``
+takes 0.65 s.
 
 Against the port list alone (an empty ``fc_cluster``) every run fails
 cleanly. In Verilator, whose undriven outputs read 0, each run ends at the

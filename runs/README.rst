@@ -141,5 +141,15 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,500 (88%)
+   * - 12
+     - c4b9e39
+     - tile
+     - synthesis, equivalence
+     -
+     -
+     -
+     -
+     -
+     - 23,680 (synthesis)
 
 Records of the runs that decided something are beside this table.

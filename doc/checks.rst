@@ -39,7 +39,10 @@ too, and traces each chain from its ``scan_in`` bit through buffers,
 inverters, scan flops and the tile instances to the ``scan_out`` bit that it
 reaches. The trace gives each chain's length and its inversion, since SDFH
 flops have only QN. A chain that stops, forks, loops or holds no flop fails
-before any simulation. The simulator then runs ``tb/scan/scan_shift_tb.sv``
+before any simulation. The script also counts the scan flops (cells with an
+``SI`` pin) of the level and of every tile instance in it, and the chains must
+hold all of them. A flop left out of the stitch shifts no wrong bit, so only
+this count finds it. The simulator then runs ``tb/scan/scan_shift_tb.sv``
 on the netlist with the kit's cell models, with ``scan_en`` high and every
 clock at 100 MHz. It shifts a different pseudo-random sequence into each chain
 for the longest chain's length plus 64 cycles, and compares every bit that
@@ -49,9 +52,16 @@ The kit ships only RVT models, so the script writes LVT and SLVT copies under
 the work folder, renamed and otherwise unchanged. Timing checks stay on, and
 their delays are zero.
 
+``make scan-tile scan-cluster`` reads the final netlists (``7_finish.v`` of
+the tile, ``8_eco.v`` of the cluster with the tile's for its four copies).
+
 Seen to fail on the placed development tile with one flop's ``SE`` tied low
 (34 of 66 bits wrong on chain 0), and with one flop's ``SI`` left open (the
-trace stops after 17 flops).
+trace stops after 17 flops). On the final netlists it failed with one spine
+flop's ``SE`` tied low (25 of 66 bits wrong on chain 50), and with one tile
+flop taken out of its chain, its ``SI`` tied low and the next flop's ``SI``
+moved to the net it had read (the chains hold 20,582 of 20,583 scan flops).
+Before the flop count was added, that last netlist passed.
 
 Reset from an unknown state
 ---------------------------

@@ -272,6 +272,20 @@ class Tracer:
                 net = outputs[(inst, exit_bit)]
 
 
+def scan_flops(modules, name, counted=None):
+    """Scan flops in a module and every instance below it."""
+    counted = {} if counted is None else counted
+    if name not in counted:
+        total = 0
+        for master, _, pins in modules[name].instances:
+            if master in modules:
+                total += scan_flops(modules, master, counted)
+            elif "SI" in pins:
+                total += 1
+        counted[name] = total
+    return counted[name]
+
+
 # HARNESS
 def bit_index(bit):
     match = re.search(r"\[(\d+)\]$", bit)
@@ -350,9 +364,14 @@ def main():
     for bit in top.bits("scan_out"):
         if exits.count(bit_index(bit)) != 1 and not problems:
             problems.append(f"{bit} ends {exits.count(bit_index(bit))} chains")
+    # A flop that no chain from scan_in reaches would go untested, so every one must be traced.
+    traced = sum(length for length, _, _ in chains)
+    present = scan_flops(modules, options.top)
+    if not problems and traced != present:
+        problems.append(f"the chains hold {traced} flops, but the netlists hold {present} scan flops")
     if problems:
         raise CheckError("\n".join(problems))
-    print(f"traced {len(chains)} chains, {sum(length for length, _, _ in chains)} flops")
+    print(f"traced {len(chains)} chains, {traced} of {present} scan flops")
 
     # SIMULATE
     ties = dict(tie.split("=", 1) for tie in options.tie)

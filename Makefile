@@ -131,14 +131,14 @@ scan-cluster: cluster
 	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(FINAL_cluster) $(FINAL_tile) --top fc_cluster \
 	  --clock clk --clock pclk --work $(CHECKS)/scan_cluster
 
-reset-tile: tile-synth
+# The reset check runs on the RTL and on the final netlists, the cluster's with the tile's for its four copies.
+reset-tile: tile
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile --rtl --work $(CHECKS)/reset_rtl_tile
-	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile build/tile/synth/netlist.v \
-	  --work $(CHECKS)/reset_gates_tile
-reset-cluster: tile-synth cluster-synth
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile $(FINAL_tile) --work $(CHECKS)/reset_final_tile
+reset-cluster: cluster
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster --rtl --work $(CHECKS)/reset_rtl_cluster
-	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster build/cluster/synth/netlist.v \
-	  build/tile/synth/netlist.v --work $(CHECKS)/reset_gates_cluster
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster $(FINAL_cluster) $(FINAL_tile) \
+	  --work $(CHECKS)/reset_final_cluster
 
 $(LEVELS:%=slvt-%): slvt-%: %
 	python3 scripts/check_cells.py $(FINAL_$*) --lib-dir $(LIB_DIR)

@@ -75,13 +75,25 @@ the next falling edge of ``clk``, and samples ``rx_credit``, ``tx_valid``,
 held at its idle value. ``tb/scan/reset_x_tile_tb.sv`` does the same for the
 tile's ``ctl_`` outputs and ``fo_rvalid``, with 84 cycles of ``rst_n``.
 
+``scan_en`` is held at 0 in both harnesses. The simulator runs in four
+states with no initial value given, so every register and memory output
+starts at X.
+
 With ``--rtl`` the sources are the level's RTL list. Otherwise the script
 takes netlists and the kit's cell models, which are pessimistic about X, so a
-netlist can fail where its RTL passes.
+netlist can fail where its RTL passes. ``make reset-tile reset-cluster`` runs
+the RTL and the final netlists of each level, the cluster's ``8_eco.v`` with
+the tile's ``7_finish.v`` for its four copies. The netlists from synthesis are
+no longer checked, since the final netlists hold the same logic with scan,
+clock tree and repair added.
 
 Seen to fail on the development netlists, whose tile status registers and
-cluster ``tx_head`` counter have no reset. The tile's RTL and its netlist from
-synthesis passed (896 samples each).
+cluster ``tx_head`` counter have no reset. On the final netlists it failed
+with the tile's ``rst_n`` cut at its input buffer, which was tied high
+(``ctl_busy``, ``ctl_overflow`` and ``ctl_triplets`` unknown in all 896
+samples), and with the cluster's ``presetn`` cut the same way (``apb_pready``
+and ``apb_pslverr`` unknown in all 64 ``pclk`` samples, while the ``clk``
+outputs stayed known).
 
 Flat timing
 -----------

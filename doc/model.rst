@@ -123,7 +123,8 @@ follow the cell order (x fastest, then y, then z) and then the basis atom.
 - The second step moves every atom by a further 0.01 A per axis (seed 300)
   and reloads positions, counts and the same lists, without tables.
 
-The bench runs cluster 0. The report gives these figures for it:
+The bench runs cluster 0. The report gives these figures for it (commit
+2799255):
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,8 @@ cycle when the next two entries lie in different banks, plus one cycle for the
 center) and the pair unit (kept neighbors plus the end marker). A tile's time
 is the sum over its centers plus 45 cycles of fill and drain, and the step
 takes the slowest tile. For cluster 0 with two lanes that gives 6255 to 6602
-cycles a tile and 1.93 triplets a cycle in both steps, above the 1.7 target.
+cycles a tile in the first step and 6219 to 6631 in the second, and 1.93
+triplets a cycle in both steps, above the 1.7 target.
 Most centers are lane-bound, so the margin rests on the balance between
 tiles (about 5%) more than on fetch.
 
@@ -278,6 +280,9 @@ Checks
 - Every case folder is replayed from its own files through the model and
   compared with its expected files and counts.
 
+The figures below are from ``python3 model/check.py`` at commit 2799255 (the
+model's files last changed in 321ed51), which printed ``ALL PASS``.
+
 .. list-table::
    :header-rows: 1
 
@@ -285,10 +290,10 @@ Checks
      - largest difference
      - limit
    * - model against exact float, step 0 and 1
-     - 3.7e-3 and 4.9e-3 eV/A (rms 8.0e-4)
+     - 3.5e-3 and 4.5e-3 eV/A (rms 6.6e-4 and 6.8e-4)
      - 7.8e-3
-   * - model against float with the same tables
-     - 2.1e-3 and 2.2e-3 eV/A
+   * - model against float with the same tables, step 0 and 1
+     - 1.8e-3 and 2.0e-3 eV/A
      - 3.9e-3
    * - finite difference against float forces
      - 1.3e-8 eV/A

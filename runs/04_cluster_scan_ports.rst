@@ -1,14 +1,5 @@
-Runs 03 to 05: the cluster's scan stitch and scan-port budgets
-==============================================================
-
-Run 03 stopped in placement while stitching the spine's pclk chain::
-
-   invalid command name "NULL": a call before this one found nothing
-       while executing "[$inst findITerm SI] connect $previous"
-
-The pclk chain took every register on ``pclk``, including the first stages
-of the synchronizers and the reset synchronizer, which are not swapped for
-scan flops and have no SI pin. The stitch now takes only the swapped flops.
+Runs 04 and 05: the cluster's scan-port budgets
+================================================
 
 Run 04 placed with a worst slack of -219 ps. The 40 worst paths all ran
 between a tile's scan pin and a cluster scan port, for example::

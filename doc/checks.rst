@@ -39,7 +39,10 @@ too, and traces each chain from its ``scan_in`` bit through buffers,
 inverters, scan flops and the tile instances to the ``scan_out`` bit that it
 reaches. The trace gives each chain's length and its inversion, since SDFH
 flops have only QN. A chain that stops, forks, loops or holds no flop fails
-before any simulation. The simulator then runs ``tb/scan/scan_shift_tb.sv``
+before any simulation. The script also counts the scan flops (cells with an
+``SI`` pin) of the level and of every tile instance in it, and the chains must
+hold all of them. A flop left out of the stitch shifts no wrong bit, so only
+this count finds it. The simulator then runs ``tb/scan/scan_shift_tb.sv``
 on the netlist with the kit's cell models, with ``scan_en`` high and every
 clock at 100 MHz. It shifts a different pseudo-random sequence into each chain
 for the longest chain's length plus 64 cycles, and compares every bit that
@@ -49,9 +52,16 @@ The kit ships only RVT models, so the script writes LVT and SLVT copies under
 the work folder, renamed and otherwise unchanged. Timing checks stay on, and
 their delays are zero.
 
+``make scan-tile scan-cluster`` reads the final netlists (``7_finish.v`` of
+the tile, ``8_eco.v`` of the cluster with the tile's for its four copies).
+
 Seen to fail on the placed development tile with one flop's ``SE`` tied low
 (34 of 66 bits wrong on chain 0), and with one flop's ``SI`` left open (the
-trace stops after 17 flops).
+trace stops after 17 flops). On the final netlists it failed with one spine
+flop's ``SE`` tied low (25 of 66 bits wrong on chain 50), and with one tile
+flop taken out of its chain, its ``SI`` tied low and the next flop's ``SI``
+moved to the net it had read (the chains hold 20,582 of 20,583 scan flops).
+Before the flop count was added, that last netlist passed.
 
 Reset from an unknown state
 ---------------------------
@@ -65,13 +75,25 @@ the next falling edge of ``clk``, and samples ``rx_credit``, ``tx_valid``,
 held at its idle value. ``tb/scan/reset_x_tile_tb.sv`` does the same for the
 tile's ``ctl_`` outputs and ``fo_rvalid``, with 84 cycles of ``rst_n``.
 
+``scan_en`` is held at 0 in both harnesses. The simulator runs in four
+states with no initial value given, so every register and memory output
+starts at X.
+
 With ``--rtl`` the sources are the level's RTL list. Otherwise the script
 takes netlists and the kit's cell models, which are pessimistic about X, so a
-netlist can fail where its RTL passes.
+netlist can fail where its RTL passes. ``make reset-tile reset-cluster`` runs
+the RTL and the final netlists of each level, the cluster's ``8_eco.v`` with
+the tile's ``7_finish.v`` for its four copies. The netlists from synthesis are
+no longer checked, since the final netlists hold the same logic with scan,
+clock tree and repair added.
 
 Seen to fail on the development netlists, whose tile status registers and
-cluster ``tx_head`` counter have no reset. The tile's RTL and its netlist from
-synthesis passed (896 samples each).
+cluster ``tx_head`` counter have no reset. On the final netlists it failed
+with the tile's ``rst_n`` cut at its input buffer, which was tied high
+(``ctl_busy``, ``ctl_overflow`` and ``ctl_triplets`` unknown in all 896
+samples), and with the cluster's ``presetn`` cut the same way (``apb_pready``
+and ``apb_pslverr`` unknown in all 64 ``pclk`` samples, while the ``clk``
+outputs stayed known).
 
 Flat timing
 -----------

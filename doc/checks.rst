@@ -88,6 +88,14 @@ both levels, memories left out. The latest arrival must be at most 650 ps and
 the spread within each clock at most 120 ps. Shift mode is left out of this,
 because its case analysis on ``scan_en`` stops the timer at the clock gates.
 
+In both modes it then lists, for each tile, the clock arrival at the
+registers on either side of the tile's ports (``port_clock`` lines). They are
+found from each port net through the port buffers, scan ports left out, which
+gives 531 registers in the tile and 531 in the spine. The lines give each
+side's mean, the latest and earliest register and their spread. They are
+reported only, since the insertion and skew limits above already cover every
+register.
+
 The tile port budgets are read from the integration notes, section "Tile port
 budgets". The section must hold a list-table whose first row is a header and
 whose other rows give the ports (globs in double back-quotes), the direction

@@ -131,6 +131,94 @@ if {$mode eq "func"} {
   }
 }
 
+# CLOCK AT THE TILE PORT REGISTERS
+# For each tile, the registers on both sides of its ports, found through the port
+# buffers, and their clock arrival. Reported only: the limits above already hold
+# every register. Scan ports are left out, since they reach the chains' end flops
+# anywhere in the tile.
+proc port_register_clocks {tile mode corner} {
+  set name [get_full_name $tile]
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set registers {inside {} outside {}}
+  foreach pin [get_pins $name/*] {
+    if {[get_name $pin] eq "clk" || [string match scan_* [get_name $pin]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set leaf [$connected next]
+      if {![$leaf is_leaf]} {
+        continue
+      }
+      set side [expr {[string first "$name/" [get_full_name $leaf]] == 0 ? "inside" : "outside"}]
+      if {[$leaf is_driver]} {
+        set cone [get_fanin -to $leaf -flat -startpoints_only -only_cells]
+      } else {
+        set cone [get_fanout -from $leaf -flat -endpoints_only -only_cells]
+      }
+      foreach found $cone {
+        set cell [get_full_name $found]
+        if {[dict exists $clock_pins $cell]} {
+          dict set registers $side $cell [dict get $clock_pins $cell]
+        }
+      }
+    }
+    $connected finish
+  }
+
+  set figures {}
+  set all {}
+  set unclocked 0
+  foreach side {inside outside} {
+    set arrivals {}
+    dict for {cell pin} [dict get $registers $side] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![llength [get_property $pin clocks]] || ![number $arrival]} {
+        incr unclocked
+        continue
+      }
+      lappend arrivals $arrival
+      lappend all $arrival [get_full_name $pin]
+    }
+    set count [dict size [dict get $registers $side]]
+    if {!$count} {
+      error "no port register found $side $name"
+    }
+    set mean [expr {[llength $arrivals] ? [format %.1f [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] : "-"}]
+    lappend figures [dict get {inside tile outside spine} $side] $count mean $mean
+  }
+  if {![llength $all]} {
+    note port_clock $mode $corner $name {*}$figures unclocked $unclocked
+    return
+  }
+  set latest -1e30
+  set earliest 1e30
+  foreach {arrival pin} $all {
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
+    }
+  }
+  note port_clock $mode $corner $name {*}$figures unclocked $unclocked \
+    max [format %.1f $latest] at $latest_pin min [format %.1f $earliest] at $earliest_pin \
+    skew [format %.1f [expr {$latest - $earliest}]]
+}
+
+foreach tile $tiles {
+  port_register_clocks $tile $mode $corner
+}
+
 # TILE PORT BUDGETS
 # Rows of the integration notes' budget table: {patterns direction max min}, in ps from the mean clock arrival
 # at the tile's registers. The tile's inside is charged with no wire delay, so the outside is judged conservatively.

@@ -165,24 +165,18 @@ $(LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # HAND-OFF VIEWS
-# Netlists and parasitics come from the sign-off runs, which write them from the final layouts.
-VIEWS_tile := build/tile/7_finish.gds build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib \
-  build/tile/abstract/fc_tile_typical.lib build/tile/abstract/fc_tile_fast.lib build/signoff/tile/layout/final.v \
-  constraints/tile_func.sdc constraints/tile_shift.sdc
-VIEWS_cluster := build/cluster/8_eco.gds build/signoff/cluster/layout/final.v \
-  constraints/cluster_func.sdc constraints/cluster_shift.sdc
+# build/views holds the results of the last sign-off runs, with a MANIFEST. The cluster GDS
+# (build/cluster/8_eco.gds) is the whole cluster: the ECO stage's layout with the tile's GDS
+# merged into the one fc_tile cell that it places four times, west tiles MY and east tiles R0.
+# Only the kit's memory cells are empty, since the kit has no layout for them.
+# The target fails on a missing input, on a view that is not the file that sign-off judged,
+# and on a run that did not end in SIGNOFF PASS. VIEWS_ALLOW_OPEN=1 collects open runs,
+# marked NOT SIGNED OFF in the MANIFEST.
+VIEWS_ALLOW_OPEN ?= 0
 
 views:
-	@missing=0; \
-	  for view in $(VIEWS_tile) $(VIEWS_cluster); do [ -f $$view ] || { echo "missing: $$view"; missing=1; }; done; \
-	  for level in $(LEVELS); do \
-	    ls build/signoff/$$level/parasitics/*.spef > /dev/null 2>&1 || { echo "missing: $$level SPEF"; missing=1; }; \
-	  done; \
-	  [ $$missing = 0 ] || { echo "run make signoff first"; exit 1; }
-	mkdir -p $(LEVELS:%=build/views/%)
-	cp $(VIEWS_tile) build/signoff/tile/parasitics/*.spef build/views/tile/
-	cp $(VIEWS_cluster) build/signoff/cluster/parasitics/*.spef build/views/cluster/
-	ls -l $(LEVELS:%=build/views/%)
+	python3 scripts/hand_off.py --out build/views --signoff build/signoff --checks $(CHECKS)/flat \
+	  $(if $(filter 1,$(VIEWS_ALLOW_OPEN)),--allow-open)
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Collect the hand-off views of the last sign-off runs into one folder, with a MANIFEST."""
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CORNERS = {"SS": "slow, 0.63 V, 100 C", "TT": "typical, 0.7 V, 25 C", "FF": "fast, 0.77 V, 0 C"}
+LIBERTY = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = {"func": "functional mode", "shift": "scan shift mode, both clocks at 100 MHz"}
+FLAT_CORNERS = {"slow": "SS", "fast": "FF"}
+PIN_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pin_placement.py")
+KIT_MEMORIES = re.compile(r"fake(ram|regfile)_.*")
+ORIENTATION = {"r0": "R0", "m90": "MY", "m0": "MX", "r180": "R180"}
+# Read but not copied: the pin placement comes from these.
+PIN_SOURCES = (("build/cluster/8_eco.def", "cluster"), ("build/tile/abstract/fc_tile.lef", "tile"))
+
+
+def views(signoff, checks):
+    """(destination, source, contents, level whose sign-off run it comes from)"""
+    rows = [
+        ("cluster/fc_cluster.gds", "build/cluster/8_eco.gds",
+         "cluster layout after the ECO stage, with the tile's layout merged into the fc_tile cell that is "
+         "placed four times (west MY, east R0); the kit's memory cells are empty", "cluster"),
+        ("cluster/fc_cluster.v", f"{signoff}/cluster/layout/final.v",
+         "final netlist of the spine, the tiles as fc_tile instances", "cluster"),
+    ]
+    for corner, conditions in CORNERS.items():
+        rows.append((f"cluster/fc_cluster_{corner}.spef", f"{signoff}/cluster/parasitics/{corner}.spef",
+                     f"extracted parasitics of the spine at {corner} ({conditions}), tiles excluded", "cluster"))
+    for mode, text in MODES.items():
+        rows.append((f"cluster/fc_cluster_{mode}.sdc", f"constraints/cluster_{mode}.sdc",
+                     f"constraints of the cluster in {text}", "cluster"))
+    rows += [
+        ("tile/fc_tile.gds", "build/tile/7_finish.gds", "tile layout, the same cell as in the cluster GDS", "tile"),
+        ("tile/fc_tile.lef", "build/tile/abstract/fc_tile.lef",
+         "abstract: outline, pins on M4 and M6, supply pins on M6, M1 to M6 blocked", "tile"),
+        ("tile/fc_tile.v", f"{signoff}/tile/layout/final.v", "final netlist of the tile", "tile"),
+    ]
+    for corner, tag in LIBERTY.items():
+        rows.append((f"tile/fc_tile_{corner}.lib", f"build/tile/abstract/fc_tile_{corner}.lib",
+                     f"timing model at {tag} ({CORNERS[tag]}), written in a session with that corner alone, "
+                     "with the tile's clock insertion", "tile"))
+    for corner, conditions in CORNERS.items():
+        rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/tile/parasitics/{corner}.spef",
+                     f"extracted parasitics of the tile at {corner} ({conditions})", "tile"))
+    for mode, text in MODES.items():
+        port_budgets = ", with the port budgets" if mode == "func" else ""
+        rows.append((f"tile/fc_tile_{mode}.sdc", f"constraints/tile_{mode}.sdc",
+                     f"constraints of the tile in {text}{port_budgets}", "tile"))
+    rows.append(("integration.rst", "doc/integration.rst",
+                 "integration notes, with the table of tile port budgets and their derivation", None))
+    for mode in MODES:
+        for corner, tag in FLAT_CORNERS.items():
+            judged = "slack, insertion and skew, clock at every tile's port registers, port budgets" \
+                if mode == "func" else "slack, clock at every tile's port registers"
+            rows.append((f"flat_timing/{mode}_{corner}.txt", f"{checks}/{mode}_{corner}.txt",
+                         f"flat timing of both levels at {tag} in {mode} mode: {judged}", "flat"))
+            for check in ("setup", "hold"):
+                rows.append((f"flat_timing/{mode}_{corner}_{check}.rpt", f"{checks}/{mode}_{corner}_{check}.rpt",
+                             f"worst {check} paths of the flat timing at {tag} in {mode} mode", "flat"))
+    return rows
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def verdict(folder):
+    """(verdict, report, inputs) of a sign-off run, from report.json or the last line of report.txt."""
+    report = os.path.join(folder, "report.json")
+    if os.path.isfile(report):
+        data = json.load(open(report))
+        return data.get("verdict", "unreadable"), report, data.get("inputs", {})
+    report = os.path.join(folder, "report.txt")
+    if os.path.isfile(report):
+        lines = [line.strip() for line in open(report) if line.strip()]
+        found = re.fullmatch(r"SIGNOFF (\w+).*", lines[-1]) if lines else None
+        return (found.group(1) if found else "unreadable"), report, {}
+    return "without a verdict (no report.json or report.txt)", None, {}
+
+
+def stamp(path):
+    when = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
+    return when.strftime("%Y-%m-%d %H:%M UTC")
+
+
+def check_gds(path):
+    """The cluster GDS must place four fc_tile instances of one cell with layout in it."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    faults = []
+    if not layout.has_cell("fc_cluster") or not layout.has_cell("fc_tile"):
+        return ["no fc_cluster or fc_tile cell"], ""
+    tile = layout.cell("fc_tile")
+    placed = [inst for inst in layout.cell("fc_cluster").each_inst() if inst.cell.name == "fc_tile"]
+    if len(placed) != 4:
+        faults.append(f"{len(placed)} fc_tile instances, not 4")
+    shapes = sum(tile.shapes(layer).size() for layer in layout.layer_indexes())
+    children = tile.child_instances()
+    if not shapes or not children:
+        faults.append(f"fc_tile holds {shapes} shapes and {children} cell instances")
+    empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and not KIT_MEMORIES.fullmatch(cell.name))
+    if empty:
+        faults.append("cells without layout: " + ", ".join(empty[:5]))
+    placements = ", ".join(sorted(ORIENTATION.get(str(inst.trans).split()[0], str(inst.trans)) for inst in placed))
+    return faults, f"{len(placed)} fc_tile instances ({placements}) of one cell with {shapes} shapes and {children} cell instances"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--checks", default="build/checks/flat", help="folder of the flat timing results")
+    parser.add_argument("--allow-open", action="store_true",
+                        help="collect the views of runs that did not end in SIGNOFF PASS, marked NOT SIGNED OFF")
+    options = parser.parse_args()
+
+    rows = views(options.signoff, options.checks)
+    missing = [source for _, source, _, _ in rows if not os.path.isfile(source)]
+    missing += [source for source, _ in PIN_SOURCES if not os.path.isfile(source)]
+    for source in missing:
+        print(f"missing: {source}")
+    if missing:
+        sys.exit("FAIL: views: inputs missing; run make signoff first")
+
+    # SIGN-OFF VERDICTS
+    failed = False
+    runs = {}
+    open_levels = []
+    for level in ("tile", "cluster"):
+        result, report, inputs = verdict(os.path.join(options.signoff, level))
+        runs[level] = (result, report, inputs)
+        print(f"views: {level} sign-off {result}" + (f" ({report})" if report else ""))
+        if result != "PASS":
+            open_levels.append(level)
+
+    # The views must be the files that the sign-off runs judged.
+    changed = {}
+    for source, level in [(source, level) for _, source, _, level in rows] + list(PIN_SOURCES):
+        inputs = runs.get(level, (None, None, {}))[2]
+        if source in inputs and sha256(source) != inputs[source]:
+            print(f"views: {source} is not the file that the {level} sign-off run judged")
+            failed = True
+    for level, (_, _, inputs) in runs.items():
+        changed[level] = [path for path, digest in inputs.items()
+                          if not path.startswith("build/") and (not os.path.isfile(path) or sha256(path) != digest)]
+        for path in changed[level]:
+            print(f"views: {path} differs from the {level} sign-off run's input")
+
+    # FLAT TIMING
+    newest_input = max(os.path.getmtime(source) for _, source, _, level in rows
+                       if level in runs and source.startswith(options.signoff))
+    flat = {}
+    for mode in MODES:
+        for corner in FLAT_CORNERS:
+            path = f"{options.checks}/{mode}_{corner}.txt"
+            result = [line.split()[-1] for line in open(path) if line.startswith(f"RESULT {mode} {corner} ")]
+            if not result:
+                print(f"views: {path} holds no RESULT line")
+                failed = True
+            elif os.path.getmtime(path) < newest_input:
+                print(f"views: {path} is older than the sign-off results; run make flat-timing")
+                failed = True
+            else:
+                flat[f"{mode} {corner}"] = result[0]
+
+    # CLUSTER GDS
+    faults, gds_summary = check_gds("build/cluster/8_eco.gds")
+    for fault in faults:
+        print(f"views: cluster GDS: {fault}")
+    failed |= bool(faults)
+
+    if failed:
+        sys.exit("FAIL: views")
+    if open_levels and not options.allow_open:
+        sys.exit(f"FAIL: views: sign-off of {' and '.join(open_levels)} did not end in SIGNOFF PASS "
+                 "(VIEWS_ALLOW_OPEN=1 collects them, marked NOT SIGNED OFF)")
+    if any(changed.values()) and not options.allow_open:
+        sys.exit("FAIL: views: the checkout differs from the sign-off runs' inputs "
+                 "(VIEWS_ALLOW_OPEN=1 collects them, marked NOT SIGNED OFF)")
+
+    # COPY
+    if os.path.isdir(options.out):
+        shutil.rmtree(options.out)
+    for destination, source, _, _ in rows:
+        target = os.path.join(options.out, destination)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copyfile(source, target)
+
+    pins = os.path.join(options.out, "pin_placement.txt")
+    result = subprocess.run([sys.executable, PIN_SCRIPT, "--def", "build/cluster/8_eco.def",
+                             "--lef", "build/tile/abstract/fc_tile.lef", "--out", pins])
+    if result.returncode:
+        sys.exit("FAIL: views: pin placement")
+
+    # MANIFEST
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
+                           capture_output=True, text=True).stdout.strip()
+    describe = {}
+    for level, (result, report, inputs) in runs.items():
+        text = f"{level} sign-off run in {options.signoff}/{level}, "
+        text += f"SIGNOFF {result} ({report}, {stamp(report)})" if report else "no report.json or report.txt"
+        if inputs:
+            text += ", inputs as in this checkout" if not changed[level] else \
+                f", {len(changed[level])} inputs differ from this checkout"
+        describe[level] = text
+    describe["flat"] = "make flat-timing on the sign-off netlists and parasitics, " + \
+        ", ".join(f"{key} {value}" for key, value in flat.items())
+    describe[None] = f"commit {commit}"
+
+    signed = not open_levels and not any(changed.values())
+    lines = [f"Nightjar-FC hand-off views, collected by make views at commit {commit}"
+             + (" with local changes" if dirty else "") + f" on {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M UTC}."]
+    if signed:
+        lines.append("Both levels SIGNOFF PASS.")
+    else:
+        lines.append("NOT SIGNED OFF: " + "; ".join(
+            [f"{level} sign-off {runs[level][0]}" for level in open_levels] +
+            [f"{len(paths)} inputs of the {level} run differ from the checkout ({', '.join(paths[:3])})"
+             for level, paths in changed.items() if paths]) + ".")
+    lines += ["", "Runs:"] + [f"  {key or 'repository'}: {text}" for key, text in describe.items()]
+    lines += ["", f"Cluster GDS: {gds_summary}.", ""]
+    width = max(len(destination) for destination, _, _, _ in rows) + 2
+    for destination, source, contents, level in rows:
+        lines.append(f"{destination:<{width}}{contents}")
+        run = {"flat": "flat timing", None: f"commit {commit}"}.get(level, f"{level} sign-off run")
+        lines.append(f"{'':<{width}}from {source}, {run}")
+    lines.append(f"{'pin_placement.txt':<{width}}pins of the cluster and the tile, with side, layer and location")
+    lines.append(f"{'':<{width}}written by scripts/pin_placement.py from build/cluster/8_eco.def and "
+                 "build/tile/abstract/fc_tile.lef")
+    open(os.path.join(options.out, "MANIFEST"), "w").write("\n".join(lines) + "\n")
+    print(f"views: {len(rows) + 2} files in {options.out}" + ("" if signed else ", NOT SIGNED OFF"))
+
+if __name__ == "__main__":
+    main()

@@ -1,71 +1,550 @@
 Nightjar-FC integration notes
 =============================
 
-These notes give what chip integration needs beyond the ports and registers
-of the interface notes: the block's edges, clocks, resets, supplies, scan
-chains, hand-off views, and the tile's port budgets.
+The chip takes Nightjar-FC as one hard block, ``fc_cluster``, with four copies
+of the hardened tile ``fc_tile`` inside. The mesh router abuts its south edge,
+the step sequencer and the APB bus reach its north edge, and the chip's M9
+supply straps feed it from above. ``make views`` collects the files that the
+chip needs into ``build/views`` (see *Hand-off views*).
 
-Placement on the chip
+Unless a figure names another source, it comes from the last full sign-off
+runs, at commit 9af479b, or from the layouts that those runs judged. The tile
+gave SIGNOFF PASS there. The cluster did not sign off. Its run missed setup by
+1.6 ps on one flit input and the top grid's share of the static IR drop
+(3.32% against 2%), and the mutant run of the same commit caught 24 of 30
+mutants where 26 are needed. Each miss stands in ``signoff/pending``, so every
+cluster figure below is that of a design that is not signed off.
+
+Outline and placement
 ---------------------
-
-The cluster is a rectangle about 1.3 times as tall as wide. The flit links
-(``rx_*``, ``tx_*``) and ``clk`` are on the south edge, where the mesh router
-abuts the cluster. APB (``apb_*``, ``pclk``, ``presetn``) and the step
-handshake (``step_*``) are on the north edge. Scan ports share the north edge.
-Signals use M1 to M7 inside the cluster, so the chip routes over it on M8 and
-above only where it leaves the supply straps clear.
-
-Clocks and resets
------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - signal
-     - what the chip provides
-   * - ``clk``
-     - the HBM3 controller clock, 1.4 GHz, delivered to the south pin; the
-       cluster's own tree starts there
-   * - ``pclk``
-     - 100 MHz, asynchronous to ``clk``
-   * - ``rst_n``
-     - asynchronous assertion and release, synchronized inside. The router's
-       end of both links must be reset with it and hold no credits while it is
-       low
-   * - ``presetn``
-     - asynchronous assertion, synchronized inside
-   * - ``scan_en``
-     - 0 in functional mode, 1 in shift; both clocks run at 100 MHz in shift
+   * - item
+     - value
+   * - outline
+     - 401.976 by 511.92 um, a rectangle 1.27 times as tall as wide
+   * - orientation on the chip
+     - R0 or MY, so that the flit links stay on the south edge; MY swaps the
+       two halves of each pin edge
+   * - layers used inside
+     - signals M1 to M7, supply straps and pins on M8
+   * - layers left to the chip
+     - M9 and above; M8 only between the cluster's straps
+   * - pins
+     - 714 signal pins on the south and north edges, on M5 and M7 in turn at a
+       pitch of 0.576 um; supply pins are the M8 straps
 
-After ``rst_n`` ends, the cluster returns eight inbound credits once its
-tiles have left reset, so the router must not send before the first credit.
-At reset the router must end an outbound packet that the reset cut short.
+The chip places clusters with their south edges against the router, so the
+router's ports must face the flit pins below. The cluster has no abstract or
+timing model of its own. The chip reads its GDS, netlist and SPEF with the
+tile's views, or takes the port delays of its SDC as the boundary.
+
+The tiles lie in two columns beside a 30 um spine on the vertical centreline,
+with their pin edges facing the spine across a 4 um channel. The boxes below
+are in the cluster's coordinates (final DEF of commit 9af479b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - index
+     - lower-left corner (um)
+     - orientation
+     - pin edge at x (um)
+   * - ``u_tile_sw``
+     - 0
+     - 0, 14.016
+     - MY
+     - 181.98
+   * - ``u_tile_se``
+     - 1
+     - 219.996, 14.016
+     - R0
+     - 219.996
+   * - ``u_tile_nw``
+     - 2
+     - 0, 261.888
+     - MY
+     - 181.98
+   * - ``u_tile_ne``
+     - 3
+     - 219.996, 261.888
+     - R0
+     - 219.996
+
+Cluster pins
+------------
+
+Pins sit on the die edge, each a 0.024 by 0.084 um shape on M5 or a 0.032 by
+0.070 um shape on M7, and are placed outward from the centreline (x = 200.988
+um) in the order below. The file ``pin_placement.txt`` in the views gives every
+pin's layer, side and centre, for R0 and MY. It is written by
+``scripts/pin_placement.py`` from the final DEF, and the figures here are from
+the DEF of commit 9af479b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins, from the centreline outward
+     - count
+     - x (um)
+   * - south, west half
+     - ``rx_valid``, ``rx_head``, ``rx_credit``, ``rx_flit[0]`` to
+       ``rx_flit[255]``
+     - 259
+     - 200.400 down to 51.792
+   * - south, centre
+     - ``clk`` (M5)
+     - 1
+     - 200.988
+   * - south, east half
+     - ``tx_valid``, ``tx_head``, ``tx_credit``, ``tx_flit[0]`` to
+       ``tx_flit[255]``
+     - 259
+     - 201.552 up to 350.160
+   * - north, west half
+     - ``step_start``, ``step_done``, ``rst_n``, ``scan_en``, ``scan_in[0]``
+       to ``scan_in[53]``
+     - 58
+     - 200.400 down to 167.580
+   * - north, east half
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``, ``scan_out[0]`` to ``scan_out[53]``
+     - 137
+     - 201.552 up to 279.888
+
+The router edge therefore spans x = 51.792 to 350.160 um of the south edge,
+with the inbound link west of ``clk`` and the outbound link east of it.
+
+Port timing
+-----------
+
+The cluster's constraints give the chip's share of each port path as an input
+or output delay, with the specification's figures. The delays count from the
+mean clock arrival at the cluster's registers, which lies 531.5 to 585.5 ps
+behind the ``clk`` pin at SS (see *Clocks*). The chip's tree must therefore
+balance the router's registers against the cluster's registers, taking the
+``clk`` pin as a sink with that latency, not against the pin itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay, max (ps)
+     - min (ps)
+   * - ``rx_flit``, ``rx_head``, ``rx_valid``, ``tx_credit`` in; ``rx_credit``,
+       ``tx_flit``, ``tx_head``, ``tx_valid`` out
+     - ``clk``
+     - 290
+     - 0
+   * - ``step_start`` in, ``step_done`` out
+     - ``clk``
+     - 390
+     - 0
+   * - ``apb_*``
+     - ``pclk``
+     - 4,500
+     - 0
+   * - ``scan_in``, ``scan_out`` except bit 53, functional mode
+     - ``clk``
+     - 100, setup not checked
+     - 0
+   * - ``scan_in``, ``scan_out`` except bit 53, shift mode
+     - ``clk``
+     - 2,000
+     - 0
+   * - ``scan_in[53]``, ``scan_out[53]``
+     - ``pclk``
+     - 4,500
+     - 0
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 714 from the pin to the reset synchronizer
+     - no hold check
+
+The constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which puts each delay on the register clock pin nearest
+the mean arrival. A timer without it needs the same reference pin.
+
+The cluster's sign-off run timed every port path against these delays with
+the tile's timing views. All met except ``rx_flit[40]``, whose input path to
+``u_inbound.flit_in[40]`` misses setup at SS by 1.6 ps. The flat timing of
+both levels, which reads the netlists and parasitics instead, gives the same
+path +12.6 ps, the worst setup slack of both levels (flat timing of commit
+6458bbb on the sign-off results of commit 9af479b).
+
+Clocks
+------
+
+``clk`` is the HBM3 controller clock, 1.4 GHz (714 ps), and enters at the
+middle of the south edge. A trunk runs up the spine to the four root clock
+gates, one beside each tile's ``clk`` pin (y = 134.99 and 382.86 um), and to
+the spine's registers. ``pclk`` is the APB clock, 100 MHz and asynchronous to
+``clk``, and enters on the north edge. In shift mode both clocks run at 100
+MHz.
+
+The chip's tree ends at the cluster's pins and sees the cluster's own tree as
+a latency behind each pin. The table gives the clock arrival at every flop of
+both levels, memories left out, in functional mode, from the flat timing of
+commit 6458bbb on the sign-off results of commit 9af479b. The specification
+limits insertion to 650 ps and skew to 120 ps across both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - latest (ps)
+     - earliest (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 91,273
+     - 585.5
+     - 531.5
+     - 54.0
+   * - ``clk``
+     - FF
+     - 91,273
+     - 369.1
+     - 337.8
+     - 31.2
+   * - ``pclk``
+     - SS
+     - 81
+     - 140.3
+     - 136.4
+     - 3.9
+   * - ``pclk``
+     - FF
+     - 81
+     - 79.4
+     - 76.5
+     - 2.9
+
+The registers on the two sides of each tile's ports, 531 in the tile and 531
+in the spine, see the clock as follows (same run, functional mode; shift mode
+gives the same figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - SS tile mean (ps)
+     - SS spine mean (ps)
+     - SS spread (ps)
+     - FF tile mean (ps)
+     - FF spine mean (ps)
+     - FF spread (ps)
+   * - ``u_tile_sw``
+     - 559.1
+     - 569.9
+     - 36.6
+     - 360.2
+     - 358.3
+     - 24.4
+   * - ``u_tile_se``
+     - 559.2
+     - 569.7
+     - 29.7
+     - 360.2
+     - 358.5
+     - 23.0
+   * - ``u_tile_nw``
+     - 547.5
+     - 561.4
+     - 40.2
+     - 351.4
+     - 352.1
+     - 22.4
+   * - ``u_tile_ne``
+     - 547.7
+     - 561.4
+     - 43.1
+     - 351.7
+     - 351.9
+     - 23.6
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in the spine. No port accepts a transfer while the
+logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - asserted alone
+   * - ``rst_n``
+     - ``clk``: spine and all four tiles
+     - The whole ``clk`` domain resets. Buffered inbound flits are dropped and
+       the inbound hold is cleared. Each tile takes a registered reset from the
+       spine through a short pipeline. An APB access in progress ends with
+       ``apb_pslverr`` and is never performed, and every access during the
+       reset does the same. After release the root gates stay open until each
+       tile's reset pipeline has released, then the cluster returns eight
+       inbound credits, one a cycle. Inbound flits before the first header
+       are dropped with their credits returned.
+   * - ``presetn``
+     - ``pclk``: APB slave
+     - Only the APB side resets. An access in progress is abandoned and is
+       performed at most once. The first access after release completes with
+       its own data. The ``clk``-domain registers, configuration included,
+       keep their values, and a step in progress continues.
+
+The chip must reset the router's end of both links with ``rst_n``. The router
+holds no credits while ``rst_n`` is low, so it sends no flit into logic in
+reset, and it ends an outbound packet that the reset cut short. Both resets
+stay released while the chains shift.
 
 Supplies
 --------
 
-The top's supply pins are its M8 straps (``VDD`` and ``VSS``), fed at their
-crossings with the chip's M9 straps, which we assume at a 40 um pitch. The
-specification gives 3% static IR drop per rail in all, shared as 2% in the top
-grid and 1% inside each tile.
+The cluster has one supply, ``VDD`` and ``VSS``. Its pins are M8 straps
+across the whole width, which the chip's M9 straps feed where they cross. All
+supply figures stand in the table below, so that it alone follows a change of
+the cluster's grid.
+
+.. list-table:: Supply figures
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - cluster M8 straps (the pins)
+     - 1.6 um wide, each rail every 10 um, ``VDD`` at y = 5.74 + 10k um and
+       ``VSS`` at y = 2.54 + 10k um (k = 0 to 50), 51 a rail
+     - final DEF, commit 9af479b
+   * - chip M9 straps, as assumed by the cluster's analysis
+     - upright, each rail every 40 um, ``VDD`` at x = 20 + 40k um and ``VSS``
+       at x = 40 + 40k um (k = 0 to 9), 510 feed points a rail
+     - ``signoff/cluster_power.toml``, written by ``make power-sources``
+   * - cluster grid
+     - M7 straps 0.544 um wide at a 5.76 um pitch up the die, which land on
+       each tile's M6 pins; the tile's M5 straps and M1/M2 rails in the spine
+       and the bands
+     - ``flow/cluster/3_pdn.tcl``, commit 9af479b
+   * - tile supply pins
+     - 45 M6 straps a rail, 0.288 um wide at a 5.4 um pitch
+     - tile abstract, commit 9af479b
+   * - power of one tile
+     - 171.3 mW, 245 mA at 0.7 V (estimate, see *Estimates*)
+     - tile sign-off, workload at TT, commit 9af479b
+   * - power of the cluster
+     - 694 mW, 0.99 A at 0.7 V: four tiles and about 9 mW of spine
+     - cluster IR analysis at TT, commit 9af479b
+   * - idle against full load
+     - standard cells 6.61 mW with the clock running and the tiles waiting,
+       against 197.8 mW at full load; the memories come on top
+     - idle power check on the final netlists of commit f8f8c84, without SPEF
+   * - static drop limit
+     - 3% a rail in all, 21 mV at 0.7 V, shared as 1% (7 mV) inside each
+       tile and 2% (14 mV) in the cluster's grid
+     - specification; ``signoff/tile.toml`` and ``signoff/cluster.toml``
+   * - drop inside a tile
+     - ``VDD`` 0.30% (2.11 mV), ``VSS`` 0.31% (2.18 mV), against 1%
+     - tile sign-off, commit 9af479b
+   * - drop in the cluster's grid
+     - ``VDD`` 3.32% (23.2 mV) at ``u_tile_ne``, ``VSS`` 3.31% (23.2 mV) at
+       ``u_tile_nw``, against 2%: a miss
+     - cluster sign-off, commit 9af479b
+
+The drops of the two levels add, since the tile's grid hangs from the
+cluster's. The cluster's analysis takes the feed points as ideal, so the drop
+in the chip's own M9 and above is outside the 3% and is the chip's to budget.
+The two worst figures add to 3.6%, so the 3% is not met until the cluster's
+grid over the tiles is strengthened.
 
 Scan
 ----
 
-The cluster has ``CLUSTER_CHAINS`` = 54 chains: twelve for each tile in tile
-order (bits 0 to 11 for ``u_tile_sw``, then ``u_tile_se``, ``u_tile_nw`` and
-``u_tile_ne``), then five ``clk`` chains of the spine, then the spine's
-``pclk`` chain in the last bit. ASAP7's scan flop has only an inverting
-output, so a chain inverts its data at every flop. The chain lengths are
-reported by the flow for each build.
+The cluster has 54 chains, 12 in each tile in tile order, then five ``clk``
+chains of the spine and the spine's ``pclk`` chain in the last bit. In shift
+mode ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_out`` is defined
+only while ``scan_en`` is 1. The kit's scan flop has only an inverting
+output, so a chain with an odd number of flops inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - chains of
+     - clock
+     - flops a chain
+     - data out
+   * - 0 to 11
+     - ``u_tile_sw``
+     - ``clk``
+     - 1,715; 1,716 in bits 3, 7 and 11
+     - inverted; true in bits 3, 7 and 11
+   * - 12 to 23
+     - ``u_tile_se``
+     - ``clk``
+     - 1,715; 1,716 in bits 15, 19 and 23
+     - inverted; true in bits 15, 19 and 23
+   * - 24 to 35
+     - ``u_tile_nw``
+     - ``clk``
+     - 1,715; 1,716 in bits 27, 31 and 35
+     - inverted; true in bits 27, 31 and 35
+   * - 36 to 47
+     - ``u_tile_ne``
+     - ``clk``
+     - 1,715; 1,716 in bits 39, 43 and 47
+     - inverted; true in bits 39, 43 and 47
+   * - 48 to 52
+     - spine
+     - ``clk``
+     - 1,787 in bits 48 and 50, 1,788 in bits 49, 51 and 52
+     - inverted in bits 48 and 50, true in the rest
+   * - 53
+     - spine
+     - ``pclk``
+     - 78
+     - true
+
+The scan shift check traced these 54 chains, 91,348 flops, through the final
+netlists of commit 9af479b, and every chain returned its pattern with the
+inversion above. The synchronizers' first stages stay plain flops on no
+chain.
+
+Tile pins
+---------
+
+All 557 signal pins of ``fc_tile`` lie on its pin edge, the west edge in R0,
+which is the east edge once the tile is placed MY. They alternate between M4
+and M6 at a pitch of 0.384 um. Each is a 0.084 by 0.024 um shape on M4 or
+0.070 by 0.032 um on M6. A mirrored tile keeps the same y order, so one pin
+plan serves all four tiles (tile abstract, commit 9af479b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - y (um)
+     - side in R0
+     - side in MY
+   * - ``scan_en``, ``scan_in``
+     - 13
+     - 11.916 to 16.524
+     - west
+     - east
+   * - ``wr_``
+     - 271
+     - 16.912 to 120.592
+     - west
+     - east
+   * - ``clk``
+     - 1
+     - 120.972
+     - west
+     - east
+   * - ``rst_n``, ``ctl_``
+     - 6
+     - 121.360 to 123.276
+     - west
+     - east
+   * - ``fo_``
+     - 139
+     - 123.664 to 176.656
+     - west
+     - east
+   * - ``scan_out``
+     - 12
+     - 177.036 to 181.264
+     - west
+     - east
+   * - ``cfg_``
+     - 115
+     - 181.644 to 225.420
+     - west
+     - east
 
 Hand-off views
 --------------
 
-``make views`` writes the hand-off set into ``build/views/``: the cluster GDS,
-the tile's LEF abstract and Liberty views at the slow, typical and fast
-corners, the final netlists of both levels, SPEF of both levels per corner,
-the SDC of each mode, and the pin placement (the top's DEF pins).
+``make views`` runs after ``make signoff`` and copies the results of the last
+sign-off runs into ``build/views``. It fails when an input is missing, when a
+copied file is not the one that the sign-off run judged (by the hashes in its
+report), when the flat timing is older than the sign-off results, when the
+cluster GDS does not hold four placed tiles with their layout, and when either
+run did not end in SIGNOFF PASS. ``VIEWS_ALLOW_OPEN=1`` collects the views of
+open runs, and the ``MANIFEST`` then starts with NOT SIGNED OFF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/views``
+     - contents
+   * - ``cluster/fc_cluster.gds``
+     - the whole cluster: the ECO stage's layout with the tile's layout in the
+       one ``fc_tile`` cell, placed four times; the kit's memory cells are empty
+   * - ``cluster/fc_cluster.v``, ``tile/fc_tile.v``
+     - final netlists of both levels, written by the sign-off runs
+   * - ``cluster/fc_cluster_{SS,TT,FF}.spef``, ``tile/fc_tile_{SS,TT,FF}.spef``
+     - extracted parasitics of each level at each corner
+   * - ``cluster/fc_cluster_{func,shift}.sdc``, ``tile/fc_tile_{func,shift}.sdc``
+     - constraints of each mode at each level; the tile's functional
+       constraints hold its port budgets
+   * - ``tile/fc_tile.gds``, ``tile/fc_tile.lef``
+     - the tile's layout and abstract
+   * - ``tile/fc_tile_{slow,typical,fast}.lib``
+     - the tile's timing models, each written in a session with its corner
+       alone
+   * - ``pin_placement.txt``
+     - every pin of both levels with side, layer and location
+   * - ``flat_timing/``
+     - flat timing of both levels at SS and FF in both modes, with the clock at
+       every tile's port registers and the port budgets in place
+   * - ``integration.rst``
+     - these notes
+   * - ``MANIFEST``
+     - each file with its contents, its source and the run it comes from
+
+Estimates
+---------
+
+The kit's memories have typical timing views only. Every level times them at
+SS and FF with a 10% derate instead (late 1.10, early 0.90), so any figure of
+a path that starts or ends at a memory is an estimate. The power of the
+memories is what their Liberty views and the specification's assumption
+(5 mW per 256x128 macro, 3 mW per 256x64 or 128x64 macro) give, so power and
+IR drop are estimates too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+   * - worst hold slack, 3.9 ps at FF, in the tile and in flat timing
+     - yes, a write into a list memory (``u_front.g_list[0].u_sram``)
+   * - worst setup slack, tile +15.9 ps, flat +12.6 ps, cluster -1.6 ps
+     - no, a multiplier path and a flit input
+   * - clock insertion and skew
+     - no, memories are left out of them
+   * - tile port budgets and their derivation
+     - no, they rest on the port flops alone
+   * - tile and cluster power, the currents and every IR drop figure
+     - yes
+
+Not covered
+-----------
+
+- The pin placement has not been compared with the router's ports, and the
+  chip's M9 pitch is an assumption until the chip's grid is known.
+- The cluster's clock pin load and the chip's tree up to it are not analysed.
+- Power and drop are static, at TT, from the workload of the testbench. The
+  drop in the chip's own grid is not included.
 
 Tile port budgets
 -----------------

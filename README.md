@@ -54,9 +54,14 @@ The test command is `make ci`.
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
-| `make views` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin placement, flat timing and a MANIFEST |
 
 `build/` holds every result and is never committed.
+
+Chip integration takes the views that `make views` collects after `make signoff`,
+and the [integration notes](doc/integration.rst) give the outline, pins, clocks,
+resets, supplies, scan chains and tile port budgets. The
+[release notes](doc/release.rst) keep the record of release 1.0.
 
 ## Status
 

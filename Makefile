@@ -170,8 +170,8 @@ $(LEVELS:%=signoff-%): signoff-%: %
 # merged into the one fc_tile cell that it places four times, west tiles MY and east tiles R0.
 # Only the kit's memory cells are empty, since the kit has no layout for them.
 # The target fails on a missing input, on a view that is not the file that sign-off judged,
-# and on a run that did not end in SIGNOFF PASS. VIEWS_ALLOW_OPEN=1 collects open runs,
-# marked NOT SIGNED OFF in the MANIFEST.
+# and on a run that did not end in SIGNOFF PASS or failing flat timing. VIEWS_ALLOW_OPEN=1
+# collects them anyway, marked NOT SIGNED OFF in the MANIFEST.
 VIEWS_ALLOW_OPEN ?= 0
 
 views:

@@ -476,10 +476,12 @@ Hand-off views
 ``make views`` runs after ``make signoff`` and copies the results of the last
 sign-off runs into ``build/views``. It fails when an input is missing, when a
 copied file is not the one that the sign-off run judged (by the hashes in its
-report), when the flat timing is older than the sign-off results, when the
-cluster GDS does not hold four placed tiles with their layout, and when either
-run did not end in SIGNOFF PASS. ``VIEWS_ALLOW_OPEN=1`` collects the views of
-open runs, and the ``MANIFEST`` then starts with NOT SIGNED OFF.
+report), when the flat timing is older than the sign-off results, and when the
+cluster GDS does not hold four placed tiles with their layout. It also fails
+when either run did not end in SIGNOFF PASS, when the checkout differs from
+the runs' inputs, or when the flat timing fails. ``VIEWS_ALLOW_OPEN=1``
+collects the views in those cases, and the ``MANIFEST`` then says NOT SIGNED
+OFF with the reasons.
 
 .. list-table::
    :header-rows: 1

@@ -147,10 +147,10 @@ def main():
 
     # The views must be the files that the sign-off runs judged.
     changed = {}
-    for source, level in [(source, level) for _, source, _, level in rows] + list(PIN_SOURCES):
-        inputs = runs.get(level, (None, None, {}))[2]
-        if source in inputs and sha256(source) != inputs[source]:
-            print(f"views: {source} is not the file that the {level} sign-off run judged")
+    for source in [source for _, source, _, _ in rows] + [source for source, _ in PIN_SOURCES]:
+        judged = [level for level, (_, _, inputs) in runs.items() if source in inputs]
+        if judged and sha256(source) not in [runs[level][2][source] for level in judged]:
+            print(f"views: {source} is not the file that the {' and '.join(judged)} sign-off run judged")
             failed = True
     for level, (_, _, inputs) in runs.items():
         changed[level] = [path for path, digest in inputs.items()
@@ -183,12 +183,16 @@ def main():
 
     if failed:
         sys.exit("FAIL: views")
-    if open_levels and not options.allow_open:
-        sys.exit(f"FAIL: views: sign-off of {' and '.join(open_levels)} did not end in SIGNOFF PASS "
-                 "(VIEWS_ALLOW_OPEN=1 collects them, marked NOT SIGNED OFF)")
-    if any(changed.values()) and not options.allow_open:
-        sys.exit("FAIL: views: the checkout differs from the sign-off runs' inputs "
-                 "(VIEWS_ALLOW_OPEN=1 collects them, marked NOT SIGNED OFF)")
+    # Anything short of a signed-off design stops here, or is written into the MANIFEST.
+    flat_failed = [key for key, value in flat.items() if value != "PASS"]
+    reasons = [f"{level} sign-off {runs[level][0]}" for level in open_levels]
+    reasons += [f"{len(paths)} inputs of the {level} run differ from the checkout ({', '.join(paths[:3])})"
+                for level, paths in changed.items() if paths]
+    reasons += [f"flat timing FAIL in {', '.join(flat_failed)}"] if flat_failed else []
+    if reasons and not options.allow_open:
+        for reason in reasons:
+            print(f"views: {reason}")
+        sys.exit("FAIL: views: not signed off (VIEWS_ALLOW_OPEN=1 collects the views, marked NOT SIGNED OFF)")
 
     # COPY
     if os.path.isdir(options.out):
@@ -220,16 +224,12 @@ def main():
         ", ".join(f"{key} {value}" for key, value in flat.items())
     describe[None] = f"commit {commit}"
 
-    signed = not open_levels and not any(changed.values())
     lines = [f"Nightjar-FC hand-off views, collected by make views at commit {commit}"
              + (" with local changes" if dirty else "") + f" on {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M UTC}."]
-    if signed:
-        lines.append("Both levels SIGNOFF PASS.")
+    if reasons:
+        lines.append("NOT SIGNED OFF: " + "; ".join(reasons) + ".")
     else:
-        lines.append("NOT SIGNED OFF: " + "; ".join(
-            [f"{level} sign-off {runs[level][0]}" for level in open_levels] +
-            [f"{len(paths)} inputs of the {level} run differ from the checkout ({', '.join(paths[:3])})"
-             for level, paths in changed.items() if paths]) + ".")
+        lines.append("Both levels SIGNOFF PASS, and the flat timing passes.")
     lines += ["", "Runs:"] + [f"  {key or 'repository'}: {text}" for key, text in describe.items()]
     lines += ["", f"Cluster GDS: {gds_summary}.", ""]
     width = max(len(destination) for destination, _, _, _ in rows) + 2
@@ -241,7 +241,7 @@ def main():
     lines.append(f"{'':<{width}}written by scripts/pin_placement.py from build/cluster/8_eco.def and "
                  "build/tile/abstract/fc_tile.lef")
     open(os.path.join(options.out, "MANIFEST"), "w").write("\n".join(lines) + "\n")
-    print(f"views: {len(rows) + 2} files in {options.out}" + ("" if signed else ", NOT SIGNED OFF"))
+    print(f"views: {len(rows) + 2} files in {options.out}" + (", NOT SIGNED OFF" if reasons else ""))
 
 if __name__ == "__main__":
     main()

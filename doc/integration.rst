@@ -125,10 +125,11 @@ Port timing
 
 The cluster's constraints give the chip's share of each port path as an input
 or output delay, with the specification's figures. The delays count from the
-mean clock arrival at the cluster's registers, which lies 531.5 to 585.5 ps
-behind the ``clk`` pin at SS (see *Clocks*). The chip's tree must therefore
-balance the router's registers against the cluster's registers, taking the
-``clk`` pin as a sink with that latency, not against the pin itself.
+mean clock arrival at the cluster's registers, which lies between 531.5 and
+585.5 ps behind the ``clk`` pin at SS (see *Clocks*). The chip's tree must
+therefore balance the router's registers against the cluster's registers,
+taking the ``clk`` pin as a sink with that latency, not against the pin
+itself.
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +190,9 @@ the spine's registers. ``pclk`` is the APB clock, 100 MHz and asynchronous to
 MHz.
 
 The chip's tree ends at the cluster's pins and sees the cluster's own tree as
-a latency behind each pin. The table gives the clock arrival at every flop of
-both levels, memories left out, in functional mode, from the flat timing of
+a latency behind each pin. The table gives the latest and earliest clock
+arrival over every flop of both levels, memories left out, in functional mode,
+from the flat timing of
 commit 6458bbb on the sign-off results of commit 9af479b. The specification
 limits insertion to 650 ps and skew to 120 ps across both levels.
 
@@ -330,8 +332,8 @@ the cluster's grid.
      - ``signoff/cluster_power.toml``, written by ``make power-sources``
    * - cluster grid
      - M7 straps 0.544 um wide at a 5.76 um pitch up the die, which land on
-       each tile's M6 pins; the tile's M5 straps and M1/M2 rails in the spine
-       and the bands
+       each tile's M6 pins; M5 straps and M1/M2 rails as in the tile, in the
+       spine and the bands
      - ``flow/cluster/3_pdn.tcl``, commit 9af479b
    * - tile supply pins
      - 45 M6 straps a rail, 0.288 um wide at a 5.4 um pitch

@@ -136,12 +136,8 @@ if {$mode eq "func"} {
 # buffers, and their clock arrival. Reported only: the limits above already hold
 # every register. Scan ports are left out, since they reach the chains' end flops
 # anywhere in the tile.
-proc port_register_clocks {tile mode corner} {
+proc port_register_clocks {tile mode corner clock_pins} {
   set name [get_full_name $tile]
-  set clock_pins {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
-  }
   set registers {inside {} outside {}}
   foreach pin [get_pins $name/*] {
     if {[get_name $pin] eq "clk" || [string match scan_* [get_name $pin]]} {
@@ -174,9 +170,12 @@ proc port_register_clocks {tile mode corner} {
   }
 
   set figures {}
-  set all {}
+  set ranked {}
   set unclocked 0
   foreach side {inside outside} {
+    if {![dict size [dict get $registers $side]]} {
+      error "no port register found $side $name"
+    }
     set arrivals {}
     dict for {cell pin} [dict get $registers $side] {
       set arrival [get_property $pin arrival_max_rise]
@@ -185,38 +184,29 @@ proc port_register_clocks {tile mode corner} {
         continue
       }
       lappend arrivals $arrival
-      lappend all $arrival [get_full_name $pin]
-    }
-    set count [dict size [dict get $registers $side]]
-    if {!$count} {
-      error "no port register found $side $name"
+      lappend ranked [list $arrival [get_full_name $pin]]
     }
     set mean [expr {[llength $arrivals] ? [format %.1f [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] : "-"}]
-    lappend figures [dict get {inside tile outside spine} $side] $count mean $mean
+    lappend figures [dict get {inside tile outside spine} $side] [dict size [dict get $registers $side]] mean $mean
   }
-  if {![llength $all]} {
+  if {![llength $ranked]} {
     note port_clock $mode $corner $name {*}$figures unclocked $unclocked
     return
   }
-  set latest -1e30
-  set earliest 1e30
-  foreach {arrival pin} $all {
-    if {$arrival > $latest} {
-      set latest $arrival
-      set latest_pin $pin
-    }
-    if {$arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin $pin
-    }
-  }
+  set ranked [lsort -real -index 0 $ranked]
+  lassign [lindex $ranked 0] earliest earliest_pin
+  lassign [lindex $ranked end] latest latest_pin
   note port_clock $mode $corner $name {*}$figures unclocked $unclocked \
     max [format %.1f $latest] at $latest_pin min [format %.1f $earliest] at $earliest_pin \
     skew [format %.1f [expr {$latest - $earliest}]]
 }
 
+set clock_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  dict set clock_pins [get_full_name [get_cells -of_objects $pin]] $pin
+}
 foreach tile $tiles {
-  port_register_clocks $tile $mode $corner
+  port_register_clocks $tile $mode $corner $clock_pins
 }
 
 # TILE PORT BUDGETS

@@ -197,6 +197,17 @@ only, so a routed level is checked on the netlist written from its final
 database. Seen to fail on the development tile with every RVT cell renamed to
 SLVT (76%).
 
+Hand-off views
+--------------
+
+``hand_off.py`` (``make views``) and ``pin_placement.py`` collect the views
+rather than judge the design, but they stop on anything that would make the
+views wrong, as the integration notes (*Hand-off views*) list. On the sign-off
+results of commit 9af479b they were seen to fail on a missing tile SPEF, on the
+tile's functional SDC edited after its sign-off run, on the cluster run without
+a report, on a DEF pin without its orientation and on a LEF pin rectangle with
+two coordinates. Each failure named the file, and the pin or line.
+
 Runs so far
 -----------
 

@@ -110,6 +110,14 @@ both levels, memories left out. The latest arrival must be at most 650 ps and
 the spread within each clock at most 120 ps. Shift mode is left out of this,
 because its case analysis on ``scan_en`` stops the timer at the clock gates.
 
+In both modes it then lists, for each tile, the clock arrival at the
+registers on either side of the tile's ports (``port_clock`` lines). They are
+found from each port net through the port buffers, scan ports left out, which
+gives 531 registers in the tile and 531 in the spine. The lines give each
+side's mean, the latest and earliest register and their spread. They are
+reported only, since the insertion and skew limits above already cover every
+register.
+
 The tile port budgets are read from the integration notes, section "Tile port
 budgets". The section must hold a list-table whose first row is a header and
 whose other rows give the ports (globs in double back-quotes), the direction
@@ -210,6 +218,17 @@ filler and decap cells left out, and fails above 25% SLVT. It reads Verilog
 only, so a routed level is checked on the netlist written from its final
 database. Seen to fail on the development tile with every RVT cell renamed to
 SLVT (76%).
+
+Hand-off views
+--------------
+
+``hand_off.py`` (``make views``) and ``pin_placement.py`` collect the views
+rather than judge the design, but they stop on anything that would make the
+views wrong, as the integration notes (*Hand-off views*) list. On the sign-off
+results of commit 9af479b they were seen to fail on a missing tile SPEF, on the
+tile's functional SDC edited after its sign-off run, on the cluster run without
+a report, on a DEF pin without its orientation and on a LEF pin rectangle with
+two coordinates. Each failure named the file, and the pin or line.
 
 Runs so far
 -----------

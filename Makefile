@@ -148,11 +148,15 @@ flat-timing:
 	  $(SIGNED_tile)/layout/final.v $(SIGNED_cluster)/parasitics/CORNER.spef \
 	  $(SIGNED_tile)/parasitics/CORNER.spef doc/integration.rst
 
-# The idle check reads the gate-level activity of the workload's two windows on the final netlists.
+# The idle check reads the gate-level activity of the workload's two windows on the final netlists,
+# with the parasitics that sign-off extracted at its power corner (the tile's under each instance).
+# The router's timer reads the four tile SPEFs in seconds, where the plain timer takes minutes.
 POWER := $(CHECKS)/power
 idle-power: $(POWER)/idle.saif
-	STA="$(STA)" python3 scripts/check_idle_power.py $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v \
+	STA="$(PNR)" python3 scripts/check_idle_power.py $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v \
 	  --saif idle=$(POWER)/idle.saif --saif full=$(POWER)/full.saif --log $(POWER)/workload.log \
+	  --spef fc_cluster=$(SIGNED_cluster)/parasitics/CORNER.spef --spef fc_tile=$(SIGNED_tile)/parasitics/CORNER.spef \
+	  --config signoff/cluster.toml --config signoff/tile.toml \
 	  --scope tb_cluster/dut --sdc constraints/cluster_func.sdc --work $(POWER)/report
 $(POWER)/idle.saif: $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v tb/tb_cluster.sv $(GATE_WORKLOAD)
 	$(GATE_WORKLOAD) $(POWER) $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v

@@ -1,20 +1,50 @@
 #!/usr/bin/env python3
 """Standard-cell power of the idle and full-load windows of the workload run, held to the idle limit."""
 import argparse
+import json
 import os
 import pathlib
 import re
 import shlex
 import subprocess
 import sys
+import tomllib
 
 IDLE_LIMIT = 0.15
 SCRIPT = pathlib.Path(__file__).resolve().parent / "idle_power.tcl"
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+LIBRARY_CORNERS = {"WC": "SS", "TC": "TT", "BC": "FF"}
 
 
 class CheckError(Exception):
     pass
+
+
+# CORNER
+def configuration_power(path, seen=None):
+    """Returns the [power] table of a sign-off configuration with the files it includes."""
+    seen = set() if seen is None else seen
+    path = pathlib.Path(path)
+    if path in seen:
+        return {}
+    seen.add(path)
+    if not path.is_file():
+        raise CheckError(f"missing {path}")
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    power = dict(data.get("power", {}))
+    included = data.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in configuration_power(name, seen).items():
+            power.setdefault(key, value)
+    return power
+
+
+def power_corner(configurations, default):
+    corners = {str(configuration_power(path).get("corner", default)) for path in configurations}
+    if len(corners) > 1:
+        raise CheckError("the sign-off configurations name different power corners: " + " ".join(sorted(corners)))
+    return corners.pop() if corners else default
 
 
 def windows(log):
@@ -174,6 +204,51 @@ def cell_power(report):
     return sum(rows[group] for group in CELL_GROUPS), rows["Macro"]
 
 
+def level_power(report, work):
+    """Sums the power of each level's cells from the timer's reports of their instances."""
+    levels = {}
+    for level, count, file in re.findall(r"^LEVEL (\S+) (\d+) (\S+)\s*$", report, re.M):
+        path = work / file
+        if not path.is_file():
+            raise CheckError(f"no instance report {path}")
+        rows = json.loads(path.read_text())
+        if len(rows) != int(count):
+            raise CheckError(f"{path} gives {len(rows)} of the {count} cells of {level}")
+        levels[level] = sum(row["total"] for row in rows)
+    if "spine" not in levels or len(levels) < 2:
+        raise CheckError("no power by level in the report")
+    return levels
+
+
+def spef_pairs(items, corner, top, modules):
+    """Pairs each instance path with its SPEF: the top's file with an empty path, a block's under each instance."""
+    pairs = []
+    for item in items:
+        module, separator, pattern = item.partition("=")
+        if not separator:
+            raise CheckError(f"--spef {item} is not MODULE=FILE")
+        path = pathlib.Path(pattern.replace("CORNER", corner))
+        if not path.is_file():
+            raise CheckError(f"missing SPEF {path} for {module}")
+        if path.stat().st_size == 0:
+            raise CheckError(f"empty SPEF {path} for {module}")
+        if module == top:
+            pairs.append(("", str(path.resolve())))
+            continue
+        if module not in modules:
+            raise CheckError(f"--spef names {module}, which the netlists do not hold")
+        instances = [name for cell, name, _ in modules[top][1] if cell == module]
+        if not instances:
+            raise CheckError(f"{top} holds no instance of {module}")
+        pairs += [(name, str(path.resolve())) for name in instances]
+    blocks = {cell for cell, _, _ in modules[top][1] if cell in modules}
+    named = {item.partition("=")[0] for item in items}
+    missing = sorted(({top} | blocks) - named)
+    if missing:
+        raise CheckError("no SPEF given for " + " ".join(missing))
+    return pairs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="the cluster's netlist, then the tile's")
@@ -182,7 +257,11 @@ def main():
     parser.add_argument("--log", required=True, help="the gate-level workload run's printout, with its FIGURE lines")
     parser.add_argument("--scope", required=True, help="the cluster's instance in the activity, such as tb_cluster/dut")
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef", action="append", default=[], help="[INSTANCE=]FILE, the top's without an instance")
+    parser.add_argument("--spef", action="append", default=[], required=True,
+                        help="MODULE=FILE for the top and for each hardened block, with CORNER in place of the corner")
+    parser.add_argument("--config", action="append", default=[],
+                        help="sign-off configuration whose [power] corner is taken")
+    parser.add_argument("--corner", default="TT", help="corner where no configuration names one")
     parser.add_argument("--top", default="fc_cluster")
     parser.add_argument("--work", required=True)
     parser.add_argument("--min-annotated", type=float, default=0.5,
@@ -199,12 +278,19 @@ def main():
         raise CheckError("STA is not set (the timer's command, as tools/tools.mk gives it)")
     work = pathlib.Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    for old in work.glob("*.json"):
+        old.unlink()
 
-    # WINDOWS AND THEIR ACTIVITY
-    spans = windows(options.log)
+    # CORNER AND PARASITICS
+    corner = power_corner(options.config, options.corner)
     modules = read_netlists(options.netlists)
     if options.top not in modules:
         raise CheckError(f"no module {options.top} in " + " ".join(options.netlists))
+    spef = spef_pairs(options.spef, corner, options.top, modules)
+    print(f"corner {corner}, SPEF of {options.top} and of {len(spef) - 1} block instances")
+
+    # WINDOWS AND THEIR ACTIVITY
+    spans = windows(options.log)
     pin_files = []
     for name, (start, end) in spans.items():
         pin_file = work / f"{name}_pins.saif"
@@ -216,17 +302,14 @@ def main():
         pin_files += [name, str(pin_file)]
 
     # POWER OF EACH WINDOW
-    spef = []
-    for item in options.spef:
-        path, _, file = item.rpartition("=")
-        spef += [path, str(pathlib.Path(file).resolve())]
     environment = dict(os.environ)
     environment.setdefault("FC_PLATFORM", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     environment.update({
         "POWER_NETLISTS": " ".join(str(pathlib.Path(path).resolve()) for path in options.netlists),
         "POWER_TOP": options.top,
         "POWER_SDC": str(pathlib.Path(options.sdc).resolve()),
-        "POWER_SPEF": " ".join("{" + value + "}" for value in spef),
+        "POWER_SPEF": " ".join("{" + path + "} {" + file + "}" for path, file in spef),
+        "POWER_LIBRARY_CORNER": LIBRARY_CORNERS.get(corner, corner),
         "POWER_SCOPE": options.scope,
         "POWER_SAIF": " ".join(pin_files),
     })
@@ -234,8 +317,33 @@ def main():
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log = work / "power.log"
     log.write_text(result.stdout)
+
+    # ANNOTATION OF THE PARASITICS
+    spef_error = re.search(r"^SPEF_ERROR \{(.*?)\} (\S+) (.*)$", result.stdout, re.M)
+    if spef_error:
+        place = f" under {spef_error.group(1)}" if spef_error.group(1) else ""
+        raise CheckError(f"the timer could not read {spef_error.group(2)}{place}: {spef_error.group(3)}")
+    read = re.findall(r"^SPEF \{", result.stdout, re.M)
+    if len(read) != len(spef):
+        print(result.stdout[-2000:])
+        raise CheckError(f"the timer read {len(read)} of {len(spef)} SPEF files, see {log}")
+    annotation = re.search(r"^PARASITICS drivers (\d+) unannotated (\d+) partial (\d+) loaded_unannotated (\d+)\s*$",
+                           result.stdout, re.M)
+    if not annotation:
+        print(result.stdout[-2000:])
+        raise CheckError(f"no parasitic annotation report, see {log}")
+    drivers, unannotated, partial, loaded = (int(value) for value in annotation.groups())
+    print(f"parasitics: {drivers} output pins, {unannotated} without parasitics "
+          f"({unannotated - loaded} of them drive no load), {partial} in part")
+    if loaded or partial:
+        for name in re.findall(r"^UNANNOTATED (\S+)", result.stdout, re.M):
+            print(f"  {name}")
+        raise CheckError(f"the SPEF leaves {loaded} loaded drivers without parasitics and {partial} in part")
+
+    # STANDARD-CELL POWER BY WINDOW AND LEVEL
     reports = dict(re.findall(r"^WINDOW (\w+)\s*$(.*?)(?=^WINDOW |\Z)", result.stdout, re.M | re.S))
     power = {}
+    levels = {}
     for name, (start, end) in spans.items():
         report = reports.get(name, "")
         annotated = re.search(r"^saif\s+(\d+)\s*$", report, re.M)
@@ -246,16 +354,27 @@ def main():
         share = int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(unannotated.group(1)))
         cells, macros = cell_power(report)
         power[name] = cells
+        levels[name] = level_power(report, work)
         print(f"{name:5s} {start:12.3f} to {end:12.3f} ns  standard cells {cells * 1e3:9.4f} mW  "
               f"macros {macros * 1e3:9.4f} mW  annotated {share:.0%}")
         if share < options.min_annotated:
             raise CheckError(f"the activity annotates only {share:.0%} of the pins in the {name} window")
+        total = sum(levels[name].values())
+        if abs(total - cells) > 0.01 * cells:
+            raise CheckError(f"the levels' cells sum to {total * 1e3:.4f} mW in the {name} window, "
+                             f"not the {cells * 1e3:.4f} mW of the design")
+
+    print(f"{'level':12s} {'idle mW':>10s} {'full mW':>10s} {'idle/full':>10s}")
+    for level in levels["full"]:
+        idle, full = levels["idle"][level], levels["full"][level]
+        print(f"{level:12s} {idle * 1e3:10.4f} {full * 1e3:10.4f} {idle / full if full > 0 else 0:10.3f}")
 
     # LIMIT
     if power["full"] <= 0:
         raise CheckError("full-load power is not positive")
     ratio = power["idle"] / power["full"]
-    print(f"idle / full {ratio:.3f} (limit {IDLE_LIMIT:.2f})")
+    print(f"idle {power['idle'] * 1e3:.4f} mW, full load {power['full'] * 1e3:.4f} mW, "
+          f"idle / full {ratio:.3f} (limit {IDLE_LIMIT:.2f})")
     if ratio > IDLE_LIMIT:
         raise CheckError(f"idle power is {ratio:.1%} of full load")
     print("PASS: idle power within the limit")

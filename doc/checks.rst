@@ -163,52 +163,69 @@ runs take about four minutes side by side, and each file is under 30 MB.
 
 - It reads the windows from the gate-level run's printout and fails without
   ``BENCH PASS``, or when a SAIF file's duration differs from its window.
+- It takes the power corner from the ``[power]`` table of the sign-off
+  configurations of both levels, includes followed, and uses the typical
+  corner (``TT``) where neither names one. Both must name the same corner.
 - It writes each net's activity onto every cell and memory pin that the net
   connects, in each instance of the tile. The simulator counts nets, but the
   timer annotates only pins.
-- It runs ``idle_power.tcl`` once for both windows: typical libraries, the
-  netlists linked flat, SPEF where given, the functional SDC, then
+- It runs ``idle_power.tcl`` once for both windows: the corner's libraries,
+  the netlists linked flat, the functional SDC, the cluster's SPEF and the
+  tile's SPEF once for each of the four instances (``read_spef -path``), then
   ``read_saif`` under the cluster's instance and ``report_power`` for each
-  window.
+  window, for the design and for the cells of each level.
+
+The netlists and SPEF files are those that sign-off writes
+(``build/signoff/LEVEL/layout/final.v`` and
+``build/signoff/LEVEL/parasitics/CORNER.spef``). The check fails when a SPEF
+is missing or empty, when the timer stops on it, and when any driver of a
+loaded net is left without parasitics or with them only in part. It prints
+the counts. Drivers of nets without a load (unused adder carries and tie
+cells, 181 in each tile and 6 in the spine) have no parasitics in any
+extraction and are not counted against the SPEF.
 
 Standard-cell power is the sum of the sequential, combinational and clock
 groups, so macros are left out. Idle power must be at most 15% of full load.
 The check also fails when the activity annotates less than half of the pins,
 so activity from the RTL run, whose names do not match the netlists, cannot
-pass for the netlists' own.
+pass for the netlists' own. The power of the spine's cells and of each tile's
+cells is reported beside the limit, and the levels must add up to the
+design's figure within 1%.
 
-On the routed netlists of both levels the activity reached 1,681,106 pins
-(all but 4), and the check passed.
+On the netlists and SPEF of the sign-off runs of commit e474c19 (run 17) the
+activity reached 1,714,236 pins, all 730 drivers without parasitics drive no
+load, and the check passed.
 
 .. list-table::
    :header-rows: 1
 
-   * - window
-     - sequential
-     - combinational
-     - clock
-     - standard cells
-   * - idle, 1,100 cycles
-     - 2.39 mW
-     - 0.55 mW
-     - 3.67 mW
-     - 6.61 mW
-   * - full load, 6,620 cycles
-     - 94.7 mW
-     - 46.5 mW
-     - 56.6 mW
-     - 197.8 mW
+   * - level
+     - idle
+     - full load
+   * - spine
+     - 6.567 mW
+     - 6.807 mW
+   * - each tile (``u_tile_ne``, ``nw``, ``se``, ``sw``)
+     - 0.196 to 0.198 mW
+     - 52.64 to 53.53 mW
+   * - standard cells, 1,100 and 6,620 cycles
+     - 7.355 mW
+     - 219.67 mW
 
-No SPEF was read, so switching power counts pin loads only and both figures
-are low. The memories' leakage (8.25 mW) is left out of both.
+Idle power is 3.3% of full load. The memories (8.25 mW idle, 370.95 mW at
+full load) are left out of both.
 
 Seen to fail with the two windows' activity files swapped (the idle file
 lasts 4,726,680 ps against a window of 785,400 ps), with an activity file
 from the RTL run (no nets under ``tb_cluster/dut``), with the flattened
 names escaped at their dots so that the timer found only the spine's cells
-(11% of the pins annotated), and on the development
-tile driven by a small bench of its own, which has no clock gating: 1.27 mW
-idle against 4.71 mW at load (27%).
+(11% of the pins annotated), and on the development tile driven by a small
+bench of its own, which has no clock gating: 1.27 mW idle against 4.71 mW at
+load (27%). With parasitics it was seen to fail on run 17's inputs with the
+tile's SPEF missing, with the tile's SPEF cut off in the middle of a net
+(the timer stops with a syntax error at its end), and with the tile's SPEF
+cut after a whole net halfway through the file (256,468 loaded drivers
+without parasitics).
 
 SLVT share
 ----------
@@ -266,3 +283,7 @@ from placement. Nothing in the table below is a figure of the design.
      - routed cluster and tile netlists, gate-level workload (``BENCH PASS``),
        no SPEF
      - pass, 6.61 mW idle against 197.8 mW at full load (3.3%)
+   * - idle power
+     - sign-off netlists and typical SPEF of both levels, commit e474c19
+       (run 17)
+     - pass, 7.355 mW idle against 219.67 mW at full load (3.3%)

@@ -345,9 +345,10 @@ the cluster's grid.
      - 694 mW, 0.99 A at 0.7 V: four tiles and about 9 mW of spine
      - cluster IR analysis at TT, commit 9af479b
    * - idle against full load
-     - standard cells 6.61 mW with the clock running and the tiles waiting,
-       against 197.8 mW at full load; the memories come on top
-     - idle power check on the final netlists of commit f8f8c84, without SPEF
+     - standard cells 7.36 mW with the clock running and the tiles waiting,
+       against 219.7 mW at full load; the memories come on top
+     - idle power check on sign-off's netlists and typical SPEF of commit
+       e474c19 (run 17)
    * - static drop limit
      - 3% a rail in all, 21 mV at 0.7 V, shared as 1% (7 mV) inside each
        tile and 2% (14 mV) in the cluster's grid

@@ -205,6 +205,49 @@ foreach tile_name $tiles {
 }
 puts "floorplan: $region_cells spine port cells in regions beside the tile pins"
 
+# LINK REGISTER REGIONS
+# The flit links' registers stay in the south band under their pins, so that the
+# router's 290 ps reaches them over a short wire. Timing alone pulled the outbound
+# registers 270 um north, toward the tiles that feed them. A cell joins when it sits
+# on a link port's net, or is a register on a net of such a cell.
+set link_cells 0
+foreach {side ports} [list inbound [get_ports rx_*] outbound [get_ports tx_*]] {
+  set names [dict create]
+  set xs {}
+  foreach port $ports {
+    set bterm [$block findBTerm [get_name $port]]
+    set pin_box [$bterm getBBox]
+    lappend xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach inst [net_cells [$bterm getNet] NULL] {
+      dict set names [$inst getName] 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach next [net_cells $net $inst] {
+          if {[[$next getMaster] isSequential]} {
+            dict set names [$next getName] 1
+          }
+        }
+      }
+    }
+  }
+  if {![dict size $names]} {
+    error "floorplan: no $side link cells found"
+  }
+  set region [odb::dbRegion_create $block links_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - [microns 4.0]}] [microns $die_y0] \
+    [expr {[tcl::mathfunc::max {*}$xs] + [microns 4.0]}] [expr {[microns $south_y] - [microns 1.08]}]
+  set group [odb::dbGroup_create $region links_$side]
+  foreach name [dict keys $names] {
+    $group addInst [$block findInst $name]
+    incr link_cells
+  }
+}
+puts "floorplan: $link_cells link cells in regions under the south pins"
+
 # REPORTS
 set reports [report_stage 2_floorplan]
 set out [open $reports/macros.txt w]

@@ -55,19 +55,16 @@ read_constraints_after_tree
 estimate_parasitics -placement
 report_timing_summary $reports _tree
 
-# TIMING REPAIR AT BOTH CORNERS
+# TIMING REPAIR
 # The scan enable's tree is repaired too, so it is released from its case analysis here.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 
-# Shift mode's hold paths (scan inputs and chain links) are timed only with the scan
-# enable free, so a second hold pass runs without its case analysis.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
+# Hold waits for the routed tree. On placement estimates the spine's port registers
+# clock later than they do once routed, and the hold buffers placed here for that
+# stayed on the tile output paths, 60 to 80 ps beyond what the routed tree needs.
 detailed_placement
 check_placement -verbose -report_file_name $reports/check_placement.rpt
 

@@ -56,6 +56,32 @@ dict for {endpoint buffers} $candidates {
 }
 puts "eco: $removed hold buffers removed"
 
+# HOLD BUFFERS THAT NO PATH NEEDS
+# Hold repair on the first routed wires padded tile output paths (fo_rdata) by 75 ps
+# that the final tree does not need, which used the spine's share of the tile port
+# budgets. A hold buffer comes out while the worst hold path through it keeps more
+# than the margin plus one buffer's delay. The scan enable is left free here, so
+# that shift-mode hold paths count too.
+unset_case_analysis [get_ports scan_en]
+set spare 0
+foreach buffer [lsort -dictionary [lmap cell [get_cells -quiet hold*] {get_full_name $cell}]] {
+  set cell [get_cells -quiet $buffer]
+  if {![llength $cell]} {
+    continue
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set slack [get_property $output slack_min]
+  if {![string is double -strict $slack] || $slack > 1e6} {
+    continue
+  }
+  if {$slack > $hold_margin + $buffer_hold} {
+    remove_buffers $buffer
+    incr spare
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+puts "eco: $spare hold buffers that no path needed removed"
+
 # REPAIR
 # Setup is repaired to a margin that covers the gap between this extraction and
 # sign-off's, and hold only where an endpoint now misses.

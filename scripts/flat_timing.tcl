@@ -294,6 +294,7 @@ if {$mode eq "func"} {
     set checked 0
     set worst_late 1e30
     set worst_early 1e30
+    set by_direction [dict create]
     foreach budget $budgets {
       lassign $budget patterns direction latest earliest
       foreach pattern $patterns {
@@ -361,6 +362,11 @@ if {$mode eq "func"} {
             set early_margin [expr {($mean + $hold_uncertainty - $earliest) - $required_early}]
           }
           incr checked
+          foreach {kind margin} [list late $late_margin early $early_margin] {
+            if {![dict exists $by_direction $direction $kind] || $margin < [lindex [dict get $by_direction $direction $kind] 0]} {
+              dict set by_direction $direction $kind [list $margin [get_full_name $pin]]
+            }
+          }
           if {$late_margin < $worst_late} {
             set worst_late $late_margin
             set worst_late_pin [get_full_name $pin]
@@ -377,6 +383,12 @@ if {$mode eq "func"} {
     }
     note budget $corner $name pins $checked mean_clock [format %.1f $mean] \
       late_margin [format %.1f $worst_late] at $worst_late_pin early_margin [format %.1f $worst_early] at $worst_early_pin
+    dict for {direction worst} $by_direction {
+      lassign [dict get $worst late] late_value late_pin
+      lassign [dict get $worst early] early_value early_pin
+      note budget_$direction $corner $name late_margin [format %.1f $late_value] at $late_pin \
+        early_margin [format %.1f $early_value] at $early_pin
+    }
     if {$worst_late < 0 || $worst_early < 0} {
       set failed 1
     }

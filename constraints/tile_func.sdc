@@ -27,17 +27,21 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set tile_inputs [get_ports {rst_n wr_* fo_valid fo_slot* ctl_start cfg_*}]
-set tile_outputs [get_ports {fo_rvalid fo_rdata* ctl_busy ctl_overflow ctl_triplets*}]
-set_input_delay {*}$on_clk -max 180 $tile_inputs
-set_input_delay {*}$on_clk -min 0 $tile_inputs
-set_output_delay {*}$on_clk -max 110 $tile_outputs
-set_output_delay {*}$on_clk -min 0 $tile_outputs
+set tile_outputs [get_ports {fo_rdata* ctl_busy ctl_overflow ctl_triplets*}]
+set_input_delay {*}$on_clk -max 250 $tile_inputs
+set_input_delay {*}$on_clk -min -25 $tile_inputs
+set_output_delay {*}$on_clk -max 240 $tile_outputs
+set_output_delay {*}$on_clk -min -15 $tile_outputs
+# The read valid also enables the clock gate of the spine's read data registers, whose
+# clock arrives ahead of the registers', so it takes a longer share outside the tile.
+set_output_delay {*}$on_clk -max 320 [get_ports fo_rvalid]
+set_output_delay {*}$on_clk -min -15 [get_ports fo_rvalid]
 
 # SCAN
-set_input_delay {*}$on_clk -max 180 [get_ports scan_in*]
-set_input_delay {*}$on_clk -min 0 [get_ports scan_in*]
-set_output_delay {*}$on_clk -max 110 [get_ports scan_out*]
-set_output_delay {*}$on_clk -min 0 [get_ports scan_out*]
+set_input_delay {*}$on_clk -max 250 [get_ports scan_in*]
+set_input_delay {*}$on_clk -min -25 [get_ports scan_in*]
+set_output_delay {*}$on_clk -max 240 [get_ports scan_out*]
+set_output_delay {*}$on_clk -min -15 [get_ports scan_out*]
 # With scan_en held at 0 every scan flop takes its D input, so scan_in reaches no state;
 # the equivalence check with scan_en at 0 proves it. Hold stays, so the flow repairs it.
 set_false_path -setup -from [get_ports scan_in*]

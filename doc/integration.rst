@@ -567,66 +567,92 @@ placed R0 or MY, and in both rows. The next section derives them.
      - min (ps)
    * - ``rst_n``, ``wr_*``, ``fo_valid``, ``fo_slot*``, ``ctl_start``, ``cfg_*``
      - input
-     - 180
-     - 0
-   * - ``fo_rvalid``, ``fo_rdata*``, ``ctl_busy``, ``ctl_overflow``, ``ctl_triplets*``
+     - 250
+     - -25
+   * - ``fo_rdata*``, ``ctl_busy``, ``ctl_overflow``, ``ctl_triplets*``
      - output
-     - 110
-     - 0
+     - 240
+     - -15
+   * - ``fo_rvalid``
+     - output
+     - 320
+     - -15
 
 Derivation of the tile port budgets
 -----------------------------------
 
-Every tile port is registered on both sides of the boundary, next to the
-tile's spine-facing edge, so each crossing is one short path from a spine
-register to a tile register or back. We split that path at the tile pin. The
-tile's constraints hold its own half, and the spine keeps the rest of the
-cycle. The figures below are for the slow corner (SS, 0.63 V, 100 C) with
-the 5% late derate applied.
+Every tile port is registered on both sides of the boundary. The tile's port
+registers sit beside its spine-facing pin edge, and the cluster places the
+spine's registers for each tile's ports in a 6 um strip beside that edge, one
+region for each 16 um band of the pin column. We split each crossing at the
+tile pin from what each side needs in its placed context, and give the spine
+its measured need plus a margin, since the tile's own half is much shorter
+than the rest of the cycle.
+
+The spine's need was measured by the flat timing check on the cluster's ECO
+database of commit fa36b99, with all four tiles in place (R0 and MY, both
+rows), at SS and FF, with budgets of 180 ps and 110 ps in place. The need is
+the budget minus the worst margin that the check reported for each tile.
 
 .. list-table::
    :header-rows: 1
 
-   * - term
-     - ps
-     - source
-   * - clock-to-output of a port register
-     - 100
-     - LVT scan flop (SDFHx1) with a 40 ps clock slew and 6 fF of load, 94 ps
-       in the Liberty tables
-   * - wire and one buffer across the channel
-     - 30
-     - a channel of at most 10 um, plus the distance from each port
-       register to the edge
-   * - setup of a port register
-     - 30
-     - the same flop, 23 to 33 ps for data and clock slews up to 40 ps
-   * - skew between the spine's and the tile's port registers
-     - 50
-     - the root gate sits in the tile's branch only
+   * - tile
+     - input need, SS (ps)
+     - output need, SS (ps)
+     - input early margin at 0 (ps)
+     - output early margin at 0 (ps)
+   * - ``u_tile_ne``
+     - 202.1
+     - 199.4
+     - -4.6
+     - 10.4
+   * - ``u_tile_nw``
+     - 200.5
+     - 202.4
+     - -3.6
+     - 9.2
+   * - ``u_tile_se``
+     - 221.7
+     - 209.9
+     - -4.4
+     - -6.2
+   * - ``u_tile_sw``
+     - 229.3
+     - 202.8
+     - 8.2
+     - -7.4
 
-The skew term is our share of the specification's 120 ps skew limit across
-both levels. The cluster's tree balances each root gate's output against the
-spine's port registers to within 50 ps, which leaves 70 ps for the spread
-inside each level.
+An input need is the spine register's clock arrival behind the tile's mean,
+its clock-to-output and the wire to the pin. The spine's port registers clock
+15 to 24 ps after the tile's mean at SS, because the root gate sits in the
+tile's branch only. An output need is the wire from the pin, the setup of the
+spine's register and the hold buffers that the crossing needs at FF. The
+early margins are the FF figures, except for the input of ``u_tile_se``
+(``wr_valid``), whose worst early margin was at SS.
 
-The input budget is the clock-to-output, the wire and the skew, and the output
-budget the wire, the setup and the skew. The scan ports take the same budgets
-in functional mode, where setup to them is a false path, and 2,000 ps in shift
-mode, a fifth of its period.
+The budgets give the spine its worst need plus about 20 ps at SS: 250 ps for
+inputs and 240 ps for outputs. With those budgets in place, the rebuilt
+cluster (commit a3751a7 with the new constraints) showed one more need:
+``fo_rvalid`` also drives the enable of the clock gate in front of the spine's
+read data registers, and that gate's clock arrives about 100 ps ahead of the
+registers'. It needed 288.5 ps outside ``u_tile_se`` at SS, so it takes
+320 ps. The minimum delays cover the worst early margins with some ps to spare: -15 ps
+for outputs, and -25 ps for inputs. The inputs first had -10 ps, which left
+the rebuilt cluster 5.7 ps short at FF (``fo_slot`` of ``u_tile_nw`` and
+``u_tile_ne``), since the spine's registers drive those pins up to 16 ps
+before the tile's mean clock arrival there. The
+tile keeps 714 - 25 - 250 = 439 ps from an input pin to the setup of its port
+register, and 714 - 25 - 240 = 449 ps from its port register's clock to an
+output pin. A tile port path needs under 300 ps of that at SS, even through
+the longest input wire in the tile (``cfg_box_z``, which is buffered twice on
+its way to its register). At the minimum delays, the tile holds its outputs at
+least 15 + 8 ps after its mean clock arrival at FF and takes inputs that
+change 25 ps before it. Its own flow repairs hold against those figures.
 
-An input budget of 180 ps leaves the tile 714 - 25 - 180 = 509 ps from its
-pin to the setup of its port register, and an output budget of 110 ps leaves
-579 ps from its port register's clock to the pin. A port path needs under
-100 ps of that, so the margin is there for the longer wires of the north
-tiles, whose pins lie further from the spine's register rows.
-
-Minimum delays are 0 at the tile, and hold across the boundary is closed at
-the cluster. Only there are both clock trees known, and the tile's timing
-views carry the hold checks of its input pins, so the cluster's hold repair
-can buffer on its own side of each pin. Note that the tile's views are written
-without the input driving cell (``FC_VIEWS`` set while the constraints are
-read), since the driver would otherwise be counted in every arc.
+Note that the tile's views are written without the input driving cell
+(``FC_VIEWS`` set while the constraints are read), since the driver would
+otherwise be counted in every arc.
 
 The scan ports carry shift data at 100 MHz, so their shift budgets take a
 fifth of the period. In functional mode they take the data ports' budgets,

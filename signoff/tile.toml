@@ -10,10 +10,27 @@ gds = "build/tile/7_finish.gds"
 # Every port is registered on both sides of the boundary; the integration notes derive these figures.
 [[timing.port]]
 name = ["rst_n", "wr_*", "fo_valid", "fo_slot*", "ctl_start", "cfg_*"]
+modes = ["func"]
+input_ns = [-0.025, 0.250]
+
+[[timing.port]]
+name = ["fo_rvalid"]
+modes = ["func"]
+output_ns = [-0.015, 0.320]
+
+[[timing.port]]
+name = ["fo_rdata*", "ctl_busy", "ctl_overflow", "ctl_triplets*"]
+modes = ["func"]
+output_ns = [-0.015, 0.240]
+
+[[timing.port]]
+name = ["rst_n", "wr_*", "fo_valid", "fo_slot*", "ctl_start", "cfg_*"]
+modes = ["shift"]
 input_ns = [0.0, 0.180]
 
 [[timing.port]]
 name = ["fo_rvalid", "fo_rdata*", "ctl_busy", "ctl_overflow", "ctl_triplets*"]
+modes = ["shift"]
 output_ns = [0.0, 0.110]
 
 [[timing.port]]

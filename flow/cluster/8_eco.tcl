@@ -62,6 +62,8 @@ puts "eco: $removed hold buffers removed"
 # budgets. A hold buffer comes out while the worst hold path through it keeps more
 # than the margin plus one buffer's delay. The scan enable is left free here, so
 # that shift-mode hold paths count too.
+# A hold buffer with its wires takes up to 35 ps at the fast corner.
+set spare_buffer_hold 35
 unset_case_analysis [get_ports scan_en]
 set spare 0
 foreach buffer [lsort -dictionary [lmap cell [get_cells -quiet hold*] {get_full_name $cell}]] {
@@ -74,7 +76,7 @@ foreach buffer [lsort -dictionary [lmap cell [get_cells -quiet hold*] {get_full_
   if {![string is double -strict $slack] || $slack > 1e6} {
     continue
   }
-  if {$slack > $hold_margin + $buffer_hold} {
+  if {$slack > $hold_margin + $spare_buffer_hold} {
     remove_buffers $buffer
     incr spare
   }

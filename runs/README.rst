@@ -181,5 +181,15 @@ utilization of the core (macros counted).
      -
      -
      - 23,680 (synthesis)
+   * - 16
+     - 94bc152
+     - cluster
+     - 8_eco
+     - +4.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 181,660 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -292,9 +292,10 @@ Power grid
 ~~~~~~~~~~
 
 The spine and bands carry the tile's rails and M5 straps. Above them run M7 straps
-(0.544 um, pitch 5.76 um) up the die and M8 straps (1.6 um, pitch 10.0 um) across
+(0.544 um, pitch 5.5 um) up the die and M8 straps (1.5 um, pitch 5.0 um) across
 it, and the M8 straps are the cluster's supply pins. Over each tile, the M7 straps
-land on the tile's M6 pins. Via arrays from M5 upward use a cut pitch of 0.078 um,
+land on the tile's M6 pins. The M7 pitch and offset put a ``VSS`` and ``VDD`` pair
+on the centre line of each tile column, where sign-off loads the tiles (run 16). Via arrays from M5 upward use a cut pitch of 0.078 um,
 the V6 and V7 cut of 0.032 um plus their spacing of 0.046 um. The chip's M9 straps
 feed the M8 straps where they cross, at a 40 um pitch. The top's share of the drop
 is 2%. With the spine placed and no tile current, the worst drop in run 09 is

@@ -13,7 +13,10 @@ gave SIGNOFF PASS there. The cluster did not sign off. Its run missed setup by
 1.6 ps on one flit input and the top grid's share of the static IR drop
 (3.32% against 2%), and the mutant run of the same commit caught 24 of 30
 mutants where 26 are needed. Each miss stands in ``signoff/pending``, so every
-cluster figure below is that of a design that is not signed off.
+cluster figure below is that of a design that is not signed off. The supply
+figures are newer. They come from the power and IR checks of run 16, run
+alone on the layouts of commits e474c19 (tile) and 94bc152 (cluster), where
+the cluster grid's share of the drop passes.
 
 Outline and placement
 ---------------------
@@ -31,7 +34,7 @@ Outline and placement
    * - layers used inside
      - signals M1 to M7, supply straps and pins on M8
    * - layers left to the chip
-     - M9 and above; M8 only between the cluster's straps
+     - M9 and above; M8 only in the 1.0 um gaps between the cluster's straps
    * - pins
      - 714 signal pins on the south and north edges, on M5 and M7 in turn at a
        pitch of 0.576 um; supply pins are the M8 straps
@@ -323,27 +326,28 @@ the cluster's grid.
      - figure
      - source
    * - cluster M8 straps (the pins)
-     - 1.6 um wide, each rail every 10 um, ``VDD`` at y = 5.74 + 10k um and
-       ``VSS`` at y = 2.54 + 10k um (k = 0 to 50), 51 a rail
-     - final DEF, commit 9af479b
+     - 1.5 um wide, each rail every 5 um, ``VDD`` at y = 5.04 + 5k um and
+       ``VSS`` at y = 2.54 + 5k um (k = 0 to 101), 102 a rail
+     - final DEF, commit 94bc152
    * - chip M9 straps, as assumed by the cluster's analysis
      - upright, each rail every 40 um, ``VDD`` at x = 20 + 40k um and ``VSS``
-       at x = 40 + 40k um (k = 0 to 9), 510 feed points a rail
+       at x = 40 + 40k um (k = 0 to 9), 1020 feed points a rail
      - ``signoff/cluster_power.toml``, written by ``make power-sources``
    * - cluster grid
-     - M7 straps 0.544 um wide at a 5.76 um pitch up the die, which land on
-       each tile's M6 pins; M5 straps and M1/M2 rails as in the tile, in the
-       spine and the bands
-     - ``flow/cluster/3_pdn.tcl``, commit 9af479b
+     - M7 straps 0.544 um wide at a 5.5 um pitch up the die, which land on
+       each tile's M6 pins, with a ``VSS`` and ``VDD`` pair centred on each
+       tile column's centre line (x = 90.99 and 310.986 um). M5 straps and
+       M1/M2 rails as in the tile, in the spine and the bands
+     - ``flow/cluster/3_pdn.tcl``, commit 94bc152
    * - tile supply pins
      - 45 M6 straps a rail, 0.288 um wide at a 5.4 um pitch
      - tile abstract, commit 9af479b
    * - power of one tile
-     - 171.3 mW, 245 mA at 0.7 V (estimate, see *Estimates*)
-     - tile sign-off, workload at TT, commit 9af479b
+     - 171.2 mW, 245 mA at 0.7 V (estimate, see *Estimates*)
+     - tile power check, workload at TT, commit e474c19 (run 16)
    * - power of the cluster
      - 694 mW, 0.99 A at 0.7 V: four tiles and about 9 mW of spine
-     - cluster IR analysis at TT, commit 9af479b
+     - cluster power check at TT, commit 94bc152 (run 16)
    * - idle against full load
      - standard cells 6.61 mW with the clock running and the tiles waiting,
        against 197.8 mW at full load; the memories come on top
@@ -353,18 +357,23 @@ the cluster's grid.
        tile and 2% (14 mV) in the cluster's grid
      - specification; ``signoff/tile.toml`` and ``signoff/cluster.toml``
    * - drop inside a tile
-     - ``VDD`` 0.30% (2.11 mV), ``VSS`` 0.31% (2.18 mV), against 1%
-     - tile sign-off, commit 9af479b
+     - ``VDD`` 0.30% (2.11 mV), ``VSS`` 0.30% (2.12 mV), against 1%, so
+       0.70% (4.9 mV) of the tile's share is unused
+     - tile IR check, commit e474c19 (run 16)
    * - drop in the cluster's grid
-     - ``VDD`` 3.32% (23.2 mV) at ``u_tile_ne``, ``VSS`` 3.31% (23.2 mV) at
-       ``u_tile_nw``, against 2%: a miss
-     - cluster sign-off, commit 9af479b
+     - ``VDD`` 1.89% (13.2 mV) at ``u_tile_se``, ``VSS`` 1.90% (13.3 mV) at
+       ``u_tile_nw``, against 2%
+     - cluster IR check, commit 94bc152 (run 16)
 
 The drops of the two levels add, since the tile's grid hangs from the
 cluster's. The cluster's analysis takes the feed points as ideal, so the drop
 in the chip's own M9 and above is outside the 3% and is the chip's to budget.
-The two worst figures add to 3.6%, so the 3% is not met until the cluster's
-grid over the tiles is strengthened.
+The two worst figures add to 2.19% of the 3%.
+
+Sign-off loads a tile at the middle of each of its M6 supply pins, so a
+tile's whole current enters the cluster's grid on the tile's centre line. A
+change to the tile's width or pin straps moves that line, and the M7 pairs
+follow it when the grid is rebuilt.
 
 Scan
 ----

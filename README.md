@@ -31,7 +31,7 @@ every target against its latest measured figure and what is still open.
 | tile start utilization | 63% | 62.4% with macros | run 08, commit 4ceef15 |
 | channels between tiles and spine | at most 10 um | 4 um | floorplan, commit 4ceef15 |
 | routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, commit 4ceef15 |
-| static IR drop | tile 1%, top 2% | tile passes; cluster 3.32% (VDD), 3.31% (VSS) | sign-off, commit 9af479b |
+| static IR drop | tile 1%, top 2% | tile 0.30% (VDD and VSS); cluster 1.89% (VDD), 1.90% (VSS) | power and IR checks alone, run 16, commit 94bc152 |
 | tile cells | about 70,000 | 85,338 synthesized | runs/02, commit 4ceef15 |
 | spine cells | about 25,000 | 18,087 synthesized | runs/02, commit 4ceef15 |
 | tile port budgets in every placed context | hold | outputs over by up to 273 ps at SS | `make flat-timing`, commit 9af479b |

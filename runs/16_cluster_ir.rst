@@ -98,6 +98,9 @@ spine). Slack, overflow and area are the flow's own reports.
    * - hold WNS after the ECO
      - +4.9 ps
      - +8.8 ps
+   * - setup and hold WNS by sign-off's slack check
+     - not run
+     - +27.3 ps, +11.4 ps
    * - router violations
      - 0
      - 0
@@ -115,8 +118,11 @@ Open
 - The cluster passes with 0.11% (0.7 mV) to spare. The next step, if the
   load model or the tile's power grows, is a narrower VSS to VDD spacing in
   the centre pairs or wider M8 at a 6 um pitch.
-- Setup slack after the ECO fell from +25.4 to +4.1 ps. The worst path is the
-  far flit output ``tx_flit[255]``, at the east end of the south edge. Whether
-  the moved M7 straps lengthened its route was not checked.
+- Setup slack after the ECO fell from +25.4 to +4.1 ps by the flow's own
+  extraction, on the far flit output ``tx_flit[255]`` at the east end of the
+  south edge. Sign-off's slack check alone on the new layout passed all 42
+  items, with +27.3 ps of setup and +11.4 ps of hold, so the flow's figure is
+  the pessimistic one. Whether the moved M7 straps lengthened that route was
+  not checked.
 - DRC and LVS of the cluster were not run on the new layout, so the new M8
   spacing is still unjudged by the deck.

@@ -185,9 +185,9 @@ utilization of the core (macros counted).
      - 94bc152
      - cluster
      - 8_eco
-     - +4.1
+     - +4.1 (sign-off +27.3)
      - 0
-     - +8.8
+     - +8.8 (sign-off +11.4)
      - 0
      - 0
      - 181,660 (88%)

@@ -181,5 +181,15 @@ utilization of the core (macros counted).
      -
      -
      - 23,680 (synthesis)
+   * - 16
+     - 94bc152
+     - cluster
+     - 8_eco
+     - +4.1 (sign-off +27.3)
+     - 0
+     - +8.8 (sign-off +11.4)
+     - 0
+     - 0
+     - 181,660 (88%)
 
 Records of the runs that decided something are beside this table.

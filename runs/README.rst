@@ -191,5 +191,25 @@ utilization of the core (macros counted).
      - 0
      - 0
      - 181,660 (88%)
+   * - 18
+     - d30c0bb
+     - tile
+     - 7_finish
+     - +12.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 27,169 (63%)
+   * - 18
+     - d30c0bb
+     - cluster
+     - 8_eco
+     - +20.1
+     - 0
+     - +10.0
+     - 411 at global route, cleared in detailed route
+     - 0
+     - 181,598 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -5,15 +5,15 @@ tile,bench_full_to_ns,15810.1
 tile,bench_idle_from_ns,9316.99
 tile,bench_idle_to_ns,10102.4
 tile,bench_triplets_per_cycle,1.9226
-tile,cell_area_um2,16197.5
+tile,cell_area_um2,16297.5
 tile,core_area_um2,43113.6
 tile,die_area_um2,44024.6
 tile,excepted_endpoints,24
 tile,exceptions,4
-tile,hold_slack_ns,0.003922
+tile,hold_slack_ns,0.010938
 tile,period_ns,0.714
-tile,power_mw,171.265
-tile,setup_slack_ns,0.015851
-tile,synth_cells,85322
+tile,power_mw,169.971
+tile,setup_slack_ns,0.019454
+tile,synth_cells,87894
 tile,timed_endpoints,87242
-tile,wire_length_um,788531
+tile,wire_length_um,800470

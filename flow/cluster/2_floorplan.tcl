@@ -122,6 +122,16 @@ set block [ord::get_db_block]
 proc microns {value} {
   ord::microns_to_dbu $value
 }
+set row_origin [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_origin [lindex [[lindex [$block getRows] 0] getOrigin] 0]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc row_edge {y} {
+  expr {$::row_origin + round(double($y - $::row_origin) / $::row_height) * $::row_height}
+}
+proc site_edge {x} {
+  expr {$::site_origin + round(double($x - $::site_origin) / $::site_width) * $::site_width}
+}
 proc net_cells {net skip} {
   set cells {}
   if {[llength [$net getITerms]] > 8} {
@@ -150,7 +160,6 @@ foreach tile_name $tiles {
   # Cells on a tile pin's net (a port register, or the inverter or enable mux in front
   # of one), then the port registers one net further in.
   set band_of [dict create]
-  set band_pins [dict create]
   foreach iterm [$tile getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
@@ -158,7 +167,6 @@ foreach tile_name $tiles {
     }
     set y [lindex [iterm_location $iterm] 1]
     set band [expr {int(($y - [$box yMin]) / [microns $band_height])}]
-    dict lappend band_pins $band $y
     foreach inst [net_cells $net $tile] {
       if {![dict exists $band_of [$inst getName]]} {
         dict set band_of [$inst getName] $band
@@ -183,19 +191,19 @@ foreach tile_name $tiles {
     error "floorplan: no spine cells meet the pins of $tile_name"
   }
 
-  # One region and group for each band, over the band's pins and 2 um beyond.
+  # One region and group for each band, over the band's rows. Regions must not
+  # overlap, since a cell in the shared rows would sit inside a fence of another group.
   set members [dict create]
   dict for {name band} $band_of {
     dict lappend members $band $name
   }
   dict for {band names} $members {
-    set ys [dict get $band_pins $band]
-    set y0 [expr {max([$box yMin], [tcl::mathfunc::min {*}$ys] - [microns 2.0])}]
-    set y1 [expr {min([$box yMax], [tcl::mathfunc::max {*}$ys] + [microns 2.0])}]
+    set y0 [row_edge [expr {[$box yMin] + $band * [microns $band_height]}]]
+    set y1 [row_edge [expr {min([$box yMax], [$box yMin] + ($band + 1) * [microns $band_height])}]]
     set region_name ports_[string range $tile_name [string last _ $tile_name]+1 end]_$band
     set region [odb::dbRegion_create $block $region_name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    odb::dbBox_create $region [site_edge $x0] $y0 [site_edge $x1] $y1
     set group [odb::dbGroup_create $region $region_name]
     foreach name $names {
       $group addInst [$block findInst $name]
@@ -211,6 +219,7 @@ puts "floorplan: $region_cells spine port cells in regions beside the tile pins"
 # registers 270 um north, toward the tiles that feed them. A cell joins when it sits
 # on a link port's net, or is a register on a net of such a cell.
 set link_cells 0
+set link_boxes [dict create]
 foreach {side ports} [list inbound [get_ports rx_*] outbound [get_ports tx_*]] {
   set names [dict create]
   set xs {}
@@ -236,12 +245,26 @@ foreach {side ports} [list inbound [get_ports rx_*] outbound [get_ports tx_*]] {
   if {![dict size $names]} {
     error "floorplan: no $side link cells found"
   }
+  dict set link_boxes $side [list [expr {[tcl::mathfunc::min {*}$xs] - [microns 4.0]}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + [microns 4.0]}] [dict keys $names]]
+}
+
+# The inbound pins lie west of the outbound ones. The two regions meet halfway between
+# the pin rows, so that neither fence covers the other's cells.
+lassign [dict get $link_boxes inbound] inbound_x0 inbound_x1
+lassign [dict get $link_boxes outbound] outbound_x0 outbound_x1
+if {$inbound_x1 > $outbound_x0} {
+  set middle [site_edge [expr {($inbound_x1 + $outbound_x0 - [microns 8.0]) / 2}]]
+  dict set link_boxes inbound [lreplace [dict get $link_boxes inbound] 1 1 $middle]
+  dict set link_boxes outbound [lreplace [dict get $link_boxes outbound] 0 0 $middle]
+}
+dict for {side entry} $link_boxes {
+  lassign $entry x0 x1 names
   set region [odb::dbRegion_create $block links_$side]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[tcl::mathfunc::min {*}$xs] - [microns 4.0]}] [microns $die_y0] \
-    [expr {[tcl::mathfunc::max {*}$xs] + [microns 4.0]}] [expr {[microns $south_y] - [microns 1.08]}]
+  odb::dbBox_create $region [site_edge $x0] [microns $die_y0] [site_edge $x1] [row_edge [expr {[microns $south_y] - [microns 1.08]}]]
   set group [odb::dbGroup_create $region links_$side]
-  foreach name [dict keys $names] {
+  foreach name $names {
     $group addInst [$block findInst $name]
     incr link_cells
   }

@@ -10,6 +10,7 @@ module tb_cluster;
   localparam longint  STALL_LIMIT  = 30000;   // clk cycles without any transfer
   localparam longint  RUN_LIMIT    = 600000;  // clk cycles in one run
   localparam longint  CREDIT_BOUND = 5;
+  localparam int      DRAIN_RESET_FLITS = 100;   // outbound flits before rst_n in mid-drain
   localparam int      ERROR_LIMIT  = 20;
   localparam realtime PCLK_HALF    = 5.0;
   localparam realtime PCLK_QUARTER = 2.5;
@@ -1054,6 +1055,7 @@ module tb_cluster;
     int          cut_header;
     int          cut_end;
     int          last_header;
+    int          rises;
 
     // rst_n after an odd, then an even number of accesses: the write before
     // it never comes back, and an access in the first pclk cycle after it is
@@ -1120,6 +1122,33 @@ module tb_cluster;
     reset_clk(10);
     repeat (400)
       @(negedge clk);
+
+    // rst_n in mid-drain: no outbound flit and no step_done afterwards, the
+    // counters and status back at 0, eight credits, and exact forces from the
+    // next load
+    configure();
+    tx_expected = meta_tx(0);
+    tx_seen     = 0;
+    tx_armed    = 1'b1;
+    mark        = loads_ended;
+    rises       = done_rises;
+    push_flits(0, meta_rx(0));
+    wait_loads(mark);
+    raise_start();
+    while (tx_seen < DRAIN_RESET_FLITS && done_rises == rises)
+      @(negedge clk);
+    if (done_rises != rises)
+      fail("workload drain ended before the reset");
+    $display("rst_n in mid-drain after %0d of %0d outbound flits", tx_seen, tx_expected);
+    reset_clk(10);
+    check_initial_credits();
+    if (done_rises != rises)
+      fail("step_done rose after rst_n in mid-drain");
+    reg_check(REG_STATUS, '0);
+    reg_check(REG_STEPS, '0);
+    reg_check(REG_TRIPLETS, '0);
+    reg_check(REG_COMPUTE_CYCLES, '0);
+    run_case("small");
 
     // rst_n in mid-packet: the rest of the cut packet comes without a header
     // and must be dropped with its credits returned, and the load that

@@ -1,0 +1,4 @@
+tb/tb_check_pkg.sv
+tb/check_cluster_ports.sv
+tb/check_root_gate.sv
+tb/tb_bind.sv

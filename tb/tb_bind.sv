@@ -18,3 +18,21 @@ bind fc_spine_port check_root_gate u_check_root_gate (
   .fo_valid  (fo_valid),
   .ctl_start (ctl_start)
 );
+
+bind fc_front check_end_marker u_check_end_marker (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .start        (start),
+  .busy         (busy),
+  .home_count   (home_count),
+  .push_valid   (push_valid),
+  .overflow     (overflow),
+  .force_valid  (pair_force_valid),
+  .force_seq    (pair_force_seq),
+  .stage_write  (stage_write),
+  .stage_index  (stage_index),
+  .marker_valid (marker_valid),
+  .marker_seq   (marker_seq),
+  .marker_slot  (marker_slot),
+  .marker_count (marker_count)
+);

@@ -24,7 +24,7 @@ RTL_cluster := $(call rtl_files,design.json)
 TILE_LIB := build/tile/abstract/fc_tile_slow.lib
 LIB_DIR := $(PLATFORM)/lib/NLDM
 
-.PHONY: all model bench tile cluster early equiv signoff views ci design-files FORCE
+.PHONY: all model bench bench-checks tile cluster early equiv signoff views ci design-files FORCE
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage)))
 .PHONY: $(LEVELS:%=early-%) $(LEVELS:%=equiv-%) $(LEVELS:%=signoff-%) $(LEVELS:%=cells-%)
 
@@ -38,6 +38,11 @@ model:
 
 bench:
 	signoff run signoff/cluster.toml -j $(THREADS) --only design,bench --out build/bench
+
+# The same runs with the checkers of tb/checks.f bound into the design, in the simulator
+# and in Verilator. Sign-off's bench may not reach inside the design, so it runs without them.
+bench-checks:
+	SIM="$(SIM)" python3 scripts/bench_checks.py --work build/checks/bench
 
 design-files:
 	python3 scripts/design_files.py

@@ -22,6 +22,7 @@ step() {
 step design-files python3 scripts/design_files.py --check
 step tile-bench signoff run signoff/tile.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-tile
 step cluster-bench signoff run signoff/cluster.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-cluster
+step bench-checks make --no-print-directory bench-checks
 
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while

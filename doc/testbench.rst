@@ -126,11 +126,15 @@ writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
        falls, in setup and in access phase, end with ``apb_pslverr`` (a read
        with data 0) and are never performed. Exactly 8 credits after resets
        of 20, 1 and 3 cycles. ``rst_n`` 300 cycles into the workload's
-       compute, with no outbound flit afterwards. ``rst_n`` after two payload
-       flits of a packet, after which the rest of the packet arrives without
-       a header and must be dropped with its credits returned, and the next
-       load must frame correctly and give exact forces. A header offered in
-       the first cycle after ``rst_n`` rises, then both steps.
+       compute, with no outbound flit afterwards. ``rst_n`` after 100 of the
+       workload's 593 drain flits, after which no flit and no ``step_done``
+       may come, eight credits return, ``STATUS``, ``STEPS``, ``TRIPLETS`` and
+       ``COMPUTE_CYCLES`` read 0 and both steps of the small case give exact
+       forces. ``rst_n`` after two payload flits of a packet, after which the
+       rest of the packet arrives without a header and must be dropped with
+       its credits returned, and the next load must frame correctly and give
+       exact forces. A header offered in the first cycle after ``rst_n``
+       rises, then both steps.
    * - ``reset_apb``
      - small
      - ``presetn`` alone after an odd and an even number of accesses. The last
@@ -207,6 +211,64 @@ The ``workload`` run prints the figures that sign-off records.
    * - ``cycles``
      - ``clk`` cycles of the whole run, printed by every run
 
+Bound checkers
+--------------
+
+Some rules of the specification can only be seen inside the cluster. The
+checkers in ``tb/checks.f`` are bound into the RTL by module name from
+``tb/tb_bind.sv``, so every copy of a module gets one and the bench source
+stays as it is. Sign-off's bench may not reach inside the design, so the
+checkers stay out of the bench lists of ``design.json`` and
+``designs/tile.json`` and run in ``make bench-checks`` instead. In a netlist
+the bound modules are gone and the binds find no target.
+
+A monitor bound into ``fc_cluster`` sees only the cluster's ports. It arms
+every checker when the first ``rst_n`` ends, so a random start state fires
+none, and it tells the root gate checkers whether an inbound packet is open
+or the cluster still owes an inbound credit. A checker failure prints
+``BENCH FAIL`` with the checker's instance, and the monitor adds a last line
+``BENCH FAIL`` with the count after the bench's own verdict. After 20 checker
+failures the run stops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - checker, bound into
+     - what fails it
+   * - ``check_root_gate``, ``fc_spine_port``
+     - The tile clock of every tile, edge by edge. It must pulse at an edge
+       that captures a write, a readout or ``ctl_start`` at the tile's pins,
+       at the two edges before one, from the second edge of ``rst_n`` until
+       the first inbound credit after it, from ``ctl_start`` until
+       ``step_done`` rises, and until the port has taken eight idle cycles
+       since its last transfer. It fails when the clock runs more than 10
+       edges past its last reason to be open, an open packet or an owed
+       credit included, which is how an idle tile's closed gate is checked.
+   * - ``check_end_marker``, ``fc_front``
+     - Each end marker that leaves the pair unit. Its slot and ring index
+       follow the markers' order since ``ctl_start``, its kept count equals
+       the neighbors that left the pair unit for the center and is 12 where
+       fetch flagged the center as overflowing, and its pair force valid and
+       staging write are low, since a marker carries no two-body force.
+       Compute must end with one marker for each home atom, and each neighbor
+       must carry its center's ring index and staging index.
+   * - ``check_center_ring``, ``fc_center_ring``
+     - A center register that takes more than one force word in a cycle from
+       the pair unit and the lanes.
+   * - ``check_update_fifo``, ``fc_update_fifo``
+     - A push into a full lane output buffer without a pop.
+   * - ``check_scatter_port``, ``fc_scatter``
+     - A readout that meets a position write or a merge add in its
+       accumulator bank and names another slot. The bank serves both at the
+       write's address, so the readout would return the wrong record.
+
+The specification gives eight idle cycles as the least before a gate
+closes and no upper bound. We allow ten edges past the last reason, which is
+enough for the spine to close a cycle or two late and still catches a gate
+that stays open. A packet for one tile counts as a reason for every tile,
+because the checkers do not decode the inbound packets' tile masks.
+
 Running
 -------
 
@@ -225,6 +287,13 @@ the same plusargs (its command is ``$(SIM)`` in ``tools/tools.mk``).
 models' folder as libraries, then the bench. Every other module is found in
 the file that bears its name, so the list needs no edit when RTL files are
 added or renamed.
+
+With ``-f tb/checks.f`` after ``-f tb/bench.f`` either tool also builds the
+bound checkers. ``make bench-checks`` runs all twelve that way in both, and
+CI runs it after sign-off's bench. A run passes there with ``BENCH PASS``, no
+``BENCH FAIL``, a zero exit and the monitor's ``CHECKERS`` line counting four
+root gates, pair units, rings and scatters and a lane buffer per lane, so a
+bind that finds no target fails the run.
 
 Results
 -------
@@ -279,8 +348,79 @@ with 4 threads), and the twelve runs take about 4 s together.
 
 The RTL's internal assertions were removed at commit 9af479b, because a
 random start state fired them before reset in gate simulation of the cluster,
-where the tiles run as RTL. The ``small`` run passes in the four-state
-simulator with exit 0 since then. The other runs were not repeated there.
+where the tiles run as RTL. The bound checkers above take their place and
+are armed only after the first reset.
+
+The reset in mid-drain lengthens ``reset_clk`` to about 0.4 s in Verilator.
+Sign-off's bench (``--only design,bench``) passes at both levels with it, 16
+of 16 items for the cluster and 15 of 15 for the tile.
+
+Bound checkers
+~~~~~~~~~~~~~~
+
+``make bench-checks`` passes all twelve runs in the four-state simulator and
+in Verilator, 24 runs in about 10 s after the Verilator build. The checkers
+found no fault in the RTL. At every closure of a root gate the tile had taken
+nine idle port cycles, and no tile clock ran more than eight edges past its
+last reason to be open. In ``early_start`` a tile's gate stays open for 200
+cycles while its packet waits for the held final flit, because the spine
+keeps a gate open while a packet for the tile is open. We count an open
+packet as a load to the tile, which the first version of the checker did not,
+and which made it fail that run.
+
+With ``tb/tb_bind.sv`` in the bench lists of ``design.json`` and
+``designs/tile.json``, sign-off's design check failed (``bench/inside``, five
+places where the bench reaches inside the design). The checkers therefore
+run only in ``make bench-checks``.
+
+Each check was seen to fail on a fault planted in a scratch copy of one RTL
+file, placed ahead of ``rtl/`` in the library search and chosen by a plusarg.
+The copies are not part of the project. Every fault failed the same way in
+both tools, and the run passes without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - planted fault
+     - run
+     - first checker failure
+   * - root gate enable of tile 0, 1, 2 or 3 stuck at 1 (four runs)
+     - ``small``
+     - that tile's clock runs 11 edges past its last reason to be open
+   * - root gate enable of tile 0, 1, 2 or 3 stuck at 0 (four runs)
+     - ``small``
+     - that tile's clock stopped at an edge that needs it for reset, reset
+       release or a step
+   * - pair unit's force valid raised with end markers
+     - ``small``
+     - the marker counted as a neighbor without a staging write, then the
+       marker raising the pair force valid and its count, in every tile
+   * - kept count of an end marker one high where three neighbors are kept
+     - ``overflow``
+     - end marker 5 counts 4 kept neighbors where 3 left the pair unit
+   * - pair unit's force word sent to the next center's register
+     - ``workload``
+     - center register 1 takes 2 force words in one cycle
+   * - lane output buffer that never pops
+     - ``conflicts``
+     - push into a full lane output buffer
+   * - inbound hold released when drain begins
+     - ``reassign``
+     - readout of slot 261 meets a write of slot 5 in bank 1
+   * - merge state machine without its reset
+     - ``reset_clk``
+     - after the reset in mid-drain, a tile clock stopped at an edge that
+       needs it for a transfer at its port, and the bench's own ``tx_valid``
+       outside a step's drain
+
+Three faults that we tried first never reached their check, because the
+cases do not provoke the situation: two lane returns to one center in one
+cycle (the lanes return two cycles apart), a lane buffer with two entries
+fewer (no buffer ever holds more than one stored entry), and readouts issued
+beside merge adds (no readout met a merge add at a tile's port). These three
+checks therefore guard against faults of the kind above, not against
+behavior that the runs show.
 
 At commit 321ed51 the sign-off mutant check caught 25 of 30 mutants of its
 general draw and 18 of 20 of its control-logic draw; on the frozen RTL
@@ -290,7 +430,9 @@ earlier cases missed are caught by ``overflow``, and a saturation constant of
 the penalty term by the narrow angles of the same case. Of the survivors, the
 round-robin ``pick`` mutant only forces a range check on an index that is
 always in range, two change only root gate enables, and one raises the pair
-unit's force valid for end markers, which carry a zero force. The other two
+unit's force valid for end markers, which carry a zero force. The end-marker
+checker catches that one in ``make bench-checks``, but sign-off's mutant check
+runs its bench without the checkers, so it still survives there. The other two
 (the write pointer and ``not_empty`` of lane 0's output buffer) need a lane 0
 update to lose its bank to a retire while its next update arrives. A retire
 reaches the bank in the cycles where lane 1 loses instead, so lane 1 fills its
@@ -324,3 +466,10 @@ Limits
   with ``apb_pslverr``, although the ``clk`` side may already have performed
   it. The interface notes require this outcome, and the reset then clears
   the register anyway.
+- The bound checkers run only in ``make bench-checks``, not in sign-off's
+  bench, gate simulation or mutant runs.
+- The root gate checker takes any open inbound packet as a reason for every
+  tile, so a gate that opens for another tile's load passes unnoticed while
+  that load lasts.
+- The first reset is not checked by the root gate checker, which is armed
+  when it ends. The later resets of ``reset_clk`` and ``conflicts`` are.

@@ -12,6 +12,17 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 read_constraints_after_tree
 report_timing_summary $reports _before
 
+# LINK INPUT HOLD MARGIN
+# The flat timing of both levels launches the link inputs from the mean clock arrival
+# over every register of both levels, which is up to 12 ps earlier at FF than the
+# cluster's own reference. Without this, rx_flit[211] kept +6.6 ps of hold by the
+# cluster's sign-off and -2.3 ps flat at FF. The ECO keeps and repairs hold on those
+# inputs against a launch 25 ps earlier, and the constraints are read again before the
+# final reports. step_start is left out, since its 390 ps input budget leaves no setup
+# slack for more hold buffers.
+set link_inputs [get_ports {rx_flit* rx_head rx_valid tx_credit}]
+set_input_delay {*}[at_mean_arrival clk] -min -25 $link_inputs
+
 # HOLD BUFFERS ON LATE INPUT PATHS
 # Hold repair before routing padded the flit inputs for a fast-corner clock arrival that
 # the routed tree no longer has: rx_flit[15] kept 52 ps of hold slack behind seven hold

@@ -98,6 +98,56 @@ Insertion at FF ran from 307.8 to 349.1 ps over 91,273 registers (skew
 41.3 ps), and the port registers on the two sides of each tile crossing
 differ by 11 to 21 ps in mean arrival.
 
+Run 19: fences that overlapped, and the link inputs' hold in flat timing
+------------------------------------------------------------------------
+
+Sign-off's placement check failed the cluster of run 18::
+
+   fail legal: check_placement: region placement (669): _18352_, _18353_ and 667 more
+
+Every listed cell was inside its own group's region. The band regions of one
+tile reached 2 um past their pins and so overlapped their neighbours by up to
+3.6 um, and the two link regions overlapped by 6.8 um. A cell in the shared
+rows also sits inside another group's fence, which the check counts as a
+fault. The flow's own placement check does not count it. The bands are now
+the 16 um strips themselves, snapped to the row grid, and the link regions
+meet halfway between the two pin rows, on the site grid.
+
+The rebuilt cluster (run 19, commit 3ab047e) passed the placement check, and
+sign-off measured +29.2 ps of setup and +6.6 ps of hold with ``--only
+placement,slack,electrical``. Global routing ended with 46 gcell edges of
+overflow, against 411 in run 18. The flat check on our extraction failed hold
+at FF by 2.3 ps on ``rx_flit[211]``, since it launches the link inputs from
+the mean clock arrival over every register of both levels, which was up to
+12 ps earlier than the cluster's own reference. The ECO now keeps and repairs
+hold on the link inputs against a launch 25 ps earlier (commit 2968b6d).
+Adding ``step_start`` to that set cost 25 ps of cluster setup, because its
+input budget is 390 ps, so it was left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (our extraction, flat)
+     - run 18
+     - run 19, 3ab047e
+     - run 19, 2968b6d
+   * - setup, func, SS (ps)
+     - +12.4
+     - +12.4
+     - +12.4
+   * - hold, func, FF (ps)
+     - +10.0
+     - -2.3 (``rx_flit[211]``)
+     - +5.0 (``step_start``)
+   * - cluster flow, setup / hold (ps)
+     - +20.1 / +10.0
+     - +32.9 / +9.5
+     - +32.9 / +9.5
+   * - flat check verdict
+     - pass
+     - fail
+     - pass
+
 What was not run
 ----------------
 

@@ -211,5 +211,15 @@ utilization of the core (macros counted).
      - 411 at global route, cleared in detailed route
      - 0
      - 181,598 (88%)
+   * - 19
+     - 2968b6d
+     - cluster
+     - 8_eco
+     - +32.9 (sign-off +29.2 at 3ab047e)
+     - 0
+     - +9.5 (sign-off +6.6 at 3ab047e)
+     - 46 at global route, cleared in detailed route
+     - 0
+     - 181,626 (88%)
 
 Records of the runs that decided something are beside this table.

@@ -37,11 +37,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 
 # TILE GRIDS

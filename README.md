@@ -11,30 +11,34 @@ halo forces and sends forces out. The specification is
 
 ![cluster layout, supply grid hidden](doc/images/cluster.png)
 
-**Not signed off.** The tile gives SIGNOFF PASS (commit 9af479b). The cluster
-does not yet: its misses stand in `signoff/pending`. The tables below give
-every target against its latest measured figure and what is still open.
+**Signed off.** Both levels give SIGNOFF PASS in release runs
+(`signoff run --release`, sign-off 1.6d) on the design files of commit 656f1e5,
+and every own check passes on the same results. The figures below come from
+those runs (tile release run, cluster release run) and from `make checks` on
+their netlists and parasitics. Later commits change only documents and records.
+Nothing stands in `signoff/pending`.
 
 ## Targets
 
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | tile +15.9 ps; cluster -1.6 ps (one flit input); flat +12.6 ps | sign-off and `make flat-timing`, commit 9af479b |
-| hold at SS, TT and FF | at least 0 | tile +3.9 ps; cluster met; flat +3.9 ps | sign-off and `make flat-timing`, commit 9af479b |
-| triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload`, commit 321ed51 |
-| inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench, commit 321ed51 |
-| clock insertion across both levels | at most 650 ps | 585.5 ps at SS | `make flat-timing`, commit 9af479b |
-| clock skew across both levels | at most 120 ps | 54.0 ps at SS, 31.2 ps at FF | `make flat-timing`, commit 9af479b |
-| idle power, standard cells | at most 15% of full load | 3.3% (6.61 of 197.8 mW) | `make idle-power`, final netlists of commit f8f8c84, no SPEF |
-| SLVT cells | at most 25% | tile 7.4%, spine 5.9% | `make slvt-tile slvt-cluster`, commit 4ceef15 |
-| outline (height over width) | about 1.3 | 401.98 by 511.92 um, 1.27 | run 09, commit 4ceef15 |
+| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | release runs and `make flat-timing`, 656f1e5 |
+| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | release runs and `make flat-timing`, 656f1e5 |
+| triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload` in both release runs, 656f1e5 |
+| inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench in both release runs, 656f1e5 |
+| clock insertion across both levels | at most 650 ps | 588.3 ps at SS | `make flat-timing`, 656f1e5 |
+| clock skew across both levels | at most 120 ps | 31.7 ps at SS, 25.5 ps at FF | `make flat-timing`, 656f1e5 |
+| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW), TT SPEF of both levels | `make idle-power`, 656f1e5 |
+| SLVT cells | at most 25% | tile 7.5%, spine 9.0% | `make slvt-tile slvt-cluster`, 656f1e5 |
+| outline | tile at most 44,100 um2, cluster at most 206,000 um2 | tile 44,025 um2, cluster 205,780 um2 | release runs, 656f1e5 |
 | tile start utilization | 63% | 62.4% with macros | run 08, commit 4ceef15 |
-| channels between tiles and spine | at most 10 um | 4 um | floorplan, commit 4ceef15 |
-| routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, commit 4ceef15 |
-| static IR drop | tile 1%, top 2% | tile 0.30% (VDD and VSS); cluster 1.89% (VDD), 1.90% (VSS) | power and IR checks alone, run 16, commit 94bc152 |
-| tile cells | about 70,000 | 85,338 synthesized | runs/02, commit 4ceef15 |
-| spine cells | about 25,000 | 18,087 synthesized | runs/02, commit 4ceef15 |
-| tile port budgets in every placed context | hold | outputs over by up to 273 ps at SS | `make flat-timing`, commit 9af479b |
+| channels between tiles and spine | at most 10 um | 4 um | `make check-floorplan`, 656f1e5 |
+| routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, 656f1e5 |
+| static IR drop | tile 1%, top 2% | tile 0.30% (VDD and VSS); cluster 1.87% (VDD), 1.88% (VSS) | release runs, 656f1e5 |
+| tile cells | about 70,000 | 87,894 synthesized | tile release run, 656f1e5 |
+| spine cells | about 25,000 | 18,053 synthesized | cluster release run, 656f1e5 |
+| tile port budgets in every placed context | hold | every margin positive, worst +30.1 ps late (SS) and +18.1 ps early (FF) | `make flat-timing`, 656f1e5 |
+| mutants | both levels pass (cluster 26 of 30, control 19 of 20); survivors listed in the release notes | [doc/release.rst](doc/release.rst) |
 
 ## Using it
 
@@ -51,6 +55,7 @@ The test command is `make ci`.
 | `make ci` | design, bench and coverage checks at both levels, mutants, the flow at full size through GDS at both levels, early sign-off, equivalence and the floorplan check |
 | `make model` | the reference model's self-checks; `python3 model/gen_cases.py` rebuilds the test cases |
 | `make bench` | the twelve testbench runs through the sign-off command |
+| `make bench-checks` | the twelve runs with the checkers of `tb/checks.f` bound into the design, in both simulators |
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
@@ -71,10 +76,10 @@ resets, supplies, scan chains and tile port budgets. The
 | design review, with the plan's findings and five later cases | every case fixed, each with its test | [doc/design_review.rst](doc/design_review.rst) |
 | reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
-| testbench | twelve runs pass in Verilator and the four-state simulator | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
+| testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
 | coverage | passes at both levels | sign-off |
-| mutants | tile passes; cluster 24 of 30 (26 needed), control passes | `signoff/pending` |
+| mutants | both levels pass (cluster 26 of 30, control 19 of 20); survivors listed in the release notes | [doc/release.rst](doc/release.rst) |
 | flow | both levels through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
-| own checks | scan shift, four-state reset, SLVT, floorplan, idle power and flat slack pass; tile port budgets miss in place | [doc/checks.rst](doc/checks.rst) |
-| sign-off | tile SIGNOFF PASS; cluster open: setup -1.6 ps on one flit input, static IR 3.3% against 2%, mutants 24 of 30 | `signoff/pending`, `runs/signoff.csv` |
+| own checks | scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass | [doc/checks.rst](doc/checks.rst), [runs/20_release.rst](runs/20_release.rst) |
+| sign-off | tile and cluster SIGNOFF PASS in release runs (656f1e5) | `runs/signoff.csv`, [runs/20_release.rst](runs/20_release.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

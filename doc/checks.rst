@@ -213,7 +213,9 @@ load, and the check passed.
      - 219.67 mW
 
 Idle power is 3.3% of full load. The memories (8.25 mW idle, 370.95 mW at
-full load) are left out of both.
+full load) are left out of both. On the release runs of commit 656f1e5 (run
+20) the spine drew 7.760 mW idle and 7.985 mW at full load, each tile 0.169
+to 0.171 mW and 50.87 to 51.72 mW, for 8.44 mW against 213.68 mW (4.0%).
 
 Seen to fail with the two windows' activity files swapped (the idle file
 lasts 4,726,680 ps against a window of 785,400 ps), with an activity file
@@ -287,3 +289,7 @@ from placement. Nothing in the table below is a figure of the design.
      - sign-off netlists and typical SPEF of both levels, commit e474c19
        (run 17)
      - pass, 7.355 mW idle against 219.67 mW at full load (3.3%)
+   * - idle power
+     - release runs' netlists and typical SPEF of both levels, commit 656f1e5
+       (run 20)
+     - pass, 8.44 mW idle against 213.68 mW at full load (4.0%)

@@ -17,22 +17,18 @@ Release
    * - item
      - release run
    * - commit
-     - to be filled from the release run
+     - design files of 656f1e5; later commits change documents and records only
    * - RTL
-     - frozen at commit 9af479b (specification, *RTL freeze*); the release
-       commit changes no RTL unless an ECO patch lists it
+     - frozen at commit 9af479b (specification, *RTL freeze*), with the scatter
+       round-robin change listed there
    * - sign-off command, version
-     - to be filled from the release run (the last full runs used 1.6d)
+     - 1.6d, ``signoff run --release`` at each level
    * - first two lines of ``build/views/MANIFEST``
-     - to be filled from the release run
+     - collected by make views at commit 656f1e5 (with the release notes
+       uncommitted); both levels SIGNOFF PASS, and the flat timing passes
 
 Sign-off verdicts
 -----------------
-
-Each level is signed off by ``make signoff``, which runs the sign-off command
-on the level's configuration. The design is released signed off only if both
-levels give SIGNOFF PASS and the own checks below pass. Otherwise the README
-and the MANIFEST say that it is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -40,22 +36,17 @@ and the MANIFEST say that it is not signed off.
    * - level
      - configuration
      - release run
-     - last run
    * - tile
      - ``signoff/tile.toml``
-     - to be filled from the release run
-     - SIGNOFF PASS, commit 9af479b
+     - SIGNOFF PASS (29 passed): setup +19.5 ps, hold +10.9 ps, IR 0.30%,
+       169.97 mW at TT
    * - cluster
      - ``signoff/cluster.toml``
-     - to be filled from the release run
-     - open, commit 9af479b: setup -1.6 ps, static IR drop 3.32% and 3.31%,
-       mutants 24 of 30
+     - SIGNOFF PASS (30 passed): setup +19.8 ps, hold +9.3 ps, IR 1.87%
+       (VDD) and 1.88% (VSS), 690.1 mW at TT, mutants 26 of 30
 
 Own checks
 ----------
-
-``make signoff`` ends with ``make checks``, the project's scripts for what the
-sign-off command does not measure (see *Own checks*).
 
 .. list-table::
    :header-rows: 1
@@ -63,70 +54,57 @@ sign-off command does not measure (see *Own checks*).
    * - check
      - limit
      - release run
-     - last run
-   * - scan shift, ``make scan-tile scan-cluster``
+   * - scan shift
      - every chain returns its pattern
-     - to be filled from the release run
-     - cluster: 54 chains, 91,348 flops, pass, final netlists of commit
-       9af479b
-   * - four-state reset, ``make reset-tile reset-cluster``
+     - pass: tile 12 chains (20,583 flops), cluster 54 chains (91,348 flops)
+   * - four-state reset
      - no control output unknown after reset
-     - to be filled from the release run
-     - to be filled from the release run
-   * - SLVT share, ``make slvt-tile slvt-cluster``
+     - pass at both levels, RTL and final netlists
+   * - SLVT share
      - at most 25%
-     - to be filled from the release run
-     - tile 7.4%, spine 5.9%, commit 4ceef15
-   * - floorplan, ``make check-floorplan``
-     - the table in *Floorplan and clocking*, section *Floorplan check*
-     - to be filled from the release run
-     - pass on the placed databases of runs 08 and 09, commit 4ceef15
-   * - flat timing, ``make flat-timing``
+     - tile 7.5%, spine 9.0%
+   * - floorplan
+     - *Floorplan and clocking*, section *Floorplan check*
+     - pass at both levels
+   * - flat timing
      - slack at least 0, insertion at most 650 ps, skew at most 120 ps,
        every tile port budget
-     - to be filled from the release run
-     - fail, sign-off results of commit 9af479b: setup +12.6 ps, hold
-       +3.9 ps, insertion 585.5 ps, skew 54.0 ps at SS, tile port budgets
-       missed
-   * - idle power, ``make idle-power``
+     - pass: setup +16.8 ps, hold +9.3 ps, insertion 588.3 ps, skew 31.7 ps
+       at SS; worst budget margins +30.1 ps late and +18.1 ps early
+   * - idle power
      - at most 15% of full load
-     - to be filled from the release run
-     - 3.3% (6.61 of 197.8 mW), final netlists of commit f8f8c84, no SPEF
+     - 4.0% (8.44 of 213.68 mW), TT SPEF of both levels
+   * - bound bench checkers
+     - every run passes with its checkers counted
+     - 24 of 24
 
-Known misses
-------------
+Known misses and weaknesses
+---------------------------
 
-These stand in ``signoff/pending`` after the last runs. The release run
-either clears each or lists it again with its figure.
+No item is open in ``signoff/pending``. The following are known:
 
-.. list-table::
-   :header-rows: 1
-
-   * - miss
-     - last run
-     - release run
-   * - cluster setup at SS
-     - -1.6 ps on ``rx_flit[40]`` to ``u_inbound.flit_in[40]``, commit 9af479b
-     - to be filled from the release run
-   * - cluster static IR drop
-     - 3.32% on ``VDD`` and 3.31% on ``VSS`` against the top grid's 2%,
-       commit 9af479b
-     - to be filled from the release run
-   * - cluster mutants
-     - 24 of 30 caught, 26 needed, commit 9af479b
-     - to be filled from the release run
-   * - tile port budgets in place
-     - outputs over by up to 273 ps at SS, inputs short of the early budget
-       by up to 4 ps at FF, flat timing on the sign-off results of commit
-       9af479b
-     - to be filled from the release run
+- Mutant survivors that the sign-off runs list: at the cluster, the pair
+  unit's end-marker force valid (caught by ``make bench-checks``, which sign-off's
+  mutant runs do not include), the root clock gate enable of tile 2, the
+  sequencer's ``WAKE`` comparison and the write-pending term of the gate
+  control; at the tile, a carry register of lane 0, two multiplier load
+  enables and the issue unit's ``bank_few`` term. Each passes its limit, and
+  none has a better test yet.
+- The flat timing launches the cluster's inputs from the mean arrival over
+  every register of both levels, which reads up to 12 ps tighter on hold
+  than the cluster's own sign-off. The ECO keeps a 25 ps hold margin on the
+  link inputs for that reason. ``step_start`` has +9.3 ps flat hold at FF.
+- The cluster's static drop is 1.87% against its 2% share.
+- Three bound checkers never see the situation they guard in the present
+  cases (two lanes returning for one center in one cycle, a lane buffer with
+  more than one entry, a readout meeting a merge add).
 
 Not run
 -------
 
-The last full runs (commit 9af479b) left the following out or ran them in
-part, as their notes say. The release run's notes replace this list.
-
+- ``make signoff`` was not repeated from a clean checkout after the release
+  runs. The tile's layout was built at commit d30c0bb, whose flow inputs are
+  unchanged at 656f1e5.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted. At the cluster the tiles were
   traced to their pins and not inside.

@@ -221,5 +221,15 @@ utilization of the core (macros counted).
      - 46 at global route, cleared in detailed route
      - 0
      - 181,626 (88%)
+   * - 20
+     - 656f1e5
+     - tile, cluster
+     - release runs of sign-off
+     - +19.5, +19.8 (sign-off)
+     - 0
+     - +10.9, +9.3 (sign-off)
+     -
+     - 0
+     - 16,297 and 5,329 standard cells (sign-off)
 
 Records of the runs that decided something are beside this table.

@@ -1,5 +1,6 @@
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-THREADS := 4
+# The layouts repeat exactly only at one thread count; both levels were closed at 8.
+THREADS := 8
 SLVT ?= 0
 LEVELS := tile cluster
 STAGES := floorplan pdn place cts route finish

@@ -61,7 +61,9 @@ The test command is `make ci`.
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin placement, flat timing and a MANIFEST |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The make targets run the tools
+with 8 threads (`THREADS` in the Makefile): placement and routing repeat exactly
+only at a fixed thread count, and both levels were closed at 8.
 
 Chip integration takes the views that `make views` collects after `make signoff`,
 and the [integration notes](doc/integration.rst) give the outline, pins, clocks,

@@ -231,5 +231,15 @@ utilization of the core (macros counted).
      -
      - 0
      - 16,297 and 5,329 standard cells (sign-off)
+   * - 21
+     - bb7eaf0
+     - tile, cluster
+     - sign-off mutant check on RTL
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are beside this table.

@@ -443,6 +443,14 @@ every tile with nonzero forces, and the round robin's range check is out of
 the RTL, as the record of run 14 describes. With that case, ``conflicts``
 takes 0.65 s.
 
+The release runs at commit 656f1e5 pass the check at both levels and leave
+six survivors at the tile and five at the cluster. The record of run 21 goes
+through each of them. None changes a compared output for any stimulus at
+the ports, so the cases and comparisons stay as they are. Eight are
+equivalent in every state that the design reaches, two only keep a root
+clock gate open, and one only changes the order in which an accumulator
+bank serves its sources.
+
 Against the port list alone (an empty ``fc_cluster``) every run fails
 cleanly. In Verilator, whose undriven outputs read 0, each run ends at the
 watchdog, and in the four-state simulator at the unknown ``rx_credit``. During
@@ -468,6 +476,10 @@ Limits
   the register anyway.
 - The bound checkers run only in ``make bench-checks``, not in sign-off's
   bench, gate simulation or mutant runs.
+- The bench sees neither a tile's clock nor the order in which a bank serves
+  lane updates and retires, and it bounds the length of a step without
+  comparing it. Mutants that only keep a root gate open, or only delay a
+  step by reordering a bank, pass every run.
 - The root gate checker takes any open inbound packet as a reason for every
   tile, so a gate that opens for another tile's load passes unnoticed while
   that load lasts.

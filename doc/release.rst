@@ -17,15 +17,19 @@ Release
    * - item
      - release run
    * - commit
-     - design files of 656f1e5; later commits change documents and records only
+     - design files of 656f1e5; bb7eaf0 sets the make targets to 8 threads,
+       and later commits change documents and records only
    * - RTL
      - frozen at commit 9af479b (specification, *RTL freeze*), with the scatter
        round-robin change listed there
    * - sign-off command, version
      - 1.6d, ``signoff run --release`` at each level
+   * - clean checkout
+     - ``make signoff`` at bb7eaf0 (run 22) rebuilt both layouts equal to
+       those of the release runs and repeated every figure of this page
    * - first two lines of ``build/views/MANIFEST``
-     - collected by make views at commit 656f1e5 (with the release notes
-       uncommitted); both levels SIGNOFF PASS, and the flat timing passes
+     - collected by make views at commit bb7eaf0 after run 22; both levels
+       SIGNOFF PASS, and the flat timing passes
 
 Sign-off verdicts
 -----------------
@@ -87,9 +91,15 @@ No item is open in ``signoff/pending``. The following are known:
   unit's end-marker force valid (caught by ``make bench-checks``, which sign-off's
   mutant runs do not include), the root clock gate enable of tile 2, the
   sequencer's ``WAKE`` comparison and the write-pending term of the gate
-  control; at the tile, a carry register of lane 0, two multiplier load
-  enables and the issue unit's ``bank_few`` term. Each passes its limit, and
-  none has a better test yet.
+  control; at the tile, a carry register of lane 0, three multiplier load
+  enables, the issue unit's ``bank_few`` term and one bank's round-robin
+  state. Each level passes its limit. Run 21 emulated each survivor and found
+  that none reaches an output that the bench compares from any port
+  stimulus: eight change nothing in any state that the design reaches, two
+  keep a tile's root clock gate open (power only, caught by
+  ``make bench-checks``), and one changes only a bank's order of service,
+  which the interface notes leave free. So no test was added. This rests on
+  reasoning and probes over the twelve runs, not on a proof.
 - The flat timing launches the cluster's inputs from the mean arrival over
   every register of both levels, which reads up to 12 ps tighter on hold
   than the cluster's own sign-off. The ECO keeps a 25 ps hold margin on the
@@ -102,9 +112,10 @@ No item is open in ``signoff/pending``. The following are known:
 Not run
 -------
 
-- ``make signoff`` was not repeated from a clean checkout after the release
-  runs. The tile's layout was built at commit d30c0bb, whose flow inputs are
-  unchanged at 656f1e5.
+- ``make signoff`` from a clean checkout ran without ``--release`` and
+  without ``--record``, as the Makefile runs it. The release runs themselves
+  were plain ``--release`` runs, and the records in ``runs/signoff.csv`` come
+  from the earlier ``--record`` runs that run 20 names.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted. At the cluster the tiles were
   traced to their pins and not inside.
@@ -114,7 +125,8 @@ Not run
 - Antennas: the kit has no antenna rules.
 - Equivalence of the final netlist with the synthesized one and with the RTL:
   compared with ``scan_en`` at 0 only, without the scan outputs. Against the
-  RTL, 1,277 of the tile's 63,906 compare points rest on 20,000 random cycles,
+  RTL, 1,291 of the tile's 63,906 compare points rest on 20,000 random cycles
+  (release run and run 22),
   not on a proof.
 - Crossings: shift mode was not searched, and the crossings that the
   configurations list with a reason were not verified.

@@ -241,5 +241,15 @@ utilization of the core (macros counted).
      -
      -
      -
+   * - 22
+     - bb7eaf0
+     - tile, cluster
+     - make signoff from a clean checkout
+     - +19.5, +19.8 (sign-off)
+     - 0
+     - +10.9, +9.3 (sign-off)
+     -
+     - 0
+     - layouts equal to those of run 20
 
 Records of the runs that decided something are beside this table.

@@ -13,10 +13,11 @@ halo forces and sends forces out. The specification is
 
 **Signed off.** Both levels give SIGNOFF PASS in release runs
 (`signoff run --release`, sign-off 1.6d) on the design files of commit 656f1e5,
-and every own check passes on the same results. The figures below come from
-those runs (tile release run, cluster release run) and from `make checks` on
-their netlists and parasitics. Later commits change only documents and records.
-Nothing stands in `signoff/pending`.
+and every own check passes on the same results. `make signoff` from a clean
+checkout of commit bb7eaf0 (run 22, which sets the make targets to 8 threads)
+rebuilt both layouts equal to those of the release runs and repeated every
+figure below. Later commits change only documents and records. Nothing stands
+in `signoff/pending`.
 
 ## Targets
 
@@ -38,7 +39,7 @@ Nothing stands in `signoff/pending`.
 | tile cells | about 70,000 | 87,894 synthesized | tile release run, 656f1e5 |
 | spine cells | about 25,000 | 18,053 synthesized | cluster release run, 656f1e5 |
 | tile port budgets in every placed context | hold | every margin positive, worst +30.1 ps late (SS) and +18.1 ps early (FF) | `make flat-timing`, 656f1e5 |
-| mutants | both levels pass (cluster 26 of 30, control 19 of 20); survivors listed in the release notes | [doc/release.rst](doc/release.rst) |
+| mutants | tile at least 85% of all, 70% of control; cluster the same | tile 29 of 30 and 15 of 20; cluster 26 of 30 and 19 of 20; survivors in run 21 | release runs, 656f1e5 |
 
 ## Using it
 
@@ -80,8 +81,8 @@ resets, supplies, scan chains and tile port budgets. The
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
 | testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
 | coverage | passes at both levels | sign-off |
-| mutants | both levels pass (cluster 26 of 30, control 19 of 20); survivors listed in the release notes | [doc/release.rst](doc/release.rst) |
+| mutants | both levels pass (tile 29 of 30 and 15 of 20, cluster 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
 | flow | both levels through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
 | own checks | scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass | [doc/checks.rst](doc/checks.rst), [runs/20_release.rst](runs/20_release.rst) |
-| sign-off | tile and cluster SIGNOFF PASS in release runs (656f1e5) | `runs/signoff.csv`, [runs/20_release.rst](runs/20_release.rst) |
+| sign-off | tile and cluster SIGNOFF PASS in release runs (656f1e5), repeated by `make signoff` from a clean checkout (bb7eaf0) | `runs/signoff.csv`, [runs/20_release.rst](runs/20_release.rst), [runs/22_clean_signoff.rst](runs/22_clean_signoff.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

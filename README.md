@@ -47,7 +47,9 @@ The project needs the tools that [tools/README.rst](tools/README.rst) lists
 (synthesis, place and route, simulation and equivalence, with their versions),
 OpenROAD, Yosys, Verilator, KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the installed `signoff` command,
-which is the project's sign-off.
+which is the project's sign-off. `scripts/ir_map.py`, which draws the drop maps
+of the run records, also needs Python's matplotlib. Neither CI nor
+`make signoff` runs it.
 
 The test command is `make ci`.
 

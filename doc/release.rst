@@ -119,8 +119,10 @@ Not run
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins and no device was extracted. At the cluster the tiles were
   traced to their pins and not inside.
-- DRC: the deck ran on a sample of windows (95 of the tile's 475). The
-  memories are black boxes taken as their LEF pins, and the markers of the
+- DRC: the deck ran on a sample of windows in each run (95 of the tile's
+  475, 427 of the cluster's 2132). Four further draws at the tile and three
+  at the cluster passed too (run 22), but no level had the deck on every
+  window. The memories are black boxes taken as their LEF pins, and the markers of the
   rules that stock blocks break too are not judged.
 - Antennas: the kit has no antenna rules.
 - Equivalence of the final netlist with the synthesized one and with the RTL:

@@ -83,11 +83,36 @@ checks repeat their figures too.
      - tile 7.5%, spine 9.0%
      - tile 7.5%, spine 9.0%
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC runs its deck on a sample of windows, and ``--seed`` draws
+others. We ran ``signoff run --only drc --seed N`` on the same results, each
+with its own ``--out``. Every draw passed with no judged marker. The draws
+may share windows, and we did not count their union.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seeds
+     - windows a draw
+     - result
+   * - tile
+     - 2, 3, 4, 5
+     - 95 of 475
+     - pass in each, 814 to 912 s
+   * - cluster
+     - 2, 3, 4
+     - 427 of 2132
+     - pass in each, 2233 to 2933 s
+
 Not run
 -------
 
 This run was a plain ``signoff run`` at each level, without ``--release``
-or ``--record``. The DRC deck ran on the same sampled windows as before (95
-of 475 at the tile, 427 of 2132 at the cluster), and the tile's equivalence
+or ``--record``. In the run itself the DRC deck ran on the default draw of
+windows (95 of 475 at the tile, 427 of 2132 at the cluster). Even with the
+draws above, the deck has not run on every window of either level. The tile's equivalence
 against the RTL left 1,291 of 63,906 compare points resting on 20,000 random
 cycles.

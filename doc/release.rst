@@ -4,9 +4,10 @@ Nightjar-FC release 1.0
 Release 1.0 hands the cluster to chip integration as the views that
 ``make views`` collects, with the integration notes. It is cut from one
 commit on which ``make signoff`` has run from a clean checkout and
-``make views`` has collected the results. The release run's own figures go
-into the column "release run". The column "last run" keeps the figures of the
-runs before it, with their commits, for comparison.
+``make views`` has collected the results. The git tag ``v1.0`` marks the
+commit of these notes. The column "release run" gives the figures of the
+``signoff run --release`` runs, which ``make signoff`` from a clean checkout
+repeated exactly (run 22).
 
 Release
 -------

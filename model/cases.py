@@ -439,5 +439,66 @@ def retires_case():
     return Case("retires", standard_config(0, system.box), [workload.cluster_load(system, layouts)])
 
 
+# BACKLOG
+# Each tile holds a block of CsCl cells, periodic in x and y. The 27 centers sit at the cell centers and
+# list their 8 corners, whose 36 atoms take every fourth halo slot, so every update of the step goes to
+# accumulator bank 0 and both lanes keep that bank busy while every fourth center retires into it. The
+# other halo slots hold atoms that no list names. Every halo record names a home slot of its own tile,
+# so each merge add returns to the tile that the drain is reading and the drain must hold its readouts
+# around the add.
+BACKLOG_CELLS = (3, 3, 3)
+BACKLOG_EDGE = 2.9
+BACKLOG_JITTER = 0.06
+
+
+def backlog_case():
+    generator = np.random.default_rng(41)
+    nx, ny, nz = BACKLOG_CELLS
+    block = (nz + 1) * BACKLOG_EDGE
+    box = np.array([nx * BACKLOG_EDGE, ny * BACKLOG_EDGE, 4 * block])
+    corners_per_tile = nx * ny * (nz + 1)
+    centers_per_tile = nx * ny * nz
+    halo_count = 4 * (corners_per_tile - 1) + 1
+    points, owners = [], []
+    layouts = []
+
+    def add(point, owner):
+        points.append(np.mod(point, box))
+        owners.append(owner)
+        return len(points) - 1
+
+    def jitter():
+        return generator.normal(0.0, BACKLOG_JITTER, 3)
+
+    for tile in range(4):
+        base = np.array([0.0, 0.0, tile * block])
+        home = []
+        for k in range(nz):
+            for j in range(ny):
+                for i in range(nx):
+                    point = base + (np.array([i, j, k]) + 0.5) * BACKLOG_EDGE + jitter()
+                    home.append(add(point, (0, tile, len(home))))
+        halo = []
+        for index in range(halo_count):
+            if index % 4 == 0:
+                corner = index // 4
+                i, j, k = corner % nx, corner // nx % ny, corner // (nx * ny)
+                point = base + np.array([i, j, k]) * BACKLOG_EDGE + jitter()
+            else:
+                point = base + generator.random(3) * np.array([nx, ny, nz]) * BACKLOG_EDGE
+            halo.append(add(point, (0, tile, index % centers_per_tile)))
+        lists = []
+        for k in range(nz):
+            for j in range(ny):
+                for i in range(nx):
+                    corners = sorted(((k + dk) * ny + (j + dj) % ny) * nx + (i + di) % nx
+                                     for di in (0, 1) for dj in (0, 1) for dk in (0, 1))
+                    lists.append([0x200 | HOME_SLOTS + 4 * corner for corner in corners])
+        layouts.append(TileLoad(home, halo, lists))
+
+    system = system_from(points, box, owners)
+    return Case("backlog", standard_config(0, system.box), [workload.cluster_load(system, layouts)])
+
+
 ALL = [workload_case, small_case, overflow_case, liquid_case, conflicts_case, reassign_case, packets_case,
-       retires_case]
+       retires_case, backlog_case]

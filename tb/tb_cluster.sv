@@ -1326,10 +1326,15 @@ module tb_cluster;
     run_case("conflicts");
   endtask
 
-  // The bench holds twelve runs at most, so this case follows the conflicts run.
+  // The bench holds twelve runs at most, so these cases follow the conflicts run.
   task automatic test_retires();
     reset_clk(10);
     run_case("retires");
+  endtask
+
+  task automatic test_backlog();
+    reset_clk(10);
+    run_case("backlog");
   endtask
 
   // MAIN
@@ -1348,7 +1353,7 @@ module tb_cluster;
       "early_start":  test_early_start();
       "reassign":     test_reassign();
       "liquid":       begin tx_delay = 4; run_case("liquid"); end
-      "conflicts":    begin test_conflicts(); test_retires(); end
+      "conflicts":    begin test_conflicts(); test_retires(); test_backlog(); end
       "packets":      run_case("packets");
       default:        fail($sformatf("unknown run +test=%s", test_name));
     endcase

@@ -171,12 +171,15 @@ writes ``CLUSTER_ID``, ``CUTOFF2`` and ``BOX_*`` from the case's
      - liquid
      - Dense liquid-like case with a 4-cycle credit delay.
    * - ``conflicts``
-     - conflicts, retires
+     - conflicts, retires, backlog
      - Scatter conflicts and forwarding in every accumulator bank of every
        tile, where both lanes and the center retire meet, then again after a
        reset with random outbound credit delays. After one more reset, the
        retires case fills lane 0's output buffer in every tile, which
        happens only when lane 0 loses its bank to a retire or to lane 1.
+       After a last reset, the backlog case sends every update of its step
+       to accumulator bank 0 and merges every halo record back into its own
+       tile, so the drain must hold its readouts around the adds.
    * - ``packets``
      - packets
      - The case's packet edge cases, with the framing count checked against
@@ -414,13 +417,38 @@ both tools, and the run passes without it.
        needs it for a transfer at its port, and the bench's own ``tx_valid``
        outside a step's drain
 
-Three faults that we tried first never reached their check, because the
-cases do not provoke the situation: two lane returns to one center in one
-cycle (the lanes return two cycles apart), a lane buffer with two entries
-fewer (no buffer ever holds more than one stored entry), and readouts issued
-beside merge adds (no readout met a merge add at a tile's port). These three
-checks therefore guard against faults of the kind above, not against
-behavior that the runs show.
+Three faults that we tried first never reached their check: two lane
+returns to one center in one cycle, a lane buffer with two entries fewer,
+and readouts issued beside merge adds. We then asked of each situation
+whether a legal stimulus at the cluster's ports can create it. The record
+of run 23 gives the probes, searches and planted faults.
+
+- Two lane returns in one cycle cannot arise. The issue register hands a
+  pair to one lane in a cycle, the lanes in turn and at least two cycles
+  apart, and a lane returns its center force exactly 17 cycles after it
+  accepts, with no stall. Over the twelve runs the returns were never
+  closer than two cycles, and coverage lists the ring's sum of two returns
+  (``fc_center_ring.sv`` line 110) as never reached.
+- A lane buffer holding more than one stored update was reached by no run.
+  The backlog case keeps bank 0 busy with both lanes and the retires, and
+  4,112 generated variants of neighbor counts, banks and empty centers
+  tried the same in every tile. No buffer stored more than one update, and
+  a bounded formal check of the tile from the pair unit to the scatter
+  found none within 57 cycles of a reset. We found no rule that
+  forbids it, though, since the same check with the issue times left free
+  gives a trace with two stored updates. A buffer of one entry would pass
+  every run.
+- A readout cannot meet a merge add at a tile's port, because the merge
+  holds a read that would reach the port in the cycle of an add, and loads
+  wait until ``step_done`` falls. The twelve runs exercised that hold
+  twice, and the backlog case exercises it 528 times. A merge without the
+  hold passed all twelve runs with the checkers before that case. With it,
+  ``conflicts`` fails in this checker and in the bench's own comparison of
+  flits.
+
+The three checks therefore stay as guards against faults of these kinds.
+With the backlog case ``conflicts`` takes 0.4 s in Verilator and 0.7 s in
+the four-state simulator.
 
 At commit 321ed51 the sign-off mutant check caught 25 of 30 mutants of its
 general draw and 18 of 20 of its control-logic draw; on the frozen RTL
@@ -476,6 +504,8 @@ Limits
   the register anyway.
 - The bound checkers run only in ``make bench-checks``, not in sign-off's
   bench, gate simulation or mutant runs.
+- No run stores more than one update in a lane output buffer, so a buffer
+  that is too shallow, down to one entry, passes every run.
 - The bench sees neither a tile's clock nor the order in which a bank serves
   lane updates and retires, and it bounds the length of a step without
   comparing it. Mutants that only keep a root gate open, or only delay a

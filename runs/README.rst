@@ -251,5 +251,15 @@ utilization of the core (macros counted).
      -
      - 0
      - layouts equal to those of run 20
+   * - 23
+     - 1807ceb
+     - tile, cluster
+     - bench, coverage and mutant checks on RTL
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are beside this table.

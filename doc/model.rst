@@ -242,6 +242,14 @@ Cases
        center in home slot ``s`` lie in accumulator bank ``s - 1``. The lanes
        wait on the pair unit between centers, so lane 0's first update of a
        center meets the retire of the center before, or lane 1, in that bank
+   * - ``backlog``
+     - every tile holds 3 by 3 by 3 CsCl cells with 2.9 A edges, periodic in
+       x and y. The 27 centers at the cell centers list their 8 corners, and
+       the 36 corner atoms take every fourth halo slot from 256, so every
+       update of the step goes to accumulator bank 0. The other halo slots
+       hold atoms that no list names. Every halo record names a home slot of
+       its own tile, which takes the merge add while the drain reads that
+       tile
 
 Case files
 ~~~~~~~~~~

@@ -16,8 +16,10 @@ halo forces and sends forces out. The specification is
 and every own check passes on the same results. `make signoff` from a clean
 checkout of commit bb7eaf0 (run 22, which sets the make targets to 8 threads)
 rebuilt both layouts equal to those of the release runs and repeated every
-figure below. Later commits change only documents and records. Nothing stands
-in `signoff/pending`.
+figure below. The tag `v1.0` marks the release. Later commits change documents
+and records, and add the bench case `backlog` to the `conflicts` run (run 23),
+which leaves sign-off's bench figures and mutant verdicts as they were. Nothing
+stands in `signoff/pending`.
 
 ## Targets
 

@@ -167,6 +167,21 @@ idle-power: $(POWER)/idle.saif
 $(POWER)/idle.saif: $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v tb/tb_cluster.sv $(GATE_WORKLOAD)
 	$(GATE_WORKLOAD) $(POWER) $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v
 
+# TABLES OF THE INTEGRATION NOTES
+# The integration notes' tables of measured figures are written from the reports of the last
+# sign-off runs and own checks; DOC_SOURCE names those runs and their commit in each table.
+DOC_SOURCE ?= runs in build/signoff at commit $(shell git rev-parse --short HEAD)
+.PHONY: doc-tables
+doc-tables:
+	@mkdir -p $(CHECKS)/pins
+	python3 scripts/pin_placement.py --def build/cluster/8_eco.def --lef build/tile/abstract/fc_tile.lef \
+	  --out $(CHECKS)/pins/pin_placement.txt
+	python3 scripts/doc_tables.py --out doc/tables --source "$(DOC_SOURCE)" --flat $(CHECKS)/flat \
+	  --signoff build/signoff --def build/cluster/8_eco.def --lef build/tile/abstract/fc_tile.lef \
+	  --pins $(CHECKS)/pins/pin_placement.txt --power-sources signoff/cluster_power.toml \
+	  --idle $(POWER)/report/summary.txt --scan-cluster $(CHECKS)/scan_cluster/chains.txt \
+	  --scan-tile $(CHECKS)/scan_tile/chains.txt
+
 # SIGN-OFF
 # The tile signs off first, since the cluster's levels check reads its result.
 signoff: signoff-tile signoff-cluster checks

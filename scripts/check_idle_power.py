@@ -278,8 +278,8 @@ def main():
         raise CheckError("STA is not set (the timer's command, as tools/tools.mk gives it)")
     work = pathlib.Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    for old in work.glob("*.json"):
-        old.unlink()
+    for old in list(work.glob("*.json")) + [work / "summary.txt"]:
+        old.unlink(missing_ok=True)
 
     # CORNER AND PARASITICS
     corner = power_corner(options.config, options.corner)
@@ -343,6 +343,7 @@ def main():
     # STANDARD-CELL POWER BY WINDOW AND LEVEL
     reports = dict(re.findall(r"^WINDOW (\w+)\s*$(.*?)(?=^WINDOW |\Z)", result.stdout, re.M | re.S))
     power = {}
+    macro_power = {}
     levels = {}
     for name, (start, end) in spans.items():
         report = reports.get(name, "")
@@ -354,6 +355,7 @@ def main():
         share = int(annotated.group(1)) / max(1, int(annotated.group(1)) + int(unannotated.group(1)))
         cells, macros = cell_power(report)
         power[name] = cells
+        macro_power[name] = macros
         levels[name] = level_power(report, work)
         print(f"{name:5s} {start:12.3f} to {end:12.3f} ns  standard cells {cells * 1e3:9.4f} mW  "
               f"macros {macros * 1e3:9.4f} mW  annotated {share:.0%}")
@@ -378,6 +380,11 @@ def main():
     if ratio > IDLE_LIMIT:
         raise CheckError(f"idle power is {ratio:.1%} of full load")
     print("PASS: idle power within the limit")
+    # The integration notes' supply table reads this line.
+    (work / "summary.txt").write_text(
+        f"corner {corner} idle_cells_mw {power['idle'] * 1e3:.4f} full_cells_mw {power['full'] * 1e3:.4f} "
+        f"idle_macros_mw {macro_power['idle'] * 1e3:.4f} full_macros_mw {macro_power['full'] * 1e3:.4f} "
+        f"ratio {ratio:.4f} limit {IDLE_LIMIT:.2f} PASS\n")
     return 0
 
 

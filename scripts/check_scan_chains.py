@@ -320,6 +320,16 @@ def write_harness(work, top, module, chains, outputs, clocks, ties):
     (work / "scan_dut.svh").write_text(f"{top} dut (\n" + ",\n".join(connections) + "\n);\n")
 
 
+# The printed lines also go to WORK/chains.txt, which the integration notes' scan table reads.
+REPORT = []
+REPORT_FILE = None
+
+
+def say(line):
+    REPORT.append(line)
+    print(line)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="the level's stitched netlist, then those of its hardened blocks")
@@ -332,6 +342,9 @@ def main():
 
     work = pathlib.Path(options.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    global REPORT_FILE
+    REPORT_FILE = work / "chains.txt"
+    REPORT_FILE.unlink(missing_ok=True)
     for path in options.netlists:
         if not pathlib.Path(path).is_file():
             raise CheckError(f"netlist missing: {path}")
@@ -357,7 +370,7 @@ def main():
             problems.append(str(error))
             continue
         chains.append((flops, inverted, bit_index(exit_bit)))
-        print(f"{bit:14s} -> {exit_bit:14s} {flops:6d} flops  {'inverting' if inverted else 'true'}")
+        say(f"{bit:14s} -> {exit_bit:14s} {flops:6d} flops  {'inverting' if inverted else 'true'}")
         if flops == 0:
             problems.append(f"{bit} reaches {exit_bit} through no flop")
     exits = [exit for _, _, exit in chains]
@@ -371,7 +384,7 @@ def main():
         problems.append(f"the chains hold {traced} flops, but the netlists hold {present} scan flops")
     if problems:
         raise CheckError("\n".join(problems))
-    print(f"traced {len(chains)} chains, {traced} of {present} scan flops")
+    say(f"traced {len(chains)} chains, {traced} of {present} scan flops")
 
     # SIMULATE
     ties = dict(tie.split("=", 1) for tie in options.tie)
@@ -389,13 +402,14 @@ def main():
     if not summary:
         print(output[-3000:])
         raise CheckError(f"the simulation printed no result, see {log}")
-    print(summary.group(0))
+    say(summary.group(0))
     simulated, checked, wrong, unknown = map(int, summary.groups())
     for line in re.findall(r"^chain \d+ .*wrong [1-9].*$|^chain \d+ .*unknown [1-9].*$", output, re.M)[:20]:
         print(line)
     if status != 0 or wrong or unknown or simulated != len(chains) or checked == 0:
         raise CheckError(f"scan shift failed (exit {status}), see {log}")
-    print("PASS: every chain returns its pattern")
+    say("PASS: every chain returns its pattern")
+    REPORT_FILE.write_text("\n".join(REPORT) + "\n")
     return 0
 
 
@@ -403,5 +417,7 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except CheckError as error:
-        print(f"FAIL: {error}")
+        say(f"FAIL: {error}")
+        if REPORT_FILE is not None:
+            REPORT_FILE.write_text("\n".join(REPORT) + "\n")
         sys.exit(1)

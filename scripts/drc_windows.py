@@ -9,11 +9,13 @@ import re
 import sys
 
 # Sign-off cuts the die into a grid of windows about 10 um square and streams each window it checks,
-# with a halo, as drc/windowN.gds. Wires are clipped to the window, cells are kept whole and the
-# die outline (layer 235) is kept as it is, so the clipped layers give the window and layer 235 the grid.
+# with a halo, as drc/windowN.gds. Every shape and cell that touches the window is kept whole, and the
+# die outline (layer 235) too. Vias from V2 up are small and never inside a cell, so their extent
+# lies within the window and its halo, and gives the window; layer 235 gives the grid.
 DIE_LAYER = 235
+VIA_LAYERS = (25, 35, 45, 55, 65, 75)
 WINDOW_UM = 10.0
-CLIPPED_UM = 12.0
+HALO_UM = 1.2
 
 
 def grid(die):
@@ -36,14 +38,25 @@ def window(path):
             continue
         if layout.get_info(layer).layer == DIE_LAYER:
             die = box
-        elif box.width() <= CLIPPED_UM and box.height() <= CLIPPED_UM:
+        elif layout.get_info(layer).layer in VIA_LAYERS:
             clipped += box
     if die is None or clipped.empty():
-        raise SystemExit(f"drc_windows: {path} has no die outline or no clipped shapes")
+        raise SystemExit(f"drc_windows: {path} has no die outline or no vias above V1")
     columns, rows = grid(die)
     centre = clipped.center()
-    column = int((centre.x - die.left) // (die.width() / columns))
-    row = int((centre.y - die.bottom) // (die.height() / rows))
+    width = die.width() / columns
+    height = die.height() / rows
+    column = int((centre.x - die.left) // width)
+    row = int((centre.y - die.bottom) // height)
+    # The vias must lie in that window and its halo alone, or the window is not told apart from its neighbour.
+    def holds(column, row):
+        box = db.DBox(die.left + column * width, die.bottom + row * height,
+                      die.left + (column + 1) * width, die.bottom + (row + 1) * height).enlarged(HALO_UM, HALO_UM)
+        return box.contains(clipped.p1) and box.contains(clipped.p2)
+
+    fits = [(c, r) for c in range(column - 1, column + 2) for r in range(row - 1, row + 2) if holds(c, r)]
+    if fits != [(column, row)]:
+        raise SystemExit(f"drc_windows: {path}: vias at {clipped} fit windows {fits}")
     return column, row, columns, rows
 
 

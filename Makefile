@@ -199,9 +199,42 @@ $(LEVELS:%=signoff-%): signoff-%: %
 # collects them anyway, marked NOT SIGNED OFF in the MANIFEST.
 VIEWS_ALLOW_OPEN ?= 0
 
-views:
-	python3 scripts/hand_off.py --out build/views --signoff build/signoff --checks $(CHECKS)/flat \
-	  $(if $(filter 1,$(VIEWS_ALLOW_OPEN)),--allow-open)
+views: view-sdc
+	python3 scripts/hand_off.py --out build/views --signoff $(VIEW_SIGNOFF) --checks $(CHECKS)/flat \
+	  --sdc $(VIEW_SDC) $(if $(filter 1,$(VIEWS_ALLOW_OPEN)),--allow-open)
+
+# The constraints put each port delay on the register nearest the mean clock arrival, through a
+# helper of the sign-off installation that the chip's timer lacks. The hand-off SDC is written
+# resolved instead, one file for each level, mode and corner, and read back in a plain timer
+# session, which must give sign-off's slack at every endpoint. The rules name no layout
+# target, so that they never start the flow; the tile's abstract is taken as it stands.
+# The writer runs in OpenROAD, whose timer is the one that sign-off's own session uses. The
+# router's timer ranks the registers in another way, and the plain timer, which reads no LEF,
+# counts the memories' clock pins among the registers; both take other reference pins.
+VIEW_SIGNOFF ?= build/signoff
+VIEW_SDC := build/sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+view_sdc_name = $(VIEW_SDC)/$(1)/fc_$(1)_$(2)_$(3)
+
+define view_sdc_rules
+$(call view_sdc_name,$(1),$(2),$(3)).sdc: constraints/$(1)_$(2).sdc scripts/view_sdc.tcl $(VIEW_SIGNOFF)/$(1)/layout/final.v \
+  $(VIEW_SIGNOFF)/$(1)/parasitics/$(3).spef $(addprefix $(VIEW_SIGNOFF)/$(1)/timing/$(2)/$(3)/,sta.tcl sta.tsv)
+	@mkdir -p $$(@D)
+	VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SIGNOFF=$(VIEW_SIGNOFF)/$(1) VIEW_OUT=$$@ FC_PLATFORM=$(PLATFORM) \
+	  $(PNR_GUI_FREE_OPENROAD) scripts/view_sdc.tcl > $$(basename $$@).write.log 2>&1 \
+	  || { grep -E '^(FAIL|Error|\[ERROR)' $$(basename $$@).write.log; exit 1; }
+	grep '^reference' $$(basename $$@).write.log
+$(call view_sdc_name,$(1),$(2),$(3)).readback.txt: $(call view_sdc_name,$(1),$(2),$(3)).sdc \
+  scripts/check_view_sdc.py scripts/view_sdc_paths.tcl
+	STA="$(STA)" python3 scripts/check_view_sdc.py $(1) $(2) $(3) --sdc $$< --signoff $(VIEW_SIGNOFF) --report $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_sdc_rules,$(level),$(mode),$(corner))))))
+
+.PHONY: view-sdc
+view-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(call view_sdc_name,$(level),$(mode),$(corner)).readback.txt)))
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -21,7 +21,27 @@ ORIENTATION = {"r0": "R0", "m90": "MY", "m0": "MX", "r180": "R180"}
 PIN_SOURCES = (("build/cluster/8_eco.def", "cluster"), ("build/tile/abstract/fc_tile.lef", "tile"))
 
 
-def views(signoff, checks):
+def resolved_sdc(sdc, level, mode, corner):
+    return f"{sdc}/{level}/fc_{level}_{mode}_{corner}.sdc"
+
+
+def readback_report(sdc, level, mode, corner):
+    return f"{sdc}/{level}/fc_{level}_{mode}_{corner}.readback.txt"
+
+
+def sdc_rows(sdc, level):
+    rows = []
+    for mode, text in MODES.items():
+        port_budgets = ", with the port budgets" if level == "tile" and mode == "func" else ""
+        for corner, conditions in CORNERS.items():
+            rows.append((f"{level}/fc_{level}_{mode}_{corner}.sdc", resolved_sdc(sdc, level, mode, corner),
+                         f"constraints of the {level} in {text}{port_budgets}, for {corner} ({conditions}) alone: "
+                         "every port delay counts from the register clock pin that sign-off took at this corner",
+                         "sdc"))
+    return rows
+
+
+def views(signoff, checks, sdc):
     """(destination, source, contents, level whose sign-off run it comes from)"""
     rows = [
         ("cluster/fc_cluster.gds", "build/cluster/8_eco.gds",
@@ -33,9 +53,7 @@ def views(signoff, checks):
     for corner, conditions in CORNERS.items():
         rows.append((f"cluster/fc_cluster_{corner}.spef", f"{signoff}/cluster/parasitics/{corner}.spef",
                      f"extracted parasitics of the spine at {corner} ({conditions}), tiles excluded", "cluster"))
-    for mode, text in MODES.items():
-        rows.append((f"cluster/fc_cluster_{mode}.sdc", f"constraints/cluster_{mode}.sdc",
-                     f"constraints of the cluster in {text}", "cluster"))
+    rows += sdc_rows(sdc, "cluster")
     rows += [
         ("tile/fc_tile.gds", "build/tile/7_finish.gds", "tile layout, the same cell as in the cluster GDS", "tile"),
         ("tile/fc_tile.lef", "build/tile/abstract/fc_tile.lef",
@@ -49,10 +67,7 @@ def views(signoff, checks):
     for corner, conditions in CORNERS.items():
         rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/tile/parasitics/{corner}.spef",
                      f"extracted parasitics of the tile at {corner} ({conditions})", "tile"))
-    for mode, text in MODES.items():
-        port_budgets = ", with the port budgets" if mode == "func" else ""
-        rows.append((f"tile/fc_tile_{mode}.sdc", f"constraints/tile_{mode}.sdc",
-                     f"constraints of the tile in {text}{port_budgets}", "tile"))
+    rows += sdc_rows(sdc, "tile")
     rows.append(("integration.rst", "doc/integration.rst",
                  "integration notes, with the table of tile port budgets and their derivation", None))
     for mode in MODES:
@@ -89,6 +104,26 @@ def verdict(folder):
     return "without a verdict (no report.json or report.txt)", None, {}
 
 
+def readback(report, sdc, results):
+    """(faults, summary) of the readback check of one resolved SDC."""
+    lines = [line.rstrip("\n") for line in open(report)]
+    faults = []
+    if not lines or not re.fullmatch(r"RESULT \S+ \S+ \S+ PASS", lines[-1]):
+        faults.append(f"{report} does not end in a PASS result")
+    if f"sdc sha256 {sha256(sdc)}" not in lines:
+        faults.append(f"{report} checked another file than {sdc}")
+    if f"sign-off results {os.path.normpath(results)}" not in lines:
+        faults.append(f"{report} compared with other sign-off results than {results}")
+    elif os.path.getmtime(report) < os.path.getmtime(results):
+        faults.append(f"{report} is older than {results}")
+    ports = [line for line in lines if line.startswith("port paths: ")]
+    summary = re.match(r"port paths: (\d+) setup and (\d+) hold compared", ports[0]) if ports else None
+    if not summary:
+        faults.append(f"{report} holds no port path count")
+        return faults, ""
+    return faults, f"{int(summary.group(1)) + int(summary.group(2))} port paths"
+
+
 def stamp(path):
     when = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return when.strftime("%Y-%m-%d %H:%M UTC")
@@ -122,12 +157,16 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--checks", default="build/checks/flat", help="folder of the flat timing results")
+    parser.add_argument("--sdc", default="build/sdc", help="folder of the resolved SDC files and their readback reports")
     parser.add_argument("--allow-open", action="store_true",
                         help="collect the views of runs that did not end in SIGNOFF PASS, marked NOT SIGNED OFF")
     options = parser.parse_args()
 
-    rows = views(options.signoff, options.checks)
+    rows = views(options.signoff, options.checks, options.sdc)
     missing = [source for _, source, _, _ in rows if not os.path.isfile(source)]
+    missing += [readback_report(options.sdc, level, mode, corner)
+                for level in ("tile", "cluster") for mode in MODES for corner in CORNERS
+                if not os.path.isfile(readback_report(options.sdc, level, mode, corner))]
     missing += [source for source, _ in PIN_SOURCES if not os.path.isfile(source)]
     for source in missing:
         print(f"missing: {source}")
@@ -174,6 +213,22 @@ def main():
                 failed = True
             else:
                 flat[f"{mode} {corner}"] = result[0]
+
+    # RESOLVED SDC
+    # Each file must have been read back against the slacks of the sign-off run that it is collected with.
+    readbacks = {}
+    for level in ("tile", "cluster"):
+        for mode in MODES:
+            for corner in CORNERS:
+                results = f"{options.signoff}/{level}/timing/{mode}/{corner}/sta.tsv"
+                faults, summary = readback(readback_report(options.sdc, level, mode, corner),
+                                           resolved_sdc(options.sdc, level, mode, corner), results)
+                for fault in faults:
+                    print(f"views: readback: {fault}")
+                failed |= bool(faults)
+                readbacks[resolved_sdc(options.sdc, level, mode, corner)] = (f"constraints/{level}_{mode}.sdc", summary)
+    compared = sum(int(summary.split()[0]) for _, summary in readbacks.values() if summary)
+    print(f"views: {len(readbacks)} resolved SDC files, read back with {compared} port paths in all")
 
     # CLUSTER GDS
     faults, gds_summary = check_gds("build/cluster/8_eco.gds")
@@ -222,6 +277,9 @@ def main():
         describe[level] = text
     describe["flat"] = "make flat-timing on the sign-off netlists and parasitics, " + \
         ", ".join(f"{key} {value}" for key, value in flat.items())
+    describe["sdc"] = "make view-sdc: the constraints of each level and mode resolved at each corner on the " \
+        "sign-off netlist and parasitics, each file read back with sign-off's slack at every endpoint; timing with " \
+        "them assumes on-chip variation analysis with recovery, removal and gated clock checks, as sign-off ran"
     describe[None] = f"commit {commit}"
 
     lines = [f"Nightjar-FC hand-off views, collected by make views at commit {commit}"
@@ -235,7 +293,11 @@ def main():
     width = max(len(destination) for destination, _, _, _ in rows) + 2
     for destination, source, contents, level in rows:
         lines.append(f"{destination:<{width}}{contents}")
-        run = {"flat": "flat timing", None: f"commit {commit}"}.get(level, f"{level} sign-off run")
+        if level == "sdc":
+            origin, summary = readbacks[source]
+            run = f"resolved from {origin}, read back with {summary} equal to sign-off's"
+        else:
+            run = {"flat": "flat timing", None: f"commit {commit}"}.get(level, f"{level} sign-off run")
         lines.append(f"{'':<{width}}from {source}, {run}")
     lines.append(f"{'pin_placement.txt':<{width}}pins of the cluster and the tile, with side, layer and location")
     lines.append(f"{'':<{width}}written by scripts/pin_placement.py from build/cluster/8_eco.def and "

@@ -5,19 +5,19 @@ cluster,bench_full_to_ns,15810.1
 cluster,bench_idle_from_ns,9316.99
 cluster,bench_idle_to_ns,10102.4
 cluster,bench_triplets_per_cycle,1.9226
-cluster,cell_area_um2,5368.59
+cluster,cell_area_um2,5329.02
 cluster,core_area_um2,205345
 cluster,die_area_um2,205780
 cluster,excepted_endpoints,928
 cluster,exceptions,20
-cluster,hold_slack_ns,0.006935
+cluster,hold_slack_ns,0.009297
 cluster,max_delays_ns,0.714
 cluster,period_ns,0.714
-cluster,power_mw,689.493
-cluster,setup_slack_ns,0.029262
+cluster,power_mw,690.124
+cluster,setup_slack_ns,0.019772
 cluster,synth_cells,18053
 cluster,timed_endpoints,41240
-cluster,wire_length_um,646493
+cluster,wire_length_um,649127
 tile,bench_cycles,26438
 tile,bench_full_from_ns,11083.4
 tile,bench_full_to_ns,15810.1

@@ -7,16 +7,15 @@ the step sequencer and the APB bus reach its north edge, and the chip's M9
 supply straps feed it from above. ``make views`` collects the files that the
 chip needs into ``build/views`` (see *Hand-off views*).
 
-Unless a figure names another source, it comes from the last full sign-off
-runs, at commit 9af479b, or from the layouts that those runs judged. The tile
-gave SIGNOFF PASS there. The cluster did not sign off. Its run missed setup by
-1.6 ps on one flit input and the top grid's share of the static IR drop
-(3.32% against 2%), and the mutant run of the same commit caught 24 of 30
-mutants where 26 are needed. Each miss stands in ``signoff/pending``, so every
-cluster figure below is that of a design that is not signed off. The supply
-figures are newer. They come from the power and IR checks of run 16, run
-alone on the layouts of commits e474c19 (tile) and 94bc152 (cluster), where
-the cluster grid's share of the drop passes.
+These notes describe release 1.0.1, whose layouts are those of release 1.0
+(design files of commit 656f1e5). Both levels give SIGNOFF PASS on them, and
+every own check passes. The measured figures come from run 24, the sign-off
+runs of both levels at commit e041c3f on those layouts, and from the flat
+timing, idle power and scan checks on run 24's results. The release runs of
+release 1.0 and the clean-checkout run 22 gave the same figures. A table that
+comes from a report is written by ``scripts/doc_tables.py`` (``make
+doc-tables``) and says so above it. The release notes list the releases and
+the runs that signed each one off.
 
 Outline and placement
 ---------------------
@@ -28,6 +27,7 @@ Outline and placement
      - value
    * - outline
      - 401.976 by 511.92 um, a rectangle 1.27 times as tall as wide
+       (cluster sign-off run, run 24)
    * - orientation on the chip
      - R0 or MY, so that the flit links stay on the south edge; MY swaps the
        two halves of each pin edge
@@ -36,8 +36,8 @@ Outline and placement
    * - layers left to the chip
      - M9 and above; M8 only in the 1.0 um gaps between the cluster's straps
    * - pins
-     - 714 signal pins on the south and north edges, on M5 and M7 in turn at a
-       pitch of 0.576 um; supply pins are the M8 straps
+     - signal pins on the south and north edges, on M5 and M7 in turn at a
+       pitch of 0.576 um (see *Cluster pins*); supply pins are the M8 straps
 
 The chip places clusters with their south edges against the router, so the
 router's ports must face the flit pins below. The cluster has no abstract or
@@ -46,79 +46,20 @@ tile's views, or takes the port delays of its SDC as the boundary.
 
 The tiles lie in two columns beside a 30 um spine on the vertical centreline,
 with their pin edges facing the spine across a 4 um channel. The boxes below
-are in the cluster's coordinates (final DEF of commit 9af479b).
+are in the cluster's coordinates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - index
-     - lower-left corner (um)
-     - orientation
-     - pin edge at x (um)
-   * - ``u_tile_sw``
-     - 0
-     - 0, 14.016
-     - MY
-     - 181.98
-   * - ``u_tile_se``
-     - 1
-     - 219.996, 14.016
-     - R0
-     - 219.996
-   * - ``u_tile_nw``
-     - 2
-     - 0, 261.888
-     - MY
-     - 181.98
-   * - ``u_tile_ne``
-     - 3
-     - 219.996, 261.888
-     - R0
-     - 219.996
+.. include:: tables/tile_placement.rst
 
 Cluster pins
 ------------
 
 Pins sit on the die edge, each a 0.024 by 0.084 um shape on M5 or a 0.032 by
-0.070 um shape on M7, and are placed outward from the centreline (x = 200.988
-um) in the order below. The file ``pin_placement.txt`` in the views gives every
-pin's layer, side and centre, for R0 and MY. It is written by
-``scripts/pin_placement.py`` from the final DEF, and the figures here are from
-the DEF of commit 9af479b.
+0.070 um shape on M7, and are placed outward from the centreline in the order
+below. The file ``pin_placement.txt`` in the views gives every pin's layer,
+side and centre, for R0 and MY. It is written by ``scripts/pin_placement.py``
+from the final DEF.
 
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins, from the centreline outward
-     - count
-     - x (um)
-   * - south, west half
-     - ``rx_valid``, ``rx_head``, ``rx_credit``, ``rx_flit[0]`` to
-       ``rx_flit[255]``
-     - 259
-     - 200.400 down to 51.792
-   * - south, centre
-     - ``clk`` (M5)
-     - 1
-     - 200.988
-   * - south, east half
-     - ``tx_valid``, ``tx_head``, ``tx_credit``, ``tx_flit[0]`` to
-       ``tx_flit[255]``
-     - 259
-     - 201.552 up to 350.160
-   * - north, west half
-     - ``step_start``, ``step_done``, ``rst_n``, ``scan_en``, ``scan_in[0]``
-       to ``scan_in[53]``
-     - 58
-     - 200.400 down to 167.580
-   * - north, east half
-     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
-       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
-       ``apb_pslverr``, ``scan_out[0]`` to ``scan_out[53]``
-     - 137
-     - 201.552 up to 279.888
+.. include:: tables/cluster_pins.rst
 
 The router edge therefore spans x = 51.792 to 350.160 um of the south edge,
 with the inbound link west of ``clk`` and the outbound link east of it.
@@ -128,11 +69,11 @@ Port timing
 
 The cluster's constraints give the chip's share of each port path as an input
 or output delay, with the specification's figures. The delays count from the
-mean clock arrival at the cluster's registers, which lies between 531.5 and
-585.5 ps behind the ``clk`` pin at SS (see *Clocks*). The chip's tree must
-therefore balance the router's registers against the cluster's registers,
-taking the ``clk`` pin as a sink with that latency, not against the pin
-itself.
+mean clock arrival at the cluster's own registers, which the sign-off run of
+run 24 put 529.1 ps behind the ``clk`` pin at SS, 404.0 ps at TT and 333.0 ps
+at FF (``pclk``: 112.6, 81.4 and 64.0 ps). The chip's tree must therefore
+balance the router's registers against the cluster's registers, taking the
+``clk`` pin as a sink with that latency, not against the pin itself.
 
 .. list-table::
    :header-rows: 1
@@ -171,16 +112,38 @@ itself.
      - at most 714 from the pin to the reset synchronizer
      - no hold check
 
-The constraints source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which puts each delay on the register clock pin nearest
-the mean arrival. A timer without it needs the same reference pin.
+The constraint sources in ``constraints/`` place each delay on the register
+clock pin nearest the mean arrival with a helper of the sign-off command,
+which the chip's timer does not have. The views therefore hold the resolved
+constraints, one file for each mode and corner, since the register nearest
+the mean differs between corners. Each file writes out every clock, delay,
+exception and reference pin.
 
-The cluster's sign-off run timed every port path against these delays with
-the tile's timing views. All met except ``rx_flit[40]``, whose input path to
-``u_inbound.flit_in[40]`` misses setup at SS by 1.6 ps. The flat timing of
-both levels, which reads the netlists and parasitics instead, gives the same
-path +12.6 ps, the worst setup slack of both levels (flat timing of commit
-6458bbb on the sign-off results of commit 9af479b).
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/views``
+     - use
+   * - ``cluster/fc_cluster_func_{SS,TT,FF}.sdc``
+     - the cluster in functional mode at the slow, typical and fast corner,
+       with the cluster's SPEF of the same corner and the tile's timing view
+       of that corner
+   * - ``cluster/fc_cluster_shift_{SS,TT,FF}.sdc``
+     - the cluster in scan shift mode, both clocks at 100 MHz
+   * - ``tile/fc_tile_func_{SS,TT,FF}.sdc``
+     - the tile alone in functional mode, with its port budgets
+   * - ``tile/fc_tile_shift_{SS,TT,FF}.sdc``
+     - the tile alone in scan shift mode
+
+Read back in a fresh timer session with the final netlists and SPEF, these
+files give every port path the slack that the sign-off run gave it (run 25).
+
+The sign-off run timed every port path against these delays with the tile's
+timing views, and all of them met. The worst is ``step_start`` into
+``u_sequencer.start_in``, +19.8 ps at SS, which is also the cluster's worst
+setup slack. The flat timing of both levels, which reads the netlists and
+parasitics of both levels instead, gives the same path +16.8 ps, the worst
+setup slack of both levels (run 24).
 
 Clocks
 ------
@@ -195,86 +158,15 @@ MHz.
 The chip's tree ends at the cluster's pins and sees the cluster's own tree as
 a latency behind each pin. The table gives the latest and earliest clock
 arrival over every flop of both levels, memories left out, in functional mode,
-from the flat timing of
-commit 6458bbb on the sign-off results of commit 9af479b. The specification
-limits insertion to 650 ps and skew to 120 ps across both levels.
+from the flat timing. The specification limits insertion to 650 ps and skew to
+120 ps across both levels.
 
-.. list-table::
-   :header-rows: 1
+.. include:: tables/clock_arrival.rst
 
-   * - clock
-     - corner
-     - registers
-     - latest (ps)
-     - earliest (ps)
-     - skew (ps)
-   * - ``clk``
-     - SS
-     - 91,273
-     - 585.5
-     - 531.5
-     - 54.0
-   * - ``clk``
-     - FF
-     - 91,273
-     - 369.1
-     - 337.8
-     - 31.2
-   * - ``pclk``
-     - SS
-     - 81
-     - 140.3
-     - 136.4
-     - 3.9
-   * - ``pclk``
-     - FF
-     - 81
-     - 79.4
-     - 76.5
-     - 2.9
+The registers on the two sides of each tile's ports, in the tile and in the
+spine, see the clock as follows, in functional mode.
 
-The registers on the two sides of each tile's ports, 531 in the tile and 531
-in the spine, see the clock as follows (same run, functional mode; shift mode
-gives the same figures).
-
-.. list-table::
-   :header-rows: 1
-
-   * - tile
-     - SS tile mean (ps)
-     - SS spine mean (ps)
-     - SS spread (ps)
-     - FF tile mean (ps)
-     - FF spine mean (ps)
-     - FF spread (ps)
-   * - ``u_tile_sw``
-     - 559.1
-     - 569.9
-     - 36.6
-     - 360.2
-     - 358.3
-     - 24.4
-   * - ``u_tile_se``
-     - 559.2
-     - 569.7
-     - 29.7
-     - 360.2
-     - 358.5
-     - 23.0
-   * - ``u_tile_nw``
-     - 547.5
-     - 561.4
-     - 40.2
-     - 351.4
-     - 352.1
-     - 22.4
-   * - ``u_tile_ne``
-     - 547.7
-     - 561.4
-     - 43.1
-     - 351.7
-     - 351.9
-     - 23.6
+.. include:: tables/port_clocks.rst
 
 Resets
 ------
@@ -315,61 +207,30 @@ Supplies
 --------
 
 The cluster has one supply, ``VDD`` and ``VSS``. Its pins are M8 straps
-across the whole width, which the chip's M9 straps feed where they cross. All
-supply figures stand in the table below, so that it alone follows a change of
-the cluster's grid.
+across the whole width, which the chip's M9 straps feed where they cross.
 
-.. list-table:: Supply figures
-   :header-rows: 1
+The cluster's grid has M1 and M2 rails and M5 straps as in the tile, in the
+spine and the port-register bands. M6 straps at a 10.8 um pitch join those M5
+straps to the M7 straps, and the grid cuts them where the tiles lie. The M7
+straps run up the die at a 5.5 um pitch, with a ``VSS`` and ``VDD`` pair
+centred on each tile column's centre line (x = 90.99 and 310.986 um), and land
+on each tile's M6 supply pins. The M8 straps above them are the pins
+(``flow/cluster/3_pdn.tcl``).
 
-   * - item
-     - figure
-     - source
-   * - cluster M8 straps (the pins)
-     - 1.5 um wide, each rail every 5 um, ``VDD`` at y = 5.04 + 5k um and
-       ``VSS`` at y = 2.54 + 5k um (k = 0 to 101), 102 a rail
-     - final DEF, commit 94bc152
-   * - chip M9 straps, as assumed by the cluster's analysis
-     - upright, each rail every 40 um, ``VDD`` at x = 20 + 40k um and ``VSS``
-       at x = 40 + 40k um (k = 0 to 9), 1020 feed points a rail
-     - ``signoff/cluster_power.toml``, written by ``make power-sources``
-   * - cluster grid
-     - M7 straps 0.544 um wide at a 5.5 um pitch up the die, which land on
-       each tile's M6 pins, with a ``VSS`` and ``VDD`` pair centred on each
-       tile column's centre line (x = 90.99 and 310.986 um). M5 straps and
-       M1/M2 rails as in the tile, in the spine and the bands
-     - ``flow/cluster/3_pdn.tcl``, commit 94bc152
-   * - tile supply pins
-     - 45 M6 straps a rail, 0.288 um wide at a 5.4 um pitch
-     - tile abstract, commit 9af479b
-   * - power of one tile
-     - 171.2 mW, 245 mA at 0.7 V (estimate, see *Estimates*)
-     - tile power check, workload at TT, commit e474c19 (run 16)
-   * - power of the cluster
-     - 694 mW, 0.99 A at 0.7 V: four tiles and about 9 mW of spine
-     - cluster power check at TT, commit 94bc152 (run 16)
-   * - idle against full load
-     - standard cells 7.36 mW with the clock running and the tiles waiting,
-       against 219.7 mW at full load; the memories come on top
-     - idle power check on sign-off's netlists and typical SPEF of commit
-       e474c19 (run 17)
-   * - static drop limit
-     - 3% a rail in all, 21 mV at 0.7 V, shared as 1% (7 mV) inside each
-       tile and 2% (14 mV) in the cluster's grid
-     - specification; ``signoff/tile.toml`` and ``signoff/cluster.toml``
-   * - drop inside a tile
-     - ``VDD`` 0.30% (2.11 mV), ``VSS`` 0.30% (2.12 mV), against 1%, so
-       0.70% (4.9 mV) of the tile's share is unused
-     - tile IR check, commit e474c19 (run 16)
-   * - drop in the cluster's grid
-     - ``VDD`` 1.89% (13.2 mV) at ``u_tile_se``, ``VSS`` 1.90% (13.3 mV) at
-       ``u_tile_nw``, against 2%
-     - cluster IR check, commit 94bc152 (run 16)
+.. include:: tables/supply.rst
+
+The chip's M9 straps are assumed upright, each rail every 40 um, ``VDD`` at
+x = 20 + 40k um and ``VSS`` at x = 40 + 40k um, and the feed points in the
+table are where they cross the M8 straps (``signoff/cluster_power.toml``,
+written by ``make power-sources``). The specification allows 3% of static
+drop a rail, 21 mV at 0.7 V. We share it as 1% (7 mV) inside each tile and 2%
+(14 mV) in the cluster's grid (``signoff/tile.toml`` and
+``signoff/cluster.toml``).
 
 The drops of the two levels add, since the tile's grid hangs from the
-cluster's. The cluster's analysis takes the feed points as ideal, so the drop
-in the chip's own M9 and above is outside the 3% and is the chip's to budget.
-The two worst figures add to 2.19% of the 3%.
+cluster's. The two worst figures in the table add to 2.18% of the 3%. The
+cluster's analysis takes the feed points as ideal, so the drop in the chip's
+own M9 and above is outside the 3% and is the chip's to budget.
 
 Sign-off loads a tile at the middle of each of its M6 supply pins, so a
 tile's whole current enters the cluster's grid on the tile's centre line. A
@@ -383,104 +244,24 @@ The cluster has 54 chains, 12 in each tile in tile order, then five ``clk``
 chains of the spine and the spine's ``pclk`` chain in the last bit. In shift
 mode ``scan_en`` is 1 and both clocks run at 100 MHz. ``scan_out`` is defined
 only while ``scan_en`` is 1. The kit's scan flop has only an inverting
-output, so a chain with an odd number of flops inverts its data.
+output, so a chain with an odd number of flops inverts its data. The scan
+shift check traced every chain through the final netlists and every chain
+returned its pattern with the polarity below.
 
-.. list-table::
-   :header-rows: 1
+.. include:: tables/scan_chains.rst
 
-   * - ``scan_in``, ``scan_out`` bits
-     - chains of
-     - clock
-     - flops a chain
-     - data out
-   * - 0 to 11
-     - ``u_tile_sw``
-     - ``clk``
-     - 1,715; 1,716 in bits 3, 7 and 11
-     - inverted; true in bits 3, 7 and 11
-   * - 12 to 23
-     - ``u_tile_se``
-     - ``clk``
-     - 1,715; 1,716 in bits 15, 19 and 23
-     - inverted; true in bits 15, 19 and 23
-   * - 24 to 35
-     - ``u_tile_nw``
-     - ``clk``
-     - 1,715; 1,716 in bits 27, 31 and 35
-     - inverted; true in bits 27, 31 and 35
-   * - 36 to 47
-     - ``u_tile_ne``
-     - ``clk``
-     - 1,715; 1,716 in bits 39, 43 and 47
-     - inverted; true in bits 39, 43 and 47
-   * - 48 to 52
-     - spine
-     - ``clk``
-     - 1,787 in bits 48 and 50, 1,788 in bits 49, 51 and 52
-     - inverted in bits 48 and 50, true in the rest
-   * - 53
-     - spine
-     - ``pclk``
-     - 78
-     - true
-
-The scan shift check traced these 54 chains, 91,348 flops, through the final
-netlists of commit 9af479b, and every chain returned its pattern with the
-inversion above. The synchronizers' first stages stay plain flops on no
-chain.
+The synchronizers' first stages stay plain flops on no chain.
 
 Tile pins
 ---------
 
-All 557 signal pins of ``fc_tile`` lie on its pin edge, the west edge in R0,
+All signal pins of ``fc_tile`` lie on its pin edge, the west edge in R0,
 which is the east edge once the tile is placed MY. They alternate between M4
 and M6 at a pitch of 0.384 um. Each is a 0.084 by 0.024 um shape on M4 or
 0.070 by 0.032 um on M6. A mirrored tile keeps the same y order, so one pin
-plan serves all four tiles (tile abstract, commit 9af479b).
+plan serves all four tiles. In MY every group below is on the east side.
 
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - pins
-     - y (um)
-     - side in R0
-     - side in MY
-   * - ``scan_en``, ``scan_in``
-     - 13
-     - 11.916 to 16.524
-     - west
-     - east
-   * - ``wr_``
-     - 271
-     - 16.912 to 120.592
-     - west
-     - east
-   * - ``clk``
-     - 1
-     - 120.972
-     - west
-     - east
-   * - ``rst_n``, ``ctl_``
-     - 6
-     - 121.360 to 123.276
-     - west
-     - east
-   * - ``fo_``
-     - 139
-     - 123.664 to 176.656
-     - west
-     - east
-   * - ``scan_out``
-     - 12
-     - 177.036 to 181.264
-     - west
-     - east
-   * - ``cfg_``
-     - 115
-     - 181.644 to 225.420
-     - west
-     - east
+.. include:: tables/tile_pins.rst
 
 Hand-off views
 --------------
@@ -507,9 +288,10 @@ OFF with the reasons.
      - final netlists of both levels, written by the sign-off runs
    * - ``cluster/fc_cluster_{SS,TT,FF}.spef``, ``tile/fc_tile_{SS,TT,FF}.spef``
      - extracted parasitics of each level at each corner
-   * - ``cluster/fc_cluster_{func,shift}.sdc``, ``tile/fc_tile_{func,shift}.sdc``
-     - constraints of each mode at each level; the tile's functional
-       constraints hold its port budgets
+   * - ``cluster/fc_cluster_{func,shift}_{SS,TT,FF}.sdc``,
+       ``tile/fc_tile_{func,shift}_{SS,TT,FF}.sdc``
+     - resolved constraints of each mode at each corner and level (see
+       *Port timing*); the tile's functional constraints hold its port budgets
    * - ``tile/fc_tile.gds``, ``tile/fc_tile.lef``
      - the tile's layout and abstract
    * - ``tile/fc_tile_{slow,typical,fast}.lib``
@@ -520,8 +302,8 @@ OFF with the reasons.
    * - ``flat_timing/``
      - flat timing of both levels at SS and FF in both modes, with the clock at
        every tile's port registers and the port budgets in place
-   * - ``integration.rst``
-     - these notes
+   * - ``integration.rst``, ``tables/``
+     - these notes and the tables that they include
    * - ``MANIFEST``
      - each file with its contents, its source and the run it comes from
 
@@ -533,20 +315,23 @@ SS and FF with a 10% derate instead (late 1.10, early 0.90), so any figure of
 a path that starts or ends at a memory is an estimate. The power of the
 memories is what their Liberty views and the specification's assumption
 (5 mW per 256x128 macro, 3 mW per 256x64 or 128x64 macro) give, so power and
-IR drop are estimates too.
+IR drop are estimates too. The worst paths of run 24 touch no memory.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - estimate
-   * - worst hold slack, 3.9 ps at FF, in the tile and in flat timing
-     - yes, a write into a list memory (``u_front.g_list[0].u_sram``)
-   * - worst setup slack, tile +15.9 ps, flat +12.6 ps, cluster -1.6 ps
-     - no, a multiplier path and a flit input
+   * - worst setup slack: tile +19.5 ps (a multiplier of lane 1), cluster
+       +19.8 ps and flat +16.8 ps (``step_start``)
+     - no
+   * - worst hold slack: tile +10.9 ps at FF (``wr_data[243]`` into its port
+       register), cluster and flat +9.3 ps at FF (a scan path in
+       ``u_outbound``)
+     - no
    * - clock insertion and skew
      - no, memories are left out of them
-   * - tile port budgets and their derivation
+   * - tile port budgets and their margins
      - no, they rest on the port flops alone
    * - tile and cluster power, the currents and every IR drop figure
      - yes
@@ -565,7 +350,8 @@ Tile port budgets
 
 The budgets count from the mean clock arrival at the tile's registers, at the
 slow corner with the 5% late derate, and hold for all four tiles, whether
-placed R0 or MY, and in both rows. The next section derives them.
+placed R0 or MY, and in both rows. The next section derives them, and the
+table after it gives the margins that the flat timing measured.
 
 .. list-table::
    :header-rows: 1
@@ -666,3 +452,13 @@ otherwise be counted in every arc.
 The scan ports carry shift data at 100 MHz, so their shift budgets take a
 fifth of the period. In functional mode they take the data ports' budgets,
 since ``scan_out`` is still timed from the chains' last flops.
+
+Budget margins in the placed contexts
+-------------------------------------
+
+The flat timing of both levels checks every tile port against its budget in
+each of the four placed tiles. A late margin is the part of the budget that
+the spine's side of the path leaves unused at SS, and an early margin the
+same for the minimum delay at FF. Every margin is positive.
+
+.. include:: tables/budget_margins.rst

@@ -278,8 +278,11 @@ def main():
     describe["flat"] = "make flat-timing on the sign-off netlists and parasitics, " + \
         ", ".join(f"{key} {value}" for key, value in flat.items())
     describe["sdc"] = "make view-sdc: the constraints of each level and mode resolved at each corner on the " \
-        "sign-off netlist and parasitics, each file read back with sign-off's slack at every endpoint; timing with " \
-        "them assumes on-chip variation analysis with recovery, removal and gated clock checks, as sign-off ran"
+        "sign-off netlist and parasitics, times in ps, each file read back with sign-off's slack at every endpoint. " \
+        "Timing with them assumes on-chip variation analysis with recovery, removal and gated clock checks, as " \
+        "sign-off ran. In shift mode the slacks hold with sign-off's copies of the kit's flop libraries, whose " \
+        "clock gates have an open-gate fall arc without a condition; with the kit's own files the timer carries " \
+        "no clock through the gates in shift mode"
     describe[None] = f"commit {commit}"
 
     lines = [f"Nightjar-FC hand-off views, collected by make views at commit {commit}"

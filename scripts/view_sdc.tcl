@@ -6,8 +6,9 @@ set out     $::env(VIEW_OUT)
 
 # LIBERTY
 # The session reads the Liberty files of sign-off's own session at this corner alone. Its copies
-# of the kit's flop libraries drop the condition of the clock gates' open-gate fall arc; with the
-# kit's files the tile takes another reference pin in shift mode at SS.
+# of the kit's flop libraries drop the condition on the clock gates' open-gate fall arc. With the
+# kit's own files the timer carries no clock through the gates in shift mode, and every clock
+# there takes another reference pin than sign-off's.
 set session [open $signoff/timing/$mode/$corner/sta.tcl]
 if {![regexp -line {^set ::so::libs \[list (.*)\]$} [read $session] -> libraries]} {
   error "no Liberty list in $signoff/timing/$mode/$corner/sta.tcl"

@@ -171,7 +171,7 @@ def main():
     for source in missing:
         print(f"missing: {source}")
     if missing:
-        sys.exit("FAIL: views: inputs missing; run make signoff first")
+        sys.exit("FAIL: views: inputs missing; make signoff writes the sign-off results, make view-sdc the resolved SDC")
 
     # SIGN-OFF VERDICTS
     failed = False

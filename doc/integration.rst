@@ -137,6 +137,13 @@ exception and reference pin.
 
 Read back in a fresh timer session with the final netlists and SPEF, these
 files give every port path the slack that the sign-off run gave it (run 25).
+Note that this holds in shift mode only with the sign-off run's copies of the
+kit's flop libraries, in which the clock gates' open-gate arc carries no
+``when`` condition. With the kit's own files, OpenSTA carries no clock
+through a clock gate whose test enable is held at 1, so in shift mode most
+registers and port paths lose their clock. The chip's timer must time the
+clock gates as open in shift mode. The functional files give the same slacks
+with either set.
 
 The sign-off run timed every port path against these delays with the tile's
 timing views, and all of them met. The worst is ``step_start`` into

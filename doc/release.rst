@@ -1,16 +1,67 @@
-Nightjar-FC release 1.0
-=======================
+Nightjar-FC releases
+====================
 
-Release 1.0 hands the cluster to chip integration as the views that
-``make views`` collects, with the integration notes. It is cut from one
-commit on which ``make signoff`` has run from a clean checkout and
-``make views`` has collected the results. The git tag ``v1.0`` marks the
-commit of these notes. The column "release run" gives the figures of the
+A release hands the cluster to chip integration as the views that
+``make views`` collects, with the integration notes. Only the main branch
+reaches chip integration, so each release is named by its commits below:
+the commit whose design files were laid out and signed off, the commit of
+its release notes, and the runs that signed it off. A later commit that
+changes only documents and records leaves the release's views as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - design files
+     - release notes
+     - signed off by
+     - what changed
+   * - 1.0
+     - 656f1e5
+     - 61366ad
+     - release runs at 656f1e5 (run 20); ``make signoff`` from a clean
+       checkout of bb7eaf0 (run 22)
+     - first release
+   * - 1.0.1
+     - 656f1e5
+     - the commit that adds the record of run 27
+     - record runs at e041c3f (run 24); ``signoff run --release`` at both levels from a clean checkout (run 27)
+     - hand-off documents and views only: integration notes from the release
+       layouts, resolved constraints, records, DRC window coverage
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes no design file, so its layouts are those of release
+1.0. It brings what chip integration reads up to the released design:
+
+- The integration notes carry the figures of the release layouts, each
+  naming its run and commit. Their tables of measured figures (tile
+  placement, pins, clock arrivals, port register clocks, budget margins,
+  supply figures and drops, scan chains) are written by
+  ``scripts/doc_tables.py`` from the reports of run 24.
+- The views' SDC files are the resolved constraints, one for each level, mode
+  and corner, with every clock, delay and reference pin written out. Read
+  back in a fresh timer session with the final netlists and SPEF, each gives
+  every port path the slack of the sign-off run (run 25). In shift mode this
+  holds only with the sign-off run's copies of the kit's flop libraries, in
+  which the clock gates' open-gate arc carries no ``when`` condition; with the
+  kit's own files the timer carries no clock through the clock gates.
+- ``runs/signoff.csv`` holds the records of run 24, on the release layouts.
+- DRC draws on the release layouts, counted as a union of windows (run 26).
+
+The release runs of run 27 give this release its verdicts.
+
+Release 1.0
+-----------
+
+Release 1.0 was cut from commit 61366ad, whose design files are those of
+656f1e5. The column "release run" gives the figures of the
 ``signoff run --release`` runs, which ``make signoff`` from a clean checkout
-repeated exactly (run 22).
+repeated exactly (run 22). Release 1.0.1 repeats every one of them.
 
-Release
--------
+Release record
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +84,7 @@ Release
        SIGNOFF PASS, and the flat timing passes
 
 Sign-off verdicts
------------------
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +102,7 @@ Sign-off verdicts
        (VDD) and 1.88% (VSS), 690.1 mW at TT, mutants 26 of 30
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +135,7 @@ Own checks
      - 24 of 24
 
 Known misses and weaknesses
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No item is open in ``signoff/pending``. The following are known:
 
@@ -111,7 +162,7 @@ No item is open in ``signoff/pending``. The following are known:
   more than one entry, a readout meeting a merge add).
 
 Not run
--------
+~~~~~~~
 
 - ``make signoff`` from a clean checkout ran without ``--release`` and
   without ``--record``, as the Makefile runs it. The release runs themselves

@@ -261,5 +261,25 @@ utilization of the core (macros counted).
      -
      -
      -
+   * - 24
+     - e041c3f
+     - tile, cluster
+     - record runs of sign-off on the release layouts
+     - +19.5, +19.8 (sign-off)
+     - 0
+     - +10.9, +9.3 (sign-off)
+     -
+     - 0
+     - layouts equal to those of run 20
+   * - 25
+     - 1064b17
+     - tile, cluster
+     - resolved hand-off SDC read back against the release sign-off runs
+     -
+     -
+     -
+     -
+     -
+     - 14,646 port paths equal to sign-off's
 
 Records of the runs that decided something are beside this table.

@@ -15,6 +15,8 @@ LIBERTY = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = {"func": "functional mode", "shift": "scan shift mode, both clocks at 100 MHz"}
 FLAT_CORNERS = {"slow": "SS", "fast": "FF"}
 PIN_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pin_placement.py")
+TABLES = ("tile_placement", "cluster_pins", "clock_arrival", "port_clocks", "supply", "scan_chains", "tile_pins",
+          "budget_margins")
 KIT_MEMORIES = re.compile(r"fake(ram|regfile)_.*")
 ORIENTATION = {"r0": "R0", "m90": "MY", "m0": "MX", "r180": "R180"}
 # Read but not copied: the pin placement comes from these.
@@ -70,6 +72,10 @@ def views(signoff, checks, sdc):
     rows += sdc_rows(sdc, "tile")
     rows.append(("integration.rst", "doc/integration.rst",
                  "integration notes, with the table of tile port budgets and their derivation", None))
+    # The notes include their tables of measured figures from tables/, beside them in the views too.
+    for table in TABLES:
+        rows.append((f"tables/{table}.rst", f"doc/tables/{table}.rst",
+                     "table of the integration notes, written by scripts/doc_tables.py from the reports", None))
     for mode in MODES:
         for corner, tag in FLAT_CORNERS.items():
             judged = "slack, insertion and skew, clock at every tile's port registers, port budgets" \

@@ -155,7 +155,10 @@ No item is open in ``signoff/pending``. The following are known:
 - The flat timing launches the cluster's inputs from the mean arrival over
   every register of both levels, which reads up to 12 ps tighter on hold
   than the cluster's own sign-off. The ECO keeps a 25 ps hold margin on the
-  link inputs for that reason. ``step_start`` has +9.3 ps flat hold at FF.
+  link inputs for that reason. The worst flat hold, +9.3 ps at FF, is a
+  scan path in ``u_outbound``, and ``step_start`` is not among the ten worst
+  flat hold paths. (The first notes of this release named ``step_start``
+  with +9.3 ps, which the flat timing report does not show.)
 - The cluster's static drop is 1.87% against its 2% share.
 - Three bound checkers never see the situation they guard in the present
   cases (two lanes returning for one center in one cycle, a lane buffer with
@@ -174,7 +177,7 @@ Not run
 - DRC: the deck ran on a sample of windows in each run (95 of the tile's
   475, 427 of the cluster's 2132). Four further draws at the tile and three
   at the cluster passed too (run 22), but no level had the deck on every
-  window. The memories are black boxes taken as their LEF pins, and the markers of the
+  window. Run 26 counts their union and draws more. The memories are black boxes taken as their LEF pins, and the markers of the
   rules that stock blocks break too are not judged.
 - Antennas: the kit has no antenna rules.
 - Equivalence of the final netlist with the synthesized one and with the RTL:

@@ -281,5 +281,15 @@ utilization of the core (macros counted).
      -
      -
      - 14,646 port paths equal to sign-off's
+   * - 26
+     - e041c3f to c51b8ab
+     - tile, cluster
+     - DRC draws on the release layouts
+     -
+     -
+     -
+     -
+     - 0 in every draw
+     - 377 of 475 and 1,531 of 2,132 windows checked
 
 Records of the runs that decided something are beside this table.

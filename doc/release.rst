@@ -50,7 +50,48 @@ Release 1.0.1 changes no design file, so its layouts are those of release
 - ``runs/signoff.csv`` holds the records of run 24, on the release layouts.
 - DRC draws on the release layouts, counted as a union of windows (run 26).
 
-The release runs of run 27 give this release its verdicts.
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0.1
+   * - design files
+     - 656f1e5, as in release 1.0; the RTL is frozen at 9af479b
+   * - scripts and documents of the views
+     - c51b8ab, on which run 27 ran from a clean checkout
+   * - sign-off command, version
+     - 1.6d, ``signoff run --release`` at each level (run 27), after the
+       record runs of run 24
+   * - first two lines of ``build/views/MANIFEST``
+     - collected by make views at commit c51b8ab; both levels SIGNOFF PASS,
+       and the flat timing passes
+
+Verdicts and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both release runs of run 27 give SIGNOFF PASS (tile 28 passed, cluster 29
+passed), and their record checks find every figure equal to run 24's rows.
+The lock check printed N/A in them, since no lock folder stood beside the
+clean checkout; ``signoff lock`` in the project's checkout passes. Every
+figure of release 1.0's tables below is repeated exactly, and so is every
+own check. ``make views`` collected 49 files, among them the 12 resolved SDC
+files, read back with 14,646 port paths equal to sign-off's.
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand, with these added:
+
+- DRC has not run on every window. The union of the draws on the release
+  layouts covers 377 of the tile's 475 windows and 1,531 of the cluster's
+  2,132 (run 26). The tile's windows left lie mostly over memories, which
+  the draws rarely pick, and the cluster's mostly over tiles.
+- The shift-mode SDC of the views holds only with the clock gates timed open
+  (the sign-off run's copies of the kit's flop libraries).
+- The readback of the views' SDC ran in OpenSTA, not in the chip's timer.
 
 Release 1.0
 -----------

@@ -291,5 +291,15 @@ utilization of the core (macros counted).
      -
      - 0 in every draw
      - 377 of 475 and 1,531 of 2,132 windows checked
+   * - 27
+     - c51b8ab
+     - tile, cluster
+     - release runs of sign-off from a clean checkout
+     - +19.5, +19.8 (sign-off)
+     - 0
+     - +10.9, +9.3 (sign-off)
+     -
+     - 0
+     - layouts equal to those of run 20
 
 Records of the runs that decided something are beside this table.

@@ -11,37 +11,46 @@ halo forces and sends forces out. The specification is
 
 ![cluster layout, supply grid hidden](doc/images/cluster.png)
 
-**Signed off.** Both levels give SIGNOFF PASS in release runs
-(`signoff run --release`, sign-off 1.6d) on the design files of commit 656f1e5,
-and every own check passes on the same results. `make signoff` from a clean
-checkout of commit bb7eaf0 (run 22, which sets the make targets to 8 threads)
-rebuilt both layouts equal to those of the release runs and repeated every
-figure below. The tag `v1.0` marks the release. Later commits change documents
-and records, and add the bench case `backlog` to the `conflicts` run (run 23),
-which leaves sign-off's bench figures and mutant verdicts as they were. Nothing
-stands in `signoff/pending`.
+**Signed off.** Both levels give SIGNOFF PASS on the design files of commit
+656f1e5 (sign-off 1.6d): in the release runs of release 1.0 (run 20), in the
+record runs of run 24, and in the release runs of release 1.0.1 from a clean
+checkout (run 27). Every own check passes on the same results, and nothing
+stands in `signoff/pending`. Each release is named by its commits:
+
+| release | design files | release notes | signed off by |
+| --- | --- | --- | --- |
+| 1.0 | 656f1e5 | 61366ad | runs 20 and 22 |
+| 1.0.1 | 656f1e5 | the commit that adds run 27 | runs 24 and 27 |
+
+A later commit that changes only documents and records leaves a release's
+views as they are. The [release notes](doc/release.rst) keep the list and what
+each release changed.
 
 ## Targets
 
+The measured column comes from run 27, the release runs of release 1.0.1 and
+`make checks` on their results, from a clean checkout of commit c51b8ab with
+the design files of 656f1e5. Runs 20, 22 and 24 gave the same figures.
+
 | target | limit | measured | source |
 | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | release runs and `make flat-timing`, 656f1e5 |
-| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | release runs and `make flat-timing`, 656f1e5 |
-| triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload` in both release runs, 656f1e5 |
-| inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench in both release runs, 656f1e5 |
-| clock insertion across both levels | at most 650 ps | 588.3 ps at SS | `make flat-timing`, 656f1e5 |
-| clock skew across both levels | at most 120 ps | 31.7 ps at SS, 25.5 ps at FF | `make flat-timing`, 656f1e5 |
-| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW), TT SPEF of both levels | `make idle-power`, 656f1e5 |
-| SLVT cells | at most 25% | tile 7.5%, spine 9.0% | `make slvt-tile slvt-cluster`, 656f1e5 |
-| outline | tile at most 44,100 um2, cluster at most 206,000 um2 | tile 44,025 um2, cluster 205,780 um2 | release runs, 656f1e5 |
+| main clock at SS, 0.63 V, 100 C | 714 ps, WNS at least 0 | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | release runs and `make flat-timing`, run 27 |
+| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | release runs and `make flat-timing`, run 27 |
+| triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | bench `+test=workload` in both release runs, run 27 |
+| inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | bench in both release runs, run 27 |
+| clock insertion across both levels | at most 650 ps | 588.3 ps at SS | `make flat-timing`, run 27 |
+| clock skew across both levels | at most 120 ps | 31.7 ps at SS, 25.5 ps at FF | `make flat-timing`, run 27 |
+| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW), TT SPEF of both levels | `make idle-power`, run 27 |
+| SLVT cells | at most 25% | tile 7.5%, spine 9.0% | `make slvt-tile slvt-cluster`, run 27 |
+| outline | tile at most 44,100 um2, cluster at most 206,000 um2 | tile 44,025 um2, cluster 205,780 um2 | release runs, run 27 |
 | tile start utilization | 63% | 62.4% with macros | run 08, commit 4ceef15 |
-| channels between tiles and spine | at most 10 um | 4 um | `make check-floorplan`, 656f1e5 |
-| routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, 656f1e5 |
-| static IR drop | tile 1%, top 2% | tile 0.30% (VDD and VSS); cluster 1.87% (VDD), 1.88% (VSS) | release runs, 656f1e5 |
-| tile cells | about 70,000 | 87,894 synthesized | tile release run, 656f1e5 |
-| spine cells | about 25,000 | 18,053 synthesized | cluster release run, 656f1e5 |
-| tile port budgets in every placed context | hold | every margin positive, worst +30.1 ps late (SS) and +18.1 ps early (FF) | `make flat-timing`, 656f1e5 |
-| mutants | tile at least 85% of all, 70% of control; cluster the same | tile 29 of 30 and 15 of 20; cluster 26 of 30 and 19 of 20; survivors in run 21 | release runs, 656f1e5 |
+| channels between tiles and spine | at most 10 um | 4 um | `make check-floorplan`, run 27 |
+| routing layers | tile M1-M6, top M7 | held | `make check-floorplan`, run 27 |
+| static IR drop | tile 1%, top 2% | tile 0.30% (VDD and VSS); cluster 1.87% (VDD), 1.88% (VSS) | release runs, run 27 |
+| tile cells | about 70,000 | 87,894 synthesized | tile release run, run 27 |
+| spine cells | about 25,000 | 18,053 synthesized | cluster release run, run 27 |
+| tile port budgets in every placed context | hold | every margin positive, worst +30.1 ps late (SS) and +18.1 ps early (FF) | `make flat-timing`, run 27 |
+| mutants | tile at least 85% of all, 70% of control; cluster the same | tile 29 of 30 and 15 of 20; cluster 26 of 30 and 19 of 20; survivors in run 21 | release runs, run 27 |
 
 ## Using it
 
@@ -64,7 +73,8 @@ The test command is `make ci`.
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make checks` |
 | `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty, netlists, SPEF, SDC, pin placement, flat timing and a MANIFEST |
+| `make views` | the hand-off views in `build/views`: GDS, LEF, Liberty, netlists, SPEF, resolved SDC of each mode and corner (read back by `make view-sdc`), pin placement, flat timing, the integration notes and a MANIFEST |
+| `make doc-tables` | the integration notes' tables of measured figures, from the last sign-off runs and own checks |
 
 `build/` holds every result and is never committed. The make targets run the tools
 with 8 threads (`THREADS` in the Makefile): placement and routing repeat exactly
@@ -73,7 +83,9 @@ only at a fixed thread count, and both levels were closed at 8.
 Chip integration takes the views that `make views` collects after `make signoff`,
 and the [integration notes](doc/integration.rst) give the outline, pins, clocks,
 resets, supplies, scan chains and tile port budgets. The
-[release notes](doc/release.rst) keep the record of release 1.0.
+[release notes](doc/release.rst) keep the record of each release. The views'
+SDC files are the resolved constraints of each mode and corner, which need no
+helper of the sign-off command.
 
 ## Status
 
@@ -87,6 +99,8 @@ resets, supplies, scan chains and tile port budgets. The
 | coverage | passes at both levels | sign-off |
 | mutants | both levels pass (tile 29 of 30 and 15 of 20, cluster 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
 | flow | both levels through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
-| own checks | scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass | [doc/checks.rst](doc/checks.rst), [runs/20_release.rst](runs/20_release.rst) |
-| sign-off | tile and cluster SIGNOFF PASS in release runs (656f1e5), repeated by `make signoff` from a clean checkout (bb7eaf0) | `runs/signoff.csv`, [runs/20_release.rst](runs/20_release.rst), [runs/22_clean_signoff.rst](runs/22_clean_signoff.rst) |
+| own checks | scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass | [doc/checks.rst](doc/checks.rst), [runs/27_release.rst](runs/27_release.rst) |
+| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27) | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/27_release.rst](runs/27_release.rst) |
+| DRC windows | every draw passes; the union of the draws on the release layouts covers 377 of the tile's 475 windows and 1,531 of the cluster's 2,132, not every window (open) | [runs/26_drc_windows.rst](runs/26_drc_windows.rst) |
+| hand-off views | `make views` collects the resolved SDC of each level, mode and corner, whose port paths read back with sign-off's slacks | [doc/integration.rst](doc/integration.rst), [runs/25_view_sdc.rst](runs/25_view_sdc.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

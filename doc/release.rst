@@ -24,7 +24,7 @@ changes only documents and records leaves the release's views as they are.
      - first release
    * - 1.0.1
      - 656f1e5
-     - the commit that adds the record of run 27
+     - 194b9a4
      - record runs at e041c3f (run 24); ``signoff run --release`` at both levels from a clean checkout (run 27)
      - hand-off documents and views only: integration notes from the release
        layouts, resolved constraints, records, DRC window coverage

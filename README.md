@@ -20,7 +20,7 @@ stands in `signoff/pending`. Each release is named by its commits:
 | release | design files | release notes | signed off by |
 | --- | --- | --- | --- |
 | 1.0 | 656f1e5 | 61366ad | runs 20 and 22 |
-| 1.0.1 | 656f1e5 | the commit that adds run 27 | runs 24 and 27 |
+| 1.0.1 | 656f1e5 | 194b9a4 | runs 24 and 27 |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what

@@ -5,7 +5,9 @@ level=$1
 netlist=$2
 work=$3
 shift 3
-top=fc_$level
+# tile_1600 and cluster_1600 are the 1.6 GHz grade of tile and cluster.
+kind=${level%%_*}
+top=fc_$kind
 synth=$(dirname "$netlist")
 [ -f "$synth/libraries.txt" ] || synth=build/$level/synth
 here=$(pwd)
@@ -48,7 +50,7 @@ boxes=()
 clocks="'clk'"
 resets="rst_n: 0"
 control_rule=on
-if [ "$level" = cluster ]; then
+if [ "$kind" = cluster ]; then
   boxes=(--blackbox fc_tile)
   clocks="'clk', 'pclk'"
   resets="rst_n: 0, presetn: 0"

@@ -13,14 +13,14 @@ SIM_VERILATE := poppy verilate
 GATE_WORKLOAD := tools/gate_workload.sh
 
 # SYNTHESIS
-# synthesize LEVEL,SDC,RTL_FILES: build/LEVEL/synth/netlist.v, with the run's reports beside it.
+# synthesize LEVEL,SDC,RTL_FILES: build/LEVEL/synth/netlist.v, for a level of either grade, with the run's reports beside it.
 # The tool's own netlist goes to gates.v; later steps follow netlist.v by its content.
 SYNTH_INPUTS := tools/synth.tcl tools/test_enable.py
 define synthesize
 	@mkdir -p build/$(1)/synth build/$(1)/logs
 	rm -rf build/$(1)/synth/stages build/$(1)/synth/hints
-	FC_LEVEL=$(1) FC_BUILD=build/$(1) FC_PLATFORM=$(PLATFORM) FC_THREADS=$(THREADS) FC_SDC=$(2) \
-	  FC_SLVT=$(SLVT) FC_TILE_LIB=$(TILE_LIB) \
+	FC_LEVEL=$(call level_kind,$(1)) FC_BUILD=build/$(1) FC_PLATFORM=$(PLATFORM) FC_THREADS=$(THREADS) FC_SDC=$(2) \
+	  FC_SLVT=$(SLVT) FC_TILE_LIB=$(call tile_lib_of,$(1)) \
 	  gatesyn tools/synth.tcl $(3) > build/$(1)/logs/synth.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' build/$(1)/logs/synth.log || true

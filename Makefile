@@ -2,7 +2,19 @@ PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 # The layouts repeat exactly only at one thread count; both levels were closed at 8.
 THREADS := 8
 SLVT ?= 0
-LEVELS := tile cluster
+# GRADES
+# The 1.4 GHz grade has the levels tile and cluster, the 1.6 GHz grade tile_1600 and
+# cluster_1600, each with its own configuration, design file and build folder. GRADE picks
+# the grade that the aggregate targets (signoff, checks, views, early, equiv) act on.
+GRADE ?= 1400
+GRADE_SUFFIX := $(if $(filter 1600,$(GRADE)),_1600,$(if $(filter 1400,$(GRADE)),,$(error GRADE is 1400 or 1600)))
+ALL_LEVELS := tile cluster tile_1600 cluster_1600
+TILE := tile$(GRADE_SUFFIX)
+CLUSTER := cluster$(GRADE_SUFFIX)
+LEVELS := $(TILE) $(CLUSTER)
+# level_kind LEVEL: tile or cluster; tile_of LEVEL: the tile level that a cluster level places
+level_kind = $(firstword $(subst _, ,$(1)))
+tile_of = $(subst cluster,tile,$(1))
 STAGES := floorplan pdn place cts route finish
 STAGE_floorplan := 2_floorplan
 STAGE_pdn := 3_pdn
@@ -20,14 +32,20 @@ include tools/tools.mk
 -include flow/stages.mk
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-RTL_tile := $(call rtl_files,designs/tile.json)
-RTL_cluster := $(call rtl_files,design.json)
-TILE_LIB := build/tile/abstract/fc_tile_slow.lib
+# Each level's design file lists the same RTL; the grades differ in the clock alone.
+DESIGN_tile := designs/tile.json
+DESIGN_cluster := design.json
+DESIGN_tile_1600 := designs/tile_1600.json
+DESIGN_cluster_1600 := designs/cluster_1600.json
+$(foreach level,$(ALL_LEVELS),$(eval RTL_$(level) := $(call rtl_files,$(DESIGN_$(level)))))
+# A level's constraints are its own where it has them, else those of its kind.
+sdc_of = $(firstword $(wildcard constraints/$(1)_$(2).sdc) constraints/$(call level_kind,$(1))_$(2).sdc)
+tile_lib_of = build/$(call tile_of,$(1))/abstract/fc_tile_slow.lib
 LIB_DIR := $(PLATFORM)/lib/NLDM
 
 .PHONY: all model bench bench-checks tile cluster early equiv signoff views ci design-files FORCE
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage)))
-.PHONY: $(LEVELS:%=early-%) $(LEVELS:%=equiv-%) $(LEVELS:%=signoff-%) $(LEVELS:%=cells-%)
+.PHONY: $(ALL_LEVELS) $(foreach level,$(ALL_LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage)))
+.PHONY: $(ALL_LEVELS:%=early-%) $(ALL_LEVELS:%=equiv-%) $(ALL_LEVELS:%=signoff-%) $(ALL_LEVELS:%=cells-%)
 
 .SECONDARY:
 
@@ -50,54 +68,56 @@ design-files:
 
 # SYNTHESIS
 # Stamps hold a hash of each step's inputs, so a step reruns when their content changes, not their dates.
-build/%/synth/inputs.sha: FORCE
-	@scripts/stamp.sh $@ $(RTL_$*) constraints/$*_func.sdc $(SYNTH_INPUTS) =SLVT=$(SLVT) \
-	  $(if $(filter cluster,$*),?$(TILE_LIB))
+define synth_rules
+build/$(1)/synth/inputs.sha: FORCE
+	@scripts/stamp.sh $$@ $(RTL_$(1)) $(call sdc_of,$(1),func) $(SYNTH_INPUTS) =SLVT=$(SLVT) \
+	  $(if $(filter cluster,$(call level_kind,$(1))),?$(call tile_lib_of,$(1)))
 
-build/%/synth/netlist.v: build/%/synth/inputs.sha
-	$(call synthesize,$*,constraints/$*_func.sdc,$(RTL_$*))
+build/$(1)/synth/netlist.v: build/$(1)/synth/inputs.sha
+	$$(call synthesize,$(1),$(call sdc_of,$(1),func),$(RTL_$(1)))
 
-build/%/synth/netlist.sdc: constraints/%_func.sdc
-	@mkdir -p $(@D)
-	cmp -s $< $@ || cp $< $@
+build/$(1)/synth/netlist.sdc: $(call sdc_of,$(1),func)
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call synth_rules,$(level))))
 
 build/%/synth/summary.txt: build/%/synth/netlist.v
 	python3 scripts/check_cells.py $< --lib-dir $(LIB_DIR) --out $@
 
-$(LEVELS:%=%-synth): %-synth: build/%/synth/netlist.v build/%/synth/netlist.sdc build/%/synth/summary.txt
+$(ALL_LEVELS:%=%-synth): %-synth: build/%/synth/netlist.v build/%/synth/netlist.sdc build/%/synth/summary.txt
 
-$(LEVELS:%=cells-%): cells-%: build/%/synth/netlist.v
+$(ALL_LEVELS:%=cells-%): cells-%: build/%/synth/netlist.v
 	python3 scripts/check_cells.py $< --lib-dir $(LIB_DIR)
 
 # PHYSICAL STAGES
-# flow/stages.mk gives each stage's rule; the pattern below stands in where it gives none.
-build/%.odb:
-	@mkdir -p build/$(*D)/logs build/$(*D)/reports/$(*F)
-	FC_LEVEL=$(*D) FC_BUILD=build/$(*D) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM) \
-	  $(PNR) -log build/$(*D)/logs/$(*F).log flow/$(*D)/$(*F).tcl
-
-# The cluster's floorplan also reads the tile's abstract and timing view.
-TILE_VIEWS := build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib
+# flow/stages.mk gives each stage's rule. A level runs the scripts of its kind (flow/tile or
+# flow/cluster) in its own build folder.
+# The cluster's floorplan also reads its grade's tile abstract and timing view.
+tile_views = build/$(call tile_of,$(1))/abstract/fc_tile.lef build/$(call tile_of,$(1))/abstract/fc_tile_slow.lib
 stage_inputs = $(if $(filter 2_floorplan,$(2)),build/$(1)/synth/netlist.v build/$(1)/synth/netlist.sdc \
-  $(if $(filter cluster,$(1)),$(TILE_VIEWS)),build/$(1)/$(3).odb)
+  $(if $(filter cluster,$(call level_kind,$(1))),$(call tile_views,$(1))),build/$(1)/$(3).odb)
 
 define stage_rules
 build/$(1)/$(STAGE_$(2)).odb: build/$(1)/$(STAGE_$(2)).sha
 build/$(1)/$(STAGE_$(2)).sha: $(call stage_inputs,$(1),$(STAGE_$(2)),$(STAGE_$(3))) FORCE
-	@scripts/stamp.sh $$@ $(call stage_inputs,$(1),$(STAGE_$(2)),$(STAGE_$(3))) flow/$(1)/$(STAGE_$(2)).tcl \
-	  $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/$(1)/*.tcl)
+	@scripts/stamp.sh $$@ $(call stage_inputs,$(1),$(STAGE_$(2)),$(STAGE_$(3))) \
+	  flow/$(call level_kind,$(1))/$(STAGE_$(2)).tcl \
+	  $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/$(call level_kind,$(1))/*.tcl)
 $(1)-$(2): build/$(1)/$(STAGE_$(2)).odb
 endef
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),floorplan,)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),pdn,floorplan)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),place,pdn)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),cts,place)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),route,cts)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call stage_rules,$(level),finish,route)))
 $(eval $(call stage_rules,cluster,eco,finish))
+$(eval $(call stage_rules,cluster_1600,eco,finish))
 
-tile: $(if $(call last_stage,tile),build/tile/$(call last_stage,tile).odb,tile-synth)
-cluster: tile $(if $(call last_stage,cluster),build/cluster/$(call last_stage,cluster).odb,cluster-synth)
+tile tile_1600: %: build/%/$(call last_stage,tile).odb
+cluster: tile build/cluster/$(call last_stage,cluster).odb
+cluster_1600: tile_1600 build/cluster_1600/$(call last_stage,cluster).odb
 
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.
@@ -105,11 +125,11 @@ early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/ne
 last_netlist = $(firstword $(wildcard $(foreach stage,8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
 
 early: $(LEVELS:%=early-%)
-$(LEVELS:%=early-%): early-%:
+$(ALL_LEVELS:%=early-%): early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(call early_input,$*)
 
 equiv: $(LEVELS:%=equiv-%)
-$(LEVELS:%=equiv-%): equiv-%: build/%/synth/netlist.v
+$(ALL_LEVELS:%=equiv-%): equiv-%: build/%/synth/netlist.v
 	$(call equivalence,$*,$(call last_netlist,$*),$(RTL_$*))
 
 # SUPPLY FEED POINTS
@@ -121,51 +141,58 @@ power-sources: build/cluster/3_pdn.odb
 # OWN CHECKS
 # The project's scripts for what the sign-off command does not measure. Flat timing
 # reads the netlists and parasitics that the sign-off runs write.
-CHECKS := build/checks
-FINAL_tile := build/tile/7_finish.v
-FINAL_cluster := build/cluster/8_eco.v
-SIGNED_tile := build/signoff/tile
-SIGNED_cluster := build/signoff/cluster
-.PHONY: power-sources checks flat-timing idle-power $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%)
+# Each grade's checks read its own levels and write to their own folder.
+CHECKS := build/checks$(GRADE_SUFFIX)
+INTEGRATION_BUDGETS := $(if $(GRADE_SUFFIX),doc/integration$(GRADE_SUFFIX).rst,doc/integration.rst)
+FINAL_tile = build/$(1)/7_finish.v
+FINAL_cluster = build/$(1)/8_eco.v
+final_of = $(call FINAL_$(call level_kind,$(1)),$(1))
+SIGNED_TILE := build/signoff/$(TILE)
+SIGNED_CLUSTER := build/signoff/$(CLUSTER)
+.PHONY: power-sources checks flat-timing idle-power scan-tile scan-cluster reset-tile reset-cluster
+.PHONY: slvt-tile slvt-cluster
 
-checks: $(LEVELS:%=scan-%) $(LEVELS:%=reset-%) $(LEVELS:%=slvt-%) check-floorplan flat-timing idle-power
+checks: scan-tile scan-cluster reset-tile reset-cluster slvt-tile slvt-cluster check-floorplan flat-timing idle-power
 
-scan-tile: tile
-	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(FINAL_tile) --top fc_tile --clock clk \
+scan-tile: $(TILE)
+	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(call final_of,$(TILE)) --top fc_tile --clock clk \
 	  --work $(CHECKS)/scan_tile
-scan-cluster: cluster
-	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(FINAL_cluster) $(FINAL_tile) --top fc_cluster \
-	  --clock clk --clock pclk --work $(CHECKS)/scan_cluster
+scan-cluster: $(CLUSTER)
+	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(call final_of,$(CLUSTER)) $(call final_of,$(TILE)) \
+	  --top fc_cluster --clock clk --clock pclk --work $(CHECKS)/scan_cluster
 
 # The reset check runs on the RTL and on the final netlists, the cluster's with the tile's for its four copies.
-reset-tile: tile
+reset-tile: $(TILE)
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile --rtl --work $(CHECKS)/reset_rtl_tile
-	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile $(FINAL_tile) --work $(CHECKS)/reset_final_tile
-reset-cluster: cluster
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile $(call final_of,$(TILE)) \
+	  --work $(CHECKS)/reset_final_tile
+reset-cluster: $(CLUSTER)
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster --rtl --work $(CHECKS)/reset_rtl_cluster
-	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster $(FINAL_cluster) $(FINAL_tile) \
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster $(call final_of,$(CLUSTER)) $(call final_of,$(TILE)) \
 	  --work $(CHECKS)/reset_final_cluster
 
-$(LEVELS:%=slvt-%): slvt-%: %
-	python3 scripts/check_cells.py $(FINAL_$*) --lib-dir $(LIB_DIR)
+slvt-tile: $(TILE)
+	python3 scripts/check_cells.py $(call final_of,$(TILE)) --lib-dir $(LIB_DIR)
+slvt-cluster: $(CLUSTER)
+	python3 scripts/check_cells.py $(call final_of,$(CLUSTER)) --lib-dir $(LIB_DIR)
 
 flat-timing:
-	STA="$(PNR)" FLAT_SPEF_NAMES=kit scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_cluster)/layout/final.v \
-	  $(SIGNED_tile)/layout/final.v $(SIGNED_cluster)/parasitics/CORNER.spef \
-	  $(SIGNED_tile)/parasitics/CORNER.spef doc/integration.rst
+	STA="$(PNR)" FLAT_SPEF_NAMES=kit scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
+	  $(SIGNED_TILE)/layout/final.v $(SIGNED_CLUSTER)/parasitics/CORNER.spef \
+	  $(SIGNED_TILE)/parasitics/CORNER.spef $(INTEGRATION_BUDGETS)
 
 # The idle check reads the gate-level activity of the workload's two windows on the final netlists,
 # with the parasitics that sign-off extracted at its power corner (the tile's under each instance).
 # The router's timer reads the four tile SPEFs in seconds, where the plain timer takes minutes.
 POWER := $(CHECKS)/power
 idle-power: $(POWER)/idle.saif
-	STA="$(PNR)" python3 scripts/check_idle_power.py $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v \
+	STA="$(PNR)" python3 scripts/check_idle_power.py $(SIGNED_CLUSTER)/layout/final.v $(SIGNED_TILE)/layout/final.v \
 	  --saif idle=$(POWER)/idle.saif --saif full=$(POWER)/full.saif --log $(POWER)/workload.log \
-	  --spef fc_cluster=$(SIGNED_cluster)/parasitics/CORNER.spef --spef fc_tile=$(SIGNED_tile)/parasitics/CORNER.spef \
-	  --config signoff/cluster.toml --config signoff/tile.toml \
-	  --scope tb_cluster/dut --sdc constraints/cluster_func.sdc --work $(POWER)/report
-$(POWER)/idle.saif: $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v tb/tb_cluster.sv $(GATE_WORKLOAD)
-	$(GATE_WORKLOAD) $(POWER) $(SIGNED_cluster)/layout/final.v $(SIGNED_tile)/layout/final.v
+	  --spef fc_cluster=$(SIGNED_CLUSTER)/parasitics/CORNER.spef --spef fc_tile=$(SIGNED_TILE)/parasitics/CORNER.spef \
+	  --config signoff/$(CLUSTER).toml --config signoff/$(TILE).toml \
+	  --scope tb_cluster/dut --sdc $(call sdc_of,$(CLUSTER),func) --work $(POWER)/report
+$(POWER)/idle.saif: $(SIGNED_CLUSTER)/layout/final.v $(SIGNED_TILE)/layout/final.v tb/tb_cluster.sv $(GATE_WORKLOAD)
+	$(GATE_WORKLOAD) $(POWER) $(SIGNED_CLUSTER)/layout/final.v $(SIGNED_TILE)/layout/final.v
 
 # TABLES OF THE INTEGRATION NOTES
 # The integration notes' tables of measured figures are written from the reports of the last
@@ -184,9 +211,11 @@ doc-tables:
 
 # SIGN-OFF
 # The tile signs off first, since the cluster's levels check reads its result.
-signoff: signoff-tile signoff-cluster checks
+# make signoff GRADE=1600 signs off the 1.6 GHz grade.
+signoff: signoff-$(TILE) signoff-$(CLUSTER) checks
 signoff-cluster: signoff-tile
-$(LEVELS:%=signoff-%): signoff-%: %
+signoff-cluster_1600: signoff-tile_1600
+$(ALL_LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # HAND-OFF VIEWS

@@ -2,10 +2,14 @@
 # Each stage reads the previous stage's database and writes build/LEVEL/STAGE.odb and .def,
 # with its reports in build/LEVEL/reports/STAGE and its log in build/LEVEL/logs.
 
-FLOW_LEVELS := tile cluster
+# A level runs the scripts of its kind (tile or cluster) in build/LEVEL; the levels
+# tile_1600 and cluster_1600 are the 1.6 GHz grade of the same layouts.
+FLOW_LEVELS := tile cluster tile_1600 cluster_1600
 FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish 8_eco
+flow_kind = $(firstword $(subst _, ,$(1)))
+flow_tile = $(subst cluster,tile,$(1))
 
-flow_env = FC_LEVEL=$(1) FC_BUILD=build/$(1) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM)
+flow_env = FC_LEVEL=$(call flow_kind,$(1)) FC_BUILD=build/$(1) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM)
 
 # run_flow LEVEL,SCRIPT,LOG
 define run_flow
@@ -15,8 +19,8 @@ define run_flow
 endef
 
 define flow_rules
-build/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/common/kit.tcl
-	$$(call run_flow,$(1),flow/$(1)/$(2).tcl,$(2))
+build/$(1)/$(2).odb: flow/$(call flow_kind,$(1))/$(2).tcl flow/common/kit.tcl
+	$$(call run_flow,$(1),flow/$(call flow_kind,$(1))/$(2).tcl,$(2))
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 7_finish 8_eco,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
 
@@ -26,14 +30,10 @@ build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb
 build/$(1)/4_place.odb: build/$(1)/3_pdn.odb flow/common/scan.tcl flow/common/place.tcl
 build/$(1)/5_cts.odb: build/$(1)/4_place.odb flow/common/cts.tcl
 build/$(1)/6_route.odb: build/$(1)/5_cts.odb flow/common/cts.tcl flow/common/route.tcl
-build/$(1)/7_finish.odb: build/$(1)/6_route.odb flow/$(1)/7_finish.tcl flow/common/kit.tcl flow/common/cts.tcl \
-  flow/common/finish.tcl flow/common/gds.py flow/common/image.tcl
+build/$(1)/7_finish.odb: build/$(1)/6_route.odb flow/$(call flow_kind,$(1))/7_finish.tcl flow/common/kit.tcl \
+  flow/common/cts.tcl flow/common/finish.tcl flow/common/gds.py flow/common/image.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_chain,$(level))))
-
-# The tile's placement writes the abstract and slow timing view that the cluster places.
-build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib: build/tile/4_place.odb
-build/cluster/2_floorplan.odb: build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib
 
 # FINISH
 # The finishing stage also merges the GDS, draws the layout and, for the tile, writes
@@ -42,15 +42,14 @@ FLOW_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 FLOW_GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-FLOW_GDS_LEFS_cluster := build/tile/abstract/fc_tile.lef
-FLOW_GDS_CELLS_cluster := build/tile/7_finish.gds
 
-# merge_gds LEVEL,TOP: the kit's memories have no layout, so their cells stay empty.
-# merge_gds LEVEL,TOP,STAGE
+# merge_gds LEVEL,TOP,STAGE: the kit's memories have no layout, so their cells stay empty.
+# A cluster level also merges its grade's tile.
 define merge_gds
 	python3 flow/common/gds.py --def build/$(1)/$(3).def --top $(2) \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/$(3).gds --allow-empty 'fake.*' \
-	  --lef $(FLOW_GDS_LEFS) $(FLOW_GDS_LEFS_$(1)) --gds $(FLOW_GDS_CELLS) $(FLOW_GDS_CELLS_$(1)) \
+	  --lef $(FLOW_GDS_LEFS) $(if $(filter cluster,$(call flow_kind,$(1))),build/$(call flow_tile,$(1))/abstract/fc_tile.lef) \
+	  --gds $(FLOW_GDS_CELLS) $(if $(filter cluster,$(call flow_kind,$(1))),build/$(call flow_tile,$(1))/7_finish.gds) \
 	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
 	tail -n 1 build/$(1)/logs/gds.log
 endef
@@ -60,43 +59,51 @@ define draw_layout
 	  || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
 endef
 
-# Each corner's view comes from a session with that corner alone.
+# write_view LEVEL,CORNER: each corner's view comes from a session with that corner alone.
 define write_view
-	FC_VIEWS=$(1) $(call flow_env,tile) $(PNR) -log build/tile/logs/views_$(1).log flow/common/views.tcl > /dev/null \
-	  || { tail -n 30 build/tile/logs/views_$(1).log; exit 1; }
+	FC_VIEWS=$(2) $(call flow_env,$(1)) $(PNR) -log build/$(1)/logs/views_$(2).log flow/common/views.tcl > /dev/null \
+	  || { tail -n 30 build/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
-build/tile/7_finish.odb: flow/common/views.tcl
-	$(call run_flow,tile,flow/tile/7_finish.tcl,7_finish)
-	$(call merge_gds,tile,fc_tile,7_finish)
-	$(call draw_layout,tile)
-	$(call write_view,slow)
-	$(call write_view,fast)
-	$(call write_view,typical)
-	mkdir -p build/tile/abstract
-	cp build/tile/views/fc_tile.lef build/tile/views/fc_tile_slow.lib build/tile/views/fc_tile_fast.lib \
-	  build/tile/views/fc_tile_typical.lib build/tile/abstract/
+# The tile's placement writes the abstract and slow timing view that the cluster places.
+# The routed tile's views then replace them, so the cluster is laid out against the abstract
+# and timing views that it is signed off with. The cluster's last violations are mended by
+# an ECO on the routed database.
+define grade_rules
+build/$(1)/abstract/fc_tile.lef build/$(1)/abstract/fc_tile_slow.lib: build/$(1)/4_place.odb
+build/$(2)/2_floorplan.odb: build/$(1)/abstract/fc_tile.lef build/$(1)/abstract/fc_tile_slow.lib
 
-build/cluster/7_finish.odb:
-	$(call run_flow,cluster,flow/cluster/7_finish.tcl,7_finish)
+build/$(1)/7_finish.odb: flow/common/views.tcl
+	$$(call run_flow,$(1),flow/tile/7_finish.tcl,7_finish)
+	$$(call merge_gds,$(1),fc_tile,7_finish)
+	$$(call draw_layout,$(1))
+	$$(call write_view,$(1),slow)
+	$$(call write_view,$(1),fast)
+	$$(call write_view,$(1),typical)
+	mkdir -p build/$(1)/abstract
+	cp build/$(1)/views/fc_tile.lef build/$(1)/views/fc_tile_slow.lib build/$(1)/views/fc_tile_fast.lib \
+	  build/$(1)/views/fc_tile_typical.lib build/$(1)/abstract/
 
-# The cluster's last violations are mended by an ECO on the routed database.
-build/cluster/8_eco.odb: build/cluster/7_finish.odb flow/cluster/8_eco.tcl flow/common/kit.tcl flow/common/cts.tcl \
+build/$(2)/7_finish.odb:
+	$$(call run_flow,$(2),flow/cluster/7_finish.tcl,7_finish)
+
+build/$(2)/8_eco.odb: build/$(2)/7_finish.odb flow/cluster/8_eco.tcl flow/common/kit.tcl flow/common/cts.tcl \
   flow/common/gds.py flow/common/image.tcl
-	$(call run_flow,cluster,flow/cluster/8_eco.tcl,8_eco)
-	$(call merge_gds,cluster,fc_cluster,8_eco)
-	$(call draw_layout,cluster)
+	$$(call run_flow,$(2),flow/cluster/8_eco.tcl,8_eco)
+	$$(call merge_gds,$(2),fc_cluster,8_eco)
+	$$(call draw_layout,$(2))
 
-# The routed tile's views replace those of the placed tile, so the cluster is laid out
-# against the abstract and timing views that it is signed off with.
-build/tile/abstract/fc_tile.lef build/tile/abstract/fc_tile_slow.lib build/tile/abstract/fc_tile_fast.lib \
-  build/tile/abstract/fc_tile_typical.lib: build/tile/7_finish.odb
-build/cluster/5_cts.odb: build/tile/abstract/fc_tile_fast.lib
+build/$(1)/abstract/fc_tile.lef build/$(1)/abstract/fc_tile_slow.lib build/$(1)/abstract/fc_tile_fast.lib \
+  build/$(1)/abstract/fc_tile_typical.lib: build/$(1)/7_finish.odb
+build/$(2)/5_cts.odb: build/$(1)/abstract/fc_tile_fast.lib
+endef
+$(eval $(call grade_rules,tile,cluster))
+$(eval $(call grade_rules,tile_1600,cluster_1600))
 
 # FLOORPLAN CHECK AND PICTURES
 .PHONY: check-floorplan images $(FLOW_LEVELS:%=check-floorplan-%) $(FLOW_LEVELS:%=images-%)
-check-floorplan: $(FLOW_LEVELS:%=check-floorplan-%)
-images: $(FLOW_LEVELS:%=images-%)
+check-floorplan: $(LEVELS:%=check-floorplan-%)
+images: $(LEVELS:%=images-%)
 
 $(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/4_place.odb scripts/check_floorplan.tcl
 	$(call run_flow,$*,scripts/check_floorplan.tcl,check_floorplan)

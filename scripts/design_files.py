@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Refresh the source lists of design.json and designs/tile.json from rtl/ and tb/bench.f."""
+"""Refresh the source lists of the design files of both grades from rtl/ and tb/bench.f."""
 import json
 import pathlib
 import sys
@@ -30,9 +30,12 @@ def main():
     spine = sources("rtl/spine")
     bench = [name for name in bench_files() if not name.startswith("rtl/")]
 
+    # The 1.6 GHz grade's design files list the same sources.
     lists = {
         "design.json": (lib + tile + spine, bench),
         "designs/tile.json": (lib + tile, spine + bench),
+        "designs/cluster_1600.json": (lib + tile + spine, bench),
+        "designs/tile_1600.json": (lib + tile, spine + bench),
     }
     changed = False
     for name, (files, bench_list) in lists.items():

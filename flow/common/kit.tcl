@@ -17,8 +17,13 @@ foreach vt {R L SL} {
 }
 set sram_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
-# The tile abstract that the cluster places four times.
-set tile_views [file join [file dirname $build] tile abstract]
+# GRADE
+# The 1.6 GHz grade's levels build in folders named LEVEL_1600 with the same scripts.
+set grade [expr {[string match *_1600 [file tail $build]] ? 1600 : 1400}]
+
+# The tile abstract that the cluster places four times, from the tile build of the same grade
+# (build/cluster_1600 places build/tile_1600).
+set tile_views [file join [file dirname $build] [string map {cluster tile} [file tail $build]] abstract]
 
 # CORNERS
 # slow: SS, 0.63 V, 100 C for setup; fast: FF, 0.77 V, 25 C for hold; typical for views

@@ -19,9 +19,12 @@ report_timing_summary $reports _before
 # cluster's sign-off and -2.3 ps flat at FF. The ECO keeps and repairs hold on those
 # inputs against a launch 25 ps earlier, and the constraints are read again before the
 # final reports. step_start is left out, since its 390 ps input budget leaves no setup
-# slack for more hold buffers.
+# slack for more hold buffers. At 625 ps the link inputs' setup and hold windows overlap
+# by about 35 ps at SS, and rx_flit[139] missed setup by 8.5 ps behind buffers kept for
+# the 25 ps, so the 1.6 GHz grade keeps 15 ps, the measured 12 ps and a little over.
+set link_launch_margin [dict get {1400 25 1600 15} $grade]
 set link_inputs [get_ports {rx_flit* rx_head rx_valid tx_credit}]
-set_input_delay {*}[at_mean_arrival clk] -min -25 $link_inputs
+set_input_delay {*}[at_mean_arrival clk] -min -$link_launch_margin $link_inputs
 
 # HOLD BUFFERS ON LATE INPUT PATHS
 # Hold repair before routing padded the flit inputs for a fast-corner clock arrival that
@@ -30,7 +33,11 @@ set_input_delay {*}[at_mean_arrival clk] -min -25 $link_inputs
 # A hold buffer on a path within the setup margin comes out while its endpoint keeps
 # more hold slack than the margin plus one buffer's fast-corner delay.
 set setup_target 30
-set buffer_hold 20
+# One hold buffer's fast-corner delay with its wires is taken as 20 ps, with the 10 ps hold
+# margin on top. The 1.6 GHz grade counts the 12 ps of the BUFx2 that hold repair uses, and
+# no margin beyond the launch margin above, since its window leaves no more.
+set buffer_hold [dict get {1400 20 1600 12} $grade]
+set removal_margin [dict get [dict create 1400 $hold_margin 1600 0] $grade]
 remove_fillers
 global_route -start_incremental
 set candidates [dict create]
@@ -57,7 +64,7 @@ dict for {endpoint buffers} $candidates {
     if {$buffer in $gone} {
       continue
     }
-    if {[get_property $pin slack_min] < $hold_margin + $buffer_hold} {
+    if {[get_property $pin slack_min] < $removal_margin + $buffer_hold} {
       break
     }
     remove_buffers $buffer
@@ -100,6 +107,60 @@ puts "eco: $spare hold buffers that no path needed removed"
 # sign-off's, and hold only where an endpoint now misses.
 repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# LINK INPUT WINDOW
+# At 625 ps a link input's setup and hold limits lie about 35 ps apart at SS, which is
+# finer than one hold buffer. Where an input still misses the setup goal, its hold buffers
+# move to a faster threshold voltage one at a time while it keeps its hold slack against
+# the early launch above, and an input register that repair sized up goes back to SDFHx1,
+# whose setup time is shorter, where its output keeps the room.
+proc faster_master {master} {
+  foreach {slow fast} {_R _L _L _SL} {
+    if {[string match *$slow $master]} {
+      return [string range $master 0 end-[string length $slow]]$fast
+    }
+  }
+  return ""
+}
+proc try_master {inst master endpoint} {
+  set before [get_property $inst ref_name]
+  replace_cell $inst [get_lib_cells */$master]
+  if {[get_property $endpoint slack_min] < 0} {
+    replace_cell $inst [get_lib_cells */$before]
+    return 0
+  }
+  return 1
+}
+if {$grade == 1600} {
+  set link_setup_goal 10
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 300 -slack_max $link_setup_goal -from $link_inputs] {
+    set endpoint [get_property $path endpoint]
+    set register [get_cells -of_objects $endpoint]
+    set master [get_property $register ref_name]
+    set output [get_pins -of_objects $register -filter "direction == output"]
+    if {[regexp {^SDFHx[24]_} $master] && [get_property $output slack_max] > 50} {
+      incr swapped [try_master $register [regsub {^SDFHx[24]_} $master SDFHx1_] $endpoint]
+    }
+    set buffers {}
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $inst] && [string match hold* [get_name $inst]] && $inst ni $buffers} {
+        lappend buffers $inst
+      }
+    }
+    foreach inst $buffers {
+      while {[get_property $endpoint slack_max] < $link_setup_goal} {
+        set master [faster_master [get_property $inst ref_name]]
+        if {$master eq "" || ![try_master $inst $master $endpoint]} {
+          break
+        }
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $swapped link input cells swapped"
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

@@ -23,6 +23,9 @@ step design-files python3 scripts/design_files.py --check
 step tile-bench signoff run signoff/tile.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-tile
 step cluster-bench signoff run signoff/cluster.toml -j 4 --only lock,design,bench,coverage --out build/ci/signoff-cluster
 step bench-checks make --no-print-directory bench-checks
+# The 1.6 GHz grade runs the same RTL and bench, so only its configurations and design files are read here.
+step tile_1600-design signoff run signoff/tile_1600.toml -j 4 --only lock,design --out build/ci/signoff-tile_1600
+step cluster_1600-design signoff run signoff/cluster_1600.toml -j 4 --only lock,design --out build/ci/signoff-cluster_1600
 
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while
@@ -36,22 +39,26 @@ tile_mutants=$!
 ) &
 cluster_mutants=$!
 
-# FLOW
-step tile-flow make --no-print-directory tile
-step tile-cells make --no-print-directory cells-tile
-step cluster-flow make --no-print-directory cluster
-step cluster-cells make --no-print-directory cells-cluster
+# FLOW, CONSTRAINTS, EQUIVALENCE AND FLOORPLAN OF EACH GRADE
+early_jobs=()
+for grade in 1400 1600; do
+  suffix=$([ $grade = 1600 ] && echo _1600 || true)
+  tile=tile$suffix
+  cluster=cluster$suffix
+  step $tile-flow make --no-print-directory $tile
+  step $tile-cells make --no-print-directory cells-$tile
+  step $cluster-flow make --no-print-directory $cluster
+  step $cluster-cells make --no-print-directory cells-$cluster
+  (step $tile-early make --no-print-directory early-$tile) &
+  early_jobs+=($!)
+  (step $cluster-early make --no-print-directory early-$cluster) &
+  early_jobs+=($!)
+  step $tile-equiv make --no-print-directory equiv-$tile
+  step $cluster-equiv make --no-print-directory equiv-$cluster
+  step $cluster-floorplan make --no-print-directory check-floorplan GRADE=$grade
+done
 
-# CONSTRAINTS, EQUIVALENCE AND FLOORPLAN
-(step tile-early make --no-print-directory early-tile) &
-tile_early=$!
-(step cluster-early make --no-print-directory early-cluster) &
-cluster_early=$!
-step tile-equiv make --no-print-directory equiv-tile
-step cluster-equiv make --no-print-directory equiv-cluster
-step floorplan make --no-print-directory check-floorplan
-
-wait $tile_early $cluster_early $tile_mutants $cluster_mutants
+wait "${early_jobs[@]}" $tile_mutants $cluster_mutants
 
 passed=$(grep -l '^PASS' "$logs"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$logs"/*.result | wc -l)

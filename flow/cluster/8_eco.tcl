@@ -19,10 +19,11 @@ report_timing_summary $reports _before
 # cluster's sign-off and -2.3 ps flat at FF. The ECO keeps and repairs hold on those
 # inputs against a launch 25 ps earlier, and the constraints are read again before the
 # final reports. step_start is left out, since its 390 ps input budget leaves no setup
-# slack for more hold buffers. At 625 ps the link inputs' setup and hold windows overlap
-# by about 35 ps at SS, and rx_flit[139] missed setup by 8.5 ps behind buffers kept for
-# the 25 ps, so the 1.6 GHz grade keeps 15 ps, the measured 12 ps and a little over.
-set link_launch_margin [dict get {1400 25 1600 15} $grade]
+# slack for more hold buffers. At 625 ps a link input's setup and hold limits lie about
+# 35 ps apart at SS, and rx_flit[139] missed setup by 8.5 ps behind buffers kept for the
+# 25 ps. In the 1.6 GHz grade the flat mean arrival at FF came within 1 ps of the cluster's
+# reference (rx_flit[94] held 20.6 ps flat and 20.5 ps in the cluster), so 10 ps is kept.
+set link_launch_margin [dict get {1400 25 1600 10} $grade]
 set link_inputs [get_ports {rx_flit* rx_head rx_valid tx_credit}]
 set_input_delay {*}[at_mean_arrival clk] -min -$link_launch_margin $link_inputs
 
@@ -132,7 +133,7 @@ proc try_master {inst master endpoint} {
   return 1
 }
 if {$grade == 1600} {
-  set link_setup_goal 10
+  set link_setup_goal 20
   set swapped 0
   foreach path [find_timing_paths -path_delay max -group_path_count 300 -slack_max $link_setup_goal -from $link_inputs] {
     set endpoint [get_property $path endpoint]

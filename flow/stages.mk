@@ -107,7 +107,18 @@ images: $(LEVELS:%=images-%)
 
 $(FLOW_LEVELS:%=check-floorplan-%): check-floorplan-%: build/%/4_place.odb scripts/check_floorplan.tcl
 	$(call run_flow,$*,scripts/check_floorplan.tcl,check_floorplan)
-	@grep -E '^(FAIL|check_floorplan)' build/$*/logs/check_floorplan.log
+	@grep -E '^(FAIL|pass die box|check_floorplan)' build/$*/logs/check_floorplan.log
+
+# Every grade keeps release 1.0's die box and pins, which the floorplan check compares with
+# these references. They are written from the 1.4 GHz grade's placed layouts.
+REFERENCE_SOURCE ?= release 1.0 (commit 656f1e5)
+.PHONY: floorplan-reference
+floorplan-reference:
+	@mkdir -p flow/reference
+	python3 scripts/pin_placement.py --def build/tile/4_place.def --reference flow/reference/tile_pins.txt \
+	  --source "$(REFERENCE_SOURCE)"
+	python3 scripts/pin_placement.py --def build/cluster/4_place.def --reference flow/reference/cluster_pins.txt \
+	  --source "$(REFERENCE_SOURCE)"
 
 $(FLOW_LEVELS:%=images-%): images-%: build/%/4_place.odb flow/common/image.tcl
 	@mkdir -p build/$*/logs

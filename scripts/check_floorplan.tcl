@@ -215,6 +215,28 @@ if {$misplaced} {
   pass "every port on its edge and layer"
 }
 
+# RELEASE PIN PLACEMENT
+# The chip takes either grade of a level in release 1.0's place, so the die box and every pin
+# shape of the stage's DEF must equal the reference of the level's kind.
+set reference flow/reference/${level}_pins.txt
+set status [catch {exec python3 scripts/pin_placement.py --compare $reference --def $build/$stage.def 2>@1} output]
+set differences 0
+set compared 0
+foreach line [split $output "\n"] {
+  if {[string match "FAIL *" $line]} {
+    puts $line
+    incr differences
+  } elseif {[string match "pass *" $line] && !$status} {
+    puts $line
+    set compared 1
+  }
+}
+if {$differences} {
+  incr failures
+} elseif {!$compared} {
+  fail "pin comparison with $reference did not run: $output"
+}
+
 # ROUTING LAYERS
 set top_layer [dict get $target top_layer]
 if {[$block getMaxRoutingLayer] != $top_layer} {
@@ -288,9 +310,11 @@ foreach name {VDD VSS} {
 
 # SCAN CHAINS
 # Each stitched chain runs from scan_in[i] through SI and QN to scan_out[i]. Repair may
-# put buffers and inverter pairs on the links, so the trace passes through them.
+# put buffers and inverter pairs on the links, so the trace passes through them. Timing
+# repair also rebuffers with the large clock inverters (CKINVDC).
 proc repeater {master} {
-  expr {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]}
+  expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master] \
+    || [string match HB* $master]}
 }
 proc next_loads {net} {
   set found {}

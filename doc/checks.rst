@@ -249,6 +249,16 @@ tile's functional SDC edited after its sign-off run, on the cluster run without
 a report, on a DEF pin without its orientation and on a LEF pin rectangle with
 two coordinates. Each failure named the file, and the pin or line.
 
+``pin_placement.py`` also holds both grades to release 1.0's outline and pins
+for the floorplan check (*Floorplan and clocking*, section *Floorplan check*).
+``make floorplan-reference`` writes the die box and every pin shape of the
+1.4 GHz grade's placed tile and cluster to ``flow/reference/``. The check
+compares the DEF of the stage that it reads with the reference of the level's
+kind, to the DEF unit of 0.001 um, and fails on any difference, on a pin that
+either side lacks, and on a missing reference or DEF. It was seen to fail on
+a tile pin moved by one M6 track, on a cluster die grown by 48 nm and on a
+cluster without ``step_start`` (run 29).
+
 Runs so far
 -----------
 

@@ -301,5 +301,15 @@ utilization of the core (macros counted).
      -
      - 0
      - layouts equal to those of run 20
+   * - 29
+     - d4b6ee1
+     - tile, cluster, tile_1600, cluster_1600
+     - floorplan check against release 1.0's pins
+     -
+     -
+     -
+     -
+     -
+     - 559 and 716 pins equal to release 1.0's
 
 Records of the runs that decided something are beside this table.

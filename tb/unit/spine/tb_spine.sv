@@ -16,7 +16,7 @@ module tb_spine;
   logic                      tx_head;
   logic                      tx_valid;
   logic                      tx_credit = 1'b0;
-  logic                      step_start = 1'b0;
+  logic                      step_start;
   logic                      step_done;
   logic                      apb_psel = 1'b0;
   logic                      apb_penable = 1'b0;
@@ -525,22 +525,79 @@ module tb_spine;
     $display("%s: %0d halo-out and %0d home records in %0d flits", name, halo_out.size(), home_out.size(), expected.size());
   endtask
 
+  // CHIP SIDE OF THE HANDSHAKE
+  // The 1.6 GHz grade puts one register on each handshake pin beside the cluster.
+  // retime_stages sets how many each way, and 0 connects the chip's step sequencer directly.
+  int         retime_stages = 0;
+  logic       chip_start = 1'b0;
+  logic       chip_done;
+  logic [1:0] start_stages = '0;
+  logic [1:0] done_stages = '0;
+
+  always @(posedge clk) begin
+    start_stages <= {start_stages[0], chip_start};
+    done_stages  <= {done_stages[0], step_done};
+  end
+
+  always_comb begin
+    case (retime_stages)
+      0: begin
+        step_start = chip_start;
+        chip_done  = step_done;
+      end
+      1: begin
+        step_start = start_stages[0];
+        chip_done  = done_stages[0];
+      end
+      default: begin
+        step_start = start_stages[1];
+        chip_done  = done_stages[1];
+      end
+    endcase
+  end
+
+  // FOUR-PHASE ORDER AT THE CHIP
+  // The pair {start, done} may only step 00, 10, 11, 01 and back to 00.
+  logic [1:0] handshake_phase = 2'b00;
+  logic [1:0] handshake_now;
+  int         handshakes = 0;
+
+  function automatic logic [1:0] next_phase(logic [1:0] phase);
+    case (phase)
+      2'b00:   return 2'b10;
+      2'b10:   return 2'b11;
+      2'b11:   return 2'b01;
+      default: return 2'b00;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    handshake_now = {chip_start, chip_done};
+    if (rst_n && handshake_now != handshake_phase && handshake_now != next_phase(handshake_phase))
+      fail($sformatf("handshake went from start %0b done %0b to start %0b done %0b at the chip",
+                     handshake_phase[1], handshake_phase[0], handshake_now[1], handshake_now[0]));
+    if (handshake_phase == 2'b01 && handshake_now == 2'b00)
+      handshakes++;
+    handshake_phase = handshake_now;
+  end
+
   // STEP HANDSHAKE
+  // The chip's sequencer sees only chip_done and lowers its start once done is high.
   task automatic finish_step();
     int waited = 0;
-    while (!step_done && waited < 20000) begin
+    while (!chip_done && waited < 20000) begin
       @(posedge clk);
       waited++;
     end
-    check(step_done, "step_done never rose");
+    check(chip_done, "step_done never rose");
     @(negedge clk);
-    step_start = 1'b0;
+    chip_start = 1'b0;
     waited = 0;
-    while (step_done && waited < 100) begin
+    while (chip_done && waited < 100) begin
       @(posedge clk);
       waited++;
     end
-    check(!step_done, "step_done never fell");
+    check(!chip_done, "step_done never fell");
   endtask
 
   // TESTS
@@ -553,6 +610,7 @@ module tb_spine;
     end
     run_tests();
     $display("credit bound: %0d credits checked, longest %0d cycles", credits_checked, credit_latency);
+    $display("handshake: %0d steps in four-phase order", handshakes);
     if (errors == 0)
       $display("PASS: spine unit tests");
     else

@@ -61,7 +61,7 @@
       set_tile_work(t, 20 + 7 * t, (t == 2) ? 2 : 0);
     tx_delay = 30;
     @(negedge clk);
-    step_start = 1'b1;
+    chip_start = 1'b1;
 
     send_count(4'b0001, 1'b0, 5, 24);
     send_count(4'b0010, 1'b0, 0, 3);
@@ -140,7 +140,7 @@
     send_count(4'b1111, 1'b0, 0, 0);
     send_count(4'b0010, 1'b1, 0, 3);
     @(negedge clk);
-    step_start = 1'b1;
+    chip_start = 1'b1;
     finish_step();
     check_drain("drain 2", first);
     check_writes("load 2");
@@ -282,7 +282,7 @@
     tags = {1, 2};
     send_position(4'b0001, 1'b1, 0, tags);
     @(negedge clk);
-    step_start = 1'b1;
+    chip_start = 1'b1;
     finish_step();
     check_drain("drain 3", first);
     check_writes("load 3");
@@ -297,8 +297,78 @@
     tags = {7, 8};
     send_position(4'b1001, 1'b1, 0, tags);
     @(negedge clk);
-    step_start = 1'b1;
+    chip_start = 1'b1;
     finish_step();
     check_drain("drain 4", first);
     check_writes("load 4");
+
+    // STEPS THROUGH A RETIMED HANDSHAKE
+    for (int stages = 1; stages <= 2; stages++)
+      retimed_steps(stages);
+    retime_stages = 0;
+  endtask
+
+  // Two steps with each handshake pin behind the given number of clk registers.
+  // The chip raises step_start during the first load and after the second.
+  task automatic retimed_steps(int stages);
+    logic [31:0] steps;
+    int          first;
+    int          triplets_before;
+    int          total;
+    int          tags [$];
+    string       name;
+
+    retime_stages = stages;
+    apb_read(12'h024, steps);
+    for (int n = 0; n < 2; n++) begin
+      name = $sformatf("retimed %0d, step %0d", stages, n + 1);
+      triplets_before = 0;
+      for (int t = 0; t < 4; t++) begin
+        set_tile_work(t, 9 + 5 * t + 3 * n, 0);
+        triplets_before += tile_triplets(t);
+      end
+      first = tx_log.size();
+      if (n == 0) begin
+        @(negedge clk);
+        chip_start = 1'b1;
+      end
+
+      // Load
+      send_count(4'b0101, 1'b0, 3, 2);
+      send_count(4'b1010, 1'b0, 2, 1);
+      tags = {tag_of(5, 1, 1) | (n << 16), tag_of(9, 0, 0) | (n << 16)};
+      send_position(4'b0101, 1'b0, 256, tags);
+      tags = {tag_of(5, 2, 2) | (n << 16)};
+      send_position(4'b1010, 1'b0, 256, tags);
+      tags = {300 + n, 310 + n, 320 + n};
+      send_position(4'b1111, 1'b1, 0, tags);
+
+      if (n == 1) begin
+        wait_cycles(12);
+        check(dut.u_inbound.hold && !dut.u_sequencer.sequence_active, $sformatf("%s: cluster idle after the load", name));
+        @(negedge clk);
+        chip_start = 1'b1;
+      end
+
+      // Compute and drain
+      finish_step();
+      check(!dut.u_inbound.hold, $sformatf("%s: hold still set after step_done fell", name));
+      for (int t = 0; t < 4; t++)
+        check(tile_start_cycle(t) > log_cycle(t, log_size(t) - 1),
+              $sformatf("%s: tile %0d started before its last load write", name, t));
+      check_drain(name, first);
+      check_writes(name);
+      steps++;
+      apb_expect(12'h024, steps);
+      total = -triplets_before;
+      for (int t = 0; t < 4; t++)
+        total += tile_triplets(t);
+      apb_expect(12'h02C, 32'(total));
+    end
+
+    // No further step may start on the retimed step_start after step_done falls.
+    first = tx_log.size();
+    wait_cycles(40);
+    check(tx_log.size() == first, $sformatf("retimed %0d: outbound flits after the last step", stages));
+    apb_expect(12'h024, steps);
   endtask

@@ -15,56 +15,58 @@ Cut list
 The cut list comes from the 1.4 GHz sign-off timing of both levels (run 24,
 ``timing/func/SS``). The period shrinks by 89 ps, so every endpoint below
 89 ps of setup slack there is a candidate. The flow's last report had been
-7 ps pessimistic on the tile's worst endpoint (+12.45 against +19.5 ps) and
-7.1 ps optimistic on the cluster's (+26.88 against +19.8 ps), so the
-threshold is 96 ps.
+6 to 8 ps pessimistic on the tile's lane endpoints (+12.45 against +19.5 ps)
+and up to 8.5 ps optimistic on the cluster's (``u_outbound.credit_in``,
++32.08 against +23.58 ps), so the threshold is 97.5 ps. A first listing at
+96 ps, from the cluster's worst endpoint alone (7.1 ps), left out one clock
+gate enable, and named two rows wrongly; the review of the grade found both.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - unit
-     - endpoints under 96 ps at 1.4 GHz
+     - endpoints under 97.5 ps at 1.4 GHz
      - worst at 1.4 GHz (ps)
      - worst placed at 625 ps (ps)
    * - tile
      - ``g_lane[*].u_lane``
-     - 1,265
+     - 1,303
      - +19.5
      - +8.1
    * - tile
      - ``u_front.u_pair``
-     - 826
+     - 837
      - +23.8
      - +10.6
    * - tile
      - ``u_front.u_fetch``
-     - 407
+     - 414
      - +24.2
      - +11.9
    * - tile
      - ``u_scatter.g_bank[*]``
-     - 123
+     - 133
      - +38.8
      - +15.6
    * - tile
      - ``u_front.u_ring``
-     - 194
+     - 207
      - +49.3
      - +16.7
    * - tile
      - ``u_front.u_staging``
-     - 681
+     - 720
      - +53.9
      - +19.1
    * - tile
      - ``u_front.u_issue``
-     - 64
+     - 77
      - +62.2
      - +26.5
    * - tile
      - ``u_front``, ``u_port``, ``u_front.u_fifo``
-     - 21
+     - 24
      - +59.5
      - +27.2
    * - cluster
@@ -73,9 +75,14 @@ threshold is 96 ps.
      - +19.8
      - over +30
    * - cluster
-     - ``u_outbound``
-     - 11
+     - ``u_outbound.credit_in`` (reset fanout from the north band)
+     - 1
      - +23.6
+     - over +30
+   * - cluster
+     - ``u_outbound.tx_flit`` (queue read)
+     - 13
+     - +78.9
      - over +30
    * - cluster
      - ``u_inbound``
@@ -83,8 +90,9 @@ threshold is 96 ps.
      - +36.3
      - over +30
    * - cluster
-     - ``u_merge``, ``g_port[*].u_port``, ``u_broadcast``, two clock gate enables
-     - 25
+     - ``u_merge``, ``g_port[*].u_port``, ``u_broadcast``, and three enables of
+       synthesis clock gates on ``g_port[0].u_port.busy``
+     - 27
      - +76.4
      - over +30
 
@@ -93,7 +101,7 @@ repair, with the placement's wire estimate and ideal clocks, from
 ``reports/4_place/endpoint_slack.tsv``. No endpoint of either level failed
 after placement. Before placement repair, the tile's synthesized netlist
 missed 2,797 endpoints, worst -156 ps in the fetch unit's queue registers.
-Repair rebuilt 549 logic cones, buffered and swapped 492 cells to a faster
+Repair buffered, rebuilt 549 logic cones and moved 492 cells to a faster
 threshold voltage::
 
    0 |  0 |   0 |    0 | 0 |   0 | +0.0% | -156.453 | -112062.4 | 2797 | u_front.u_fetch.queue\[149\]$_DFFE_PP_/D

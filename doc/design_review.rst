@@ -141,3 +141,99 @@ One change to the plan came from writing the specification rather than from
 the review. The third table holds the derivative of the cutoff term, not its
 log derivative, because the log derivative grows without bound toward the
 cutoff. The lane needs the same number of multiplies.
+
+The 1.6 GHz grade
+-----------------
+
+The plan's section on the 1.6 GHz grade was reviewed before its limits were
+locked, and four faults (D1 to D4) were fixed in the plan. Once the first run
+at 625 ps had given the cut list (run 28), a second review, independent of
+the cut plan, worked it against the requirements, the plan and the grade's
+limits, and found four more (E1 to E4). The plan that came out adds no
+pipeline stage, so no latency, depth or credit bound changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The handshake at 390 ps cannot close at 625 ps. The cluster's own path
+       from ``step_start`` to its register used 279 ps at 1.4 GHz, and
+       625 - 25 - 390 leaves 210 ps, about -69 ps.
+     - serious
+     - The chip retimes ``step_start`` and ``step_done`` in a register beside
+       the north edge, and the handshake takes 290 ps like the links.
+     - ``cluster_1600`` sign-off; the spine unit bench's retimed steps, with
+       one and two registers each way
+   * - D2
+     - The rule for paths to cut took the tile's 20 ps of slack as room. The
+       period shrinks by 89 ps, so an endpoint at +70 ps ends at -19 ps.
+     - serious
+     - The cut list is every endpoint under 89 ps at 1.4 GHz plus the flow's
+       measured optimism, from the sign-off timing of both levels.
+     - run 28
+   * - D3
+     - A cut that changes a latency that the locked testbench checks fails
+       both grades from the same commit.
+     - minor
+     - A cut keeps the ports as specified and adds latency only where it is
+       free and within the credit bound.
+     - the locked testbench in both grades' sign-off runs; no cut was needed
+   * - D4
+     - The goal on die area bounds only the area, so a changed outline or a
+       moved pin passes it.
+     - minor
+     - The floorplan check compares the die box and every pin with release
+       1.0's, at both levels and both grades.
+     - run 29, with a pin moved by one track failing it
+   * - E1
+     - The link inputs meet only by the flow's figure. At SS the input
+       register clocks 65 ps before the mean-arrival reference, with no
+       common path credited, which leaves 210.8 ps for a 208 ps path on
+       ``rx_flit[94]`` (+2.9 ps in the flow, about -4 ps with the flow's
+       optimism), and one hold buffer is 15 to 22 ps at FF.
+     - serious
+     - The link inputs are judged by sign-off and flat timing. The ECO stage
+       of this grade keeps the hold margin that flat timing measured (the flat
+       mean at FF came within 1 ps of the cluster's reference) and trims the
+       link inputs' hold buffers by threshold voltage one at a time to a
+       20 ps setup goal.
+     - ``cluster_1600`` sign-off at SS and FF; flat timing (run 30)
+   * - E2
+     - ``step_start`` gets no early launch in the ECO, and with the flat mean
+       12 ps earlier at FF, as at 1.4 GHz, its hold of +7.7 ps would fail
+       flat.
+     - serious
+     - None in the flow: flat timing at 625 ps put the flat mean at FF within
+       1 ps of the cluster's reference, and gave ``step_start`` +5.8 ps of
+       hold on the flow's databases.
+     - flat timing at FF (run 30); ``cluster_1600`` sign-off
+   * - E3
+     - The locked testbench lowers ``step_start`` one cycle after
+       ``step_done`` rises, so it cannot run the handshake with the chip's
+       registers, and the integration notes still gave 390 ps.
+     - minor
+     - A case of the spine unit bench runs whole steps through one and two
+       registers each way, with the four-phase order checked at the chip's
+       side. The grade's integration notes require both registers.
+     - spine unit bench, which fails on three planted sequencer faults
+   * - E4
+     - The cut list's threshold took 7.1 ps of optimism, where the flow was
+       8.5 ps optimistic on ``u_outbound.credit_in``, and two rows were
+       misnamed (the reset fanout, and synthesis clock gates taken for the
+       root gates).
+     - minor
+     - The threshold is 97.5 ps and the rows are named from their endpoints.
+     - run 28; ``cluster_1600`` sign-off
+
+The second review also checked and found sound setup at FF (63 ps or more
+left at 625 ps), hold at FF, which does not depend on the period, the tile
+port budgets against what each side needs in all four placed contexts, the
+APB crossing and reset synchronizers within 625 ps, the depths and credit
+bound in cycles, SLVT, idle power, insertion, skew, the IR split and the
+outline.

@@ -19,7 +19,7 @@ Cluster ports
      - in
      - 1
      -
-     - main clock, 1.4 GHz
+     - main clock, 1.4 GHz or 1.6 GHz by grade
    * - ``rst_n``
      - in
      - 1

@@ -4,9 +4,10 @@ Nightjar-FC specification
 Nightjar-FC is the Stillinger-Weber force cluster of a molecular-dynamics chip.
 It receives atom positions, Verlet lists and function tables from the mesh,
 evaluates the two-body and three-body terms for its home atoms, and returns
-forces. It is built in ASAP7 at 1.4 GHz as four hardened tiles (``fc_tile``)
-around a spine of top-level logic (``fc_cluster``). The chip carries 48 such
-clusters on its mesh.
+forces. It is built in ASAP7 as four hardened tiles (``fc_tile``) around a
+spine of top-level logic (``fc_cluster``), in two grades of the same RTL and
+layout plan, at 1.4 GHz and at 1.6 GHz (see *Grades*). The chip carries 48
+such clusters on its mesh.
 
 This document is the plan refined. Ports, packets, registers and ordering
 rules are in the interface notes (``doc/interface.rst``). The reference model
@@ -409,6 +410,39 @@ to M7 with supply pins on M8.
 The floorplan notes (*Floorplan and clocking*) derive these sizes from the
 macros and the synthesized area, and give the measured figures of the full-size
 runs.
+
+Grades
+------
+
+Parts with HBM3 at 5.6 Gb/s run ``clk`` at 1.4 GHz (714 ps), and parts at
+6.4 Gb/s at 1.6 GHz (625 ps). Both grades build the same RTL with
+``LANES`` = 2, with the same outline, pins, supply straps and scan ports, so
+that the chip takes either. They differ only in timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - levels
+     - ``tile``, ``cluster``
+     - ``tile_1600``, ``cluster_1600``
+   * - ``clk`` period at SS, crossings and asynchronous inputs
+     - 714 ps
+     - 625 ps
+   * - ``step_start`` and ``step_done`` delay from the mean clock arrival
+     - 390 ps
+     - 290 ps, behind a retiming register of the chip on each
+   * - static drop, tile and cluster grid
+     - 1.0% and 2.0%
+     - 0.5% and 2.5%
+
+Every latency in cycles is the same in both grades: the credit bound of five
+cycles, the pipeline depths, the sizes of the structures that hold items in
+flight, and so the predicted rate of about 1.9 triplets a cycle. The
+handshake is level-sensitive, so the chip's retiming registers only lengthen
+each phase by a cycle.
 
 RTL freeze
 ----------

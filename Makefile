@@ -219,18 +219,24 @@ $(ALL_LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # HAND-OFF VIEWS
-# build/views holds the results of the last sign-off runs, with a MANIFEST. The cluster GDS
-# (build/cluster/8_eco.gds) is the whole cluster: the ECO stage's layout with the tile's GDS
+# build/views holds the results of the 1.4 GHz grade's last sign-off runs, with a MANIFEST,
+# and build/views_1600 those of the 1.6 GHz grade. Both grades keep the same file and module
+# names, since the chip takes either grade's views unchanged. The cluster GDS (8_eco.gds of
+# the cluster level) is the whole cluster: the ECO stage's layout with the grade's tile GDS
 # merged into the one fc_tile cell that it places four times, west tiles MY and east tiles R0.
 # Only the kit's memory cells are empty, since the kit has no layout for them.
 # The target fails on a missing input, on a view that is not the file that sign-off judged,
 # and on a run that did not end in SIGNOFF PASS or failing flat timing. VIEWS_ALLOW_OPEN=1
 # collects them anyway, marked NOT SIGNED OFF in the MANIFEST.
 VIEWS_ALLOW_OPEN ?= 0
+VIEWS := build/views$(GRADE_SUFFIX)
+# The notes of the 1.6 GHz grade give only where it differs, so its views take both.
+VIEW_NOTES ?= doc/integration.rst $(if $(GRADE_SUFFIX),doc/integration$(GRADE_SUFFIX).rst)
 
 views: view-sdc
-	python3 scripts/hand_off.py --out build/views --signoff $(VIEW_SIGNOFF) --checks $(CHECKS)/flat \
-	  --sdc $(VIEW_SDC) $(if $(filter 1,$(VIEWS_ALLOW_OPEN)),--allow-open)
+	python3 scripts/hand_off.py --out $(VIEWS) --signoff $(VIEW_SIGNOFF) --checks $(CHECKS)/flat \
+	  --sdc $(VIEW_SDC) --tile $(TILE) --cluster $(CLUSTER) --grade $(GRADE) --notes $(VIEW_NOTES) \
+	  $(if $(filter 1,$(VIEWS_ALLOW_OPEN)),--allow-open)
 
 # The constraints put each port delay on the register nearest the mean clock arrival, through a
 # helper of the sign-off installation that the chip's timer lacks. The hand-off SDC is written
@@ -240,17 +246,21 @@ views: view-sdc
 # The writer runs in OpenROAD, whose timer is the one that sign-off's own session uses. The
 # router's timer ranks the registers in another way, and the plain timer, which reads no LEF,
 # counts the memories' clock pins among the registers; both take other reference pins.
+# Each grade writes to its own folder, with files named by the level's kind as in the views.
 VIEW_SIGNOFF ?= build/signoff
-VIEW_SDC := build/sdc
+VIEW_SDC := build/sdc$(GRADE_SUFFIX)
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
-view_sdc_name = $(VIEW_SDC)/$(1)/fc_$(1)_$(2)_$(3)
+view_sdc_name = $(VIEW_SDC)/$(call level_kind,$(1))/fc_$(call level_kind,$(1))_$(2)_$(3)
+view_tile_lef = $(if $(filter cluster,$(call level_kind,$(1))),build/$(call tile_of,$(1))/abstract/fc_tile.lef)
 
 define view_sdc_rules
-$(call view_sdc_name,$(1),$(2),$(3)).sdc: constraints/$(1)_$(2).sdc scripts/view_sdc.tcl $(VIEW_SIGNOFF)/$(1)/layout/final.v \
+$(call view_sdc_name,$(1),$(2),$(3)).sdc: $(call sdc_of,$(1),$(2)) scripts/view_sdc.tcl $(VIEW_SIGNOFF)/$(1)/layout/final.v \
   $(VIEW_SIGNOFF)/$(1)/parasitics/$(3).spef $(addprefix $(VIEW_SIGNOFF)/$(1)/timing/$(2)/$(3)/,sta.tcl sta.tsv)
 	@mkdir -p $$(@D)
-	VIEW_LEVEL=$(1) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SIGNOFF=$(VIEW_SIGNOFF)/$(1) VIEW_OUT=$$@ FC_PLATFORM=$(PLATFORM) \
+	VIEW_LEVEL=$(1) VIEW_TOP=fc_$(call level_kind,$(1)) VIEW_CONSTRAINTS=$(call sdc_of,$(1),$(2)) \
+	  VIEW_TILE_LEF=$(call view_tile_lef,$(1)) VIEW_MODE=$(2) VIEW_CORNER=$(3) VIEW_SIGNOFF=$(VIEW_SIGNOFF)/$(1) \
+	  VIEW_OUT=$$@ FC_PLATFORM=$(PLATFORM) \
 	  $(PNR_GUI_FREE_OPENROAD) scripts/view_sdc.tcl > $$(basename $$@).write.log 2>&1 \
 	  || { grep -E '^(FAIL|Error|\[ERROR)' $$(basename $$@).write.log; exit 1; }
 	grep '^reference' $$(basename $$@).write.log

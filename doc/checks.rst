@@ -249,6 +249,18 @@ tile's functional SDC edited after its sign-off run, on the cluster run without
 a report, on a DEF pin without its orientation and on a LEF pin rectangle with
 two coordinates. Each failure named the file, and the pin or line.
 
+Each grade's views come from its own levels, sign-off runs and flat timing.
+``make views`` collects the 1.4 GHz grade's into ``build/views`` and ``make
+views GRADE=1600`` the 1.6 GHz grade's into ``build/views_1600``, with their
+resolved SDC in ``build/sdc`` and ``build/sdc_1600``. Both folders use the same
+file names, because the chip takes either grade's views unchanged. The script
+therefore also fails when a resolved functional SDC does not give ``clk`` the
+grade's period, and the ``MANIFEST`` names the grade and the period. It was
+seen to fail on the 1.4 GHz grade's resolved SDC collected as the 1.6 GHz
+grade's, on all six functional files. The 1.6 GHz grade's notes give only where
+it differs, so its views hold them as ``integration_1600.rst`` beside the 1.4
+GHz grade's ``integration.rst``.
+
 ``pin_placement.py`` also holds both grades to release 1.0's outline and pins
 for the floorplan check (*Floorplan and clocking*, section *Floorplan check*).
 ``make floorplan-reference`` writes the die box and every pin shape of the

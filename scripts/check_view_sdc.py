@@ -18,6 +18,7 @@ TOLERANCE = RESOLUTION * 1.001
 OTHER_TOLERANCE = 1e-3
 PATHS_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "view_sdc_paths.tcl")
 SIDES = {"max": "setup", "min": "hold"}
+LEVEL = re.compile(r"(tile|cluster)(_\w+)?")
 
 
 class Unreadable(Exception):
@@ -130,9 +131,16 @@ def describe(key):
     return f"{SIDES[side]} ({role}) " + (f"{start} to {end}" if start is not None else f"at {end}")
 
 
+def level_name(text):
+    """A level of either grade (tile, cluster_1600), whose top is the module of its kind."""
+    if not LEVEL.fullmatch(text):
+        raise argparse.ArgumentTypeError(f"{text!r} is not a tile or cluster level")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=("tile", "cluster"))
+    parser.add_argument("level", type=level_name)
     parser.add_argument("mode", choices=("func", "shift"))
     parser.add_argument("corner", choices=("SS", "TT", "FF"))
     parser.add_argument("--sdc", required=True, help="the resolved SDC to read back")
@@ -190,7 +198,8 @@ def main():
     for stale in (paths, paths + ".part"):
         if os.path.exists(stale):
             os.remove(stale)
-    environment = dict(os.environ, VIEW_LEVEL=options.level, VIEW_SDC=options.sdc, VIEW_PATHS=paths,
+    top = "fc_" + LEVEL.fullmatch(options.level).group(1)
+    environment = dict(os.environ, VIEW_TOP=top, VIEW_SDC=options.sdc, VIEW_PATHS=paths,
                        VIEW_NETLIST=inputs["netlist"], VIEW_SPEF=inputs["spef"], VIEW_LIBERTY=" ".join(liberty))
     started = time.monotonic()
     with open(log, "w") as handle:

@@ -15,67 +15,99 @@ LIBERTY = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = {"func": "functional mode", "shift": "scan shift mode, both clocks at 100 MHz"}
 FLAT_CORNERS = {"slow": "SS", "fast": "FF"}
 PIN_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "pin_placement.py")
-TABLES = ("tile_placement", "cluster_pins", "clock_arrival", "port_clocks", "supply", "scan_chains", "tile_pins",
-          "budget_margins")
+INCLUDE = re.compile(r"^\.\. include:: (\S+)\s*$", re.M)
 KIT_MEMORIES = re.compile(r"fake(ram|regfile)_.*")
 ORIENTATION = {"r0": "R0", "m90": "MY", "m0": "MX", "r180": "R180"}
-# Read but not copied: the pin placement comes from these.
-PIN_SOURCES = (("build/cluster/8_eco.def", "cluster"), ("build/tile/abstract/fc_tile.lef", "tile"))
+
+
+def kind_of(level):
+    """tile or cluster, as the Makefile's level_kind: tile_1600 is a tile."""
+    return level.split("_")[0]
+
+
+def pin_sources(tile, cluster):
+    """Read but not copied: the pin placement comes from these."""
+    return ((f"build/{cluster}/8_eco.def", cluster), (f"build/{tile}/abstract/fc_tile.lef", tile))
 
 
 def resolved_sdc(sdc, level, mode, corner):
-    return f"{sdc}/{level}/fc_{level}_{mode}_{corner}.sdc"
+    kind = kind_of(level)
+    return f"{sdc}/{kind}/fc_{kind}_{mode}_{corner}.sdc"
 
 
 def readback_report(sdc, level, mode, corner):
-    return f"{sdc}/{level}/fc_{level}_{mode}_{corner}.readback.txt"
+    kind = kind_of(level)
+    return f"{sdc}/{kind}/fc_{kind}_{mode}_{corner}.readback.txt"
+
+
+def constraint_source(level, mode):
+    """A level's own constraints where it has them, else those of its kind, as the Makefile's sdc_of."""
+    own = f"constraints/{level}_{mode}.sdc"
+    return own if os.path.isfile(own) else f"constraints/{kind_of(level)}_{mode}.sdc"
 
 
 def sdc_rows(sdc, level):
+    kind = kind_of(level)
     rows = []
     for mode, text in MODES.items():
-        port_budgets = ", with the port budgets" if level == "tile" and mode == "func" else ""
+        port_budgets = ", with the port budgets" if kind == "tile" and mode == "func" else ""
         for corner, conditions in CORNERS.items():
-            rows.append((f"{level}/fc_{level}_{mode}_{corner}.sdc", resolved_sdc(sdc, level, mode, corner),
-                         f"constraints of the {level} in {text}{port_budgets}, for {corner} ({conditions}) alone: "
+            rows.append((f"{kind}/fc_{kind}_{mode}_{corner}.sdc", resolved_sdc(sdc, level, mode, corner),
+                         f"constraints of the {kind} in {text}{port_budgets}, for {corner} ({conditions}) alone: "
                          "every port delay counts from the register clock pin that sign-off took at this corner",
                          "sdc"))
     return rows
 
 
-def views(signoff, checks, sdc):
+def included_tables(notes):
+    """The files that the notes include, by the path that the include gives, so that it holds in the views too."""
+    folder = os.path.dirname(notes)
+    return [(os.path.normpath(name), os.path.join(folder, name)) for name in INCLUDE.findall(open(notes).read())]
+
+
+def views(signoff, checks, sdc, tile, cluster, notes):
     """(destination, source, contents, level whose sign-off run it comes from)"""
     rows = [
-        ("cluster/fc_cluster.gds", "build/cluster/8_eco.gds",
+        ("cluster/fc_cluster.gds", f"build/{cluster}/8_eco.gds",
          "cluster layout after the ECO stage, with the tile's layout merged into the fc_tile cell that is "
-         "placed four times (west MY, east R0); the kit's memory cells are empty", "cluster"),
-        ("cluster/fc_cluster.v", f"{signoff}/cluster/layout/final.v",
-         "final netlist of the spine, the tiles as fc_tile instances", "cluster"),
+         "placed four times (west MY, east R0); the kit's memory cells are empty", cluster),
+        ("cluster/fc_cluster.v", f"{signoff}/{cluster}/layout/final.v",
+         "final netlist of the spine, the tiles as fc_tile instances", cluster),
     ]
     for corner, conditions in CORNERS.items():
-        rows.append((f"cluster/fc_cluster_{corner}.spef", f"{signoff}/cluster/parasitics/{corner}.spef",
-                     f"extracted parasitics of the spine at {corner} ({conditions}), tiles excluded", "cluster"))
-    rows += sdc_rows(sdc, "cluster")
+        rows.append((f"cluster/fc_cluster_{corner}.spef", f"{signoff}/{cluster}/parasitics/{corner}.spef",
+                     f"extracted parasitics of the spine at {corner} ({conditions}), tiles excluded", cluster))
+    rows += sdc_rows(sdc, cluster)
     rows += [
-        ("tile/fc_tile.gds", "build/tile/7_finish.gds", "tile layout, the same cell as in the cluster GDS", "tile"),
-        ("tile/fc_tile.lef", "build/tile/abstract/fc_tile.lef",
-         "abstract: outline, pins on M4 and M6, supply pins on M6, M1 to M6 blocked", "tile"),
-        ("tile/fc_tile.v", f"{signoff}/tile/layout/final.v", "final netlist of the tile", "tile"),
+        ("tile/fc_tile.gds", f"build/{tile}/7_finish.gds", "tile layout, the same cell as in the cluster GDS", tile),
+        ("tile/fc_tile.lef", f"build/{tile}/abstract/fc_tile.lef",
+         "abstract: outline, pins on M4 and M6, supply pins on M6, M1 to M6 blocked", tile),
+        ("tile/fc_tile.v", f"{signoff}/{tile}/layout/final.v", "final netlist of the tile", tile),
     ]
     for corner, tag in LIBERTY.items():
-        rows.append((f"tile/fc_tile_{corner}.lib", f"build/tile/abstract/fc_tile_{corner}.lib",
+        rows.append((f"tile/fc_tile_{corner}.lib", f"build/{tile}/abstract/fc_tile_{corner}.lib",
                      f"timing model at {tag} ({CORNERS[tag]}), written in a session with that corner alone, "
-                     "with the tile's clock insertion", "tile"))
+                     "with the tile's clock insertion", tile))
     for corner, conditions in CORNERS.items():
-        rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/tile/parasitics/{corner}.spef",
-                     f"extracted parasitics of the tile at {corner} ({conditions})", "tile"))
-    rows += sdc_rows(sdc, "tile")
-    rows.append(("integration.rst", "doc/integration.rst",
-                 "integration notes, with the table of tile port budgets and their derivation", None))
-    # The notes include their tables of measured figures from tables/, beside them in the views too.
-    for table in TABLES:
-        rows.append((f"tables/{table}.rst", f"doc/tables/{table}.rst",
-                     "table of the integration notes, written by scripts/doc_tables.py from the reports", None))
+        rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/{tile}/parasitics/{corner}.spef",
+                     f"extracted parasitics of the tile at {corner} ({conditions})", tile))
+    rows += sdc_rows(sdc, tile)
+    # The first notes are the 1.4 GHz grade's, which a grade's own notes amend. The notes include
+    # their tables of measured figures, which go beside them in the views too.
+    for index, document in enumerate(notes):
+        if index == 0:
+            rows.append(("integration.rst", document,
+                         "integration notes, with the table of tile port budgets and their derivation", None))
+        else:
+            rows.append((os.path.basename(document), document,
+                         "integration notes of the grade, which hold in place of integration.rst where they differ",
+                         None))
+        if os.path.isfile(document):
+            for destination, source in included_tables(document):
+                if any(destination == row[0] for row in rows):
+                    continue
+                rows.append((destination, source,
+                             "table of the integration notes, written by scripts/doc_tables.py from the reports", None))
     for mode in MODES:
         for corner, tag in FLAT_CORNERS.items():
             judged = "slack, insertion and skew, clock at every tile's port registers, port budgets" \
@@ -130,6 +162,12 @@ def readback(report, sdc, results):
     return faults, f"{int(summary.group(1)) + int(summary.group(2))} port paths"
 
 
+def clock_period(path):
+    """The period of clk in a resolved SDC, in ps."""
+    found = re.search(r"^create_clock -name clk -period (\S+) ", open(path).read(), re.M)
+    return float(found.group(1)) if found else None
+
+
 def stamp(path):
     when = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return when.strftime("%Y-%m-%d %H:%M UTC")
@@ -164,16 +202,23 @@ def main():
     parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
     parser.add_argument("--checks", default="build/checks/flat", help="folder of the flat timing results")
     parser.add_argument("--sdc", default="build/sdc", help="folder of the resolved SDC files and their readback reports")
+    parser.add_argument("--tile", default="tile", help="the tile level of the grade, as its build and sign-off folders")
+    parser.add_argument("--cluster", default="cluster", help="the cluster level of the grade")
+    parser.add_argument("--grade", type=int, default=1400, help="clock frequency of the grade in MHz")
+    parser.add_argument("--notes", nargs="+", default=["doc/integration.rst"],
+                        help="the integration notes, then those of the grade where it has its own")
     parser.add_argument("--allow-open", action="store_true",
                         help="collect the views of runs that did not end in SIGNOFF PASS, marked NOT SIGNED OFF")
     options = parser.parse_args()
 
-    rows = views(options.signoff, options.checks, options.sdc)
+    levels = (options.tile, options.cluster)
+    pins_from = pin_sources(options.tile, options.cluster)
+    rows = views(options.signoff, options.checks, options.sdc, options.tile, options.cluster, options.notes)
     missing = [source for _, source, _, _ in rows if not os.path.isfile(source)]
     missing += [readback_report(options.sdc, level, mode, corner)
-                for level in ("tile", "cluster") for mode in MODES for corner in CORNERS
+                for level in levels for mode in MODES for corner in CORNERS
                 if not os.path.isfile(readback_report(options.sdc, level, mode, corner))]
-    missing += [source for source, _ in PIN_SOURCES if not os.path.isfile(source)]
+    missing += [source for source, _ in pins_from if not os.path.isfile(source)]
     for source in missing:
         print(f"missing: {source}")
     if missing:
@@ -183,7 +228,7 @@ def main():
     failed = False
     runs = {}
     open_levels = []
-    for level in ("tile", "cluster"):
+    for level in levels:
         result, report, inputs = verdict(os.path.join(options.signoff, level))
         runs[level] = (result, report, inputs)
         print(f"views: {level} sign-off {result}" + (f" ({report})" if report else ""))
@@ -192,7 +237,7 @@ def main():
 
     # The views must be the files that the sign-off runs judged.
     changed = {}
-    for source in [source for _, source, _, _ in rows] + [source for source, _ in PIN_SOURCES]:
+    for source in [source for _, source, _, _ in rows] + [source for source, _ in pins_from]:
         judged = [level for level, (_, _, inputs) in runs.items() if source in inputs]
         if judged and sha256(source) not in [runs[level][2][source] for level in judged]:
             print(f"views: {source} is not the file that the {' and '.join(judged)} sign-off run judged")
@@ -223,7 +268,7 @@ def main():
     # RESOLVED SDC
     # Each file must have been read back against the slacks of the sign-off run that it is collected with.
     readbacks = {}
-    for level in ("tile", "cluster"):
+    for level in levels:
         for mode in MODES:
             for corner in CORNERS:
                 results = f"{options.signoff}/{level}/timing/{mode}/{corner}/sta.tsv"
@@ -232,12 +277,26 @@ def main():
                 for fault in faults:
                     print(f"views: readback: {fault}")
                 failed |= bool(faults)
-                readbacks[resolved_sdc(options.sdc, level, mode, corner)] = (f"constraints/{level}_{mode}.sdc", summary)
+                readbacks[resolved_sdc(options.sdc, level, mode, corner)] = (constraint_source(level, mode), summary)
     compared = sum(int(summary.split()[0]) for _, summary in readbacks.values() if summary)
     print(f"views: {len(readbacks)} resolved SDC files, read back with {compared} port paths in all")
 
+    # GRADE
+    # Both grades hand off the same file names, so the clock period is all that tells their views apart.
+    grade = f"{options.grade / 1000:g} GHz"
+    periods = {path: clock_period(path) for level in levels for path in
+               [resolved_sdc(options.sdc, level, "func", corner) for corner in CORNERS]}
+    for path, period in periods.items():
+        if period is None:
+            print(f"views: {path} holds no create_clock of clk")
+            failed = True
+        elif abs(1e6 / period - options.grade) > 0.01 * options.grade:
+            print(f"views: {path} gives clk a period of {period:g} ps, not that of the {grade} grade")
+            failed = True
+    period = next(iter(periods.values()))
+
     # CLUSTER GDS
-    faults, gds_summary = check_gds("build/cluster/8_eco.gds")
+    faults, gds_summary = check_gds(f"build/{options.cluster}/8_eco.gds")
     for fault in faults:
         print(f"views: cluster GDS: {fault}")
     failed |= bool(faults)
@@ -264,8 +323,8 @@ def main():
         shutil.copyfile(source, target)
 
     pins = os.path.join(options.out, "pin_placement.txt")
-    result = subprocess.run([sys.executable, PIN_SCRIPT, "--def", "build/cluster/8_eco.def",
-                             "--lef", "build/tile/abstract/fc_tile.lef", "--out", pins])
+    (pin_def, _), (pin_lef, _) = pins_from
+    result = subprocess.run([sys.executable, PIN_SCRIPT, "--def", pin_def, "--lef", pin_lef, "--out", pins])
     if result.returncode:
         sys.exit("FAIL: views: pin placement")
 
@@ -293,6 +352,7 @@ def main():
 
     lines = [f"Nightjar-FC hand-off views, collected by make views at commit {commit}"
              + (" with local changes" if dirty else "") + f" on {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M UTC}."]
+    lines.append(f"These are the views of the {grade} grade, with clk at {period:g} ps in functional mode.")
     if reasons:
         lines.append("NOT SIGNED OFF: " + "; ".join(reasons) + ".")
     else:
@@ -309,8 +369,7 @@ def main():
             run = {"flat": "flat timing", None: f"commit {commit}"}.get(level, f"{level} sign-off run")
         lines.append(f"{'':<{width}}from {source}, {run}")
     lines.append(f"{'pin_placement.txt':<{width}}pins of the cluster and the tile, with side, layer and location")
-    lines.append(f"{'':<{width}}written by scripts/pin_placement.py from build/cluster/8_eco.def and "
-                 "build/tile/abstract/fc_tile.lef")
+    lines.append(f"{'':<{width}}written by scripts/pin_placement.py from {pin_def} and {pin_lef}")
     open(os.path.join(options.out, "MANIFEST"), "w").write("\n".join(lines) + "\n")
     print(f"views: {len(rows) + 2} files in {options.out}" + (", NOT SIGNED OFF" if reasons else ""))
 

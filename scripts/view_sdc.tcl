@@ -1,4 +1,6 @@
 set level   $::env(VIEW_LEVEL)
+set top     $::env(VIEW_TOP)
+set source  $::env(VIEW_CONSTRAINTS)
 set mode    $::env(VIEW_MODE)
 set corner  $::env(VIEW_CORNER)
 set signoff $::env(VIEW_SIGNOFF)
@@ -32,18 +34,19 @@ foreach vt {R L SL} {
 foreach memory {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_lef $platform/lef/$memory.lef
 }
-if {$level eq "cluster"} {
-  read_lef build/tile/abstract/fc_tile.lef
+# Tile abstract of the grade
+if {$::env(VIEW_TILE_LEF) ne ""} {
+  read_lef $::env(VIEW_TILE_LEF)
 }
 
 # NETLIST AND PARASITICS
 read_verilog $signoff/layout/final.v
-link_design fc_$level
+link_design $top
 read_spef $signoff/parasitics/$corner.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-source constraints/${level}_$mode.sdc
+source $source
 file mkdir [file dirname $out]
 write_sdc -no_timestamp -digits 6 $out
 set file [open $out]
@@ -58,7 +61,7 @@ foreach line $lines {
   dict set commands [lindex [split [string trim $line]] 0] 1
 }
 set faults 0
-set file [open constraints/${level}_$mode.sdc]
+set file [open $source]
 foreach line [split [read $file] \n] {
   set command [lindex [split [string trim $line]] 0]
   if {[regexp {^(create|set)_\w+$} $command] && ![dict exists $commands $command]} {

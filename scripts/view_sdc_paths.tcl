@@ -1,4 +1,4 @@
-set level $::env(VIEW_LEVEL)
+set top   $::env(VIEW_TOP)
 set sdc   $::env(VIEW_SDC)
 set out   $::env(VIEW_PATHS)
 
@@ -10,7 +10,7 @@ foreach library $::env(VIEW_LIBERTY) {
 
 # NETLIST AND PARASITICS
 read_verilog $::env(VIEW_NETLIST)
-link_design fc_$level
+link_design $top
 read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS

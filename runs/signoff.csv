@@ -36,3 +36,21 @@ tile,setup_slack_ns,0.019454
 tile,synth_cells,87894
 tile,timed_endpoints,87242
 tile,wire_length_um,800470
+tile_1600,bench_cycles,26605
+tile_1600,bench_full_from_ns,9805.34
+tile_1600,bench_full_to_ns,13942.8
+tile_1600,bench_idle_from_ns,8245.67
+tile_1600,bench_idle_to_ns,8934.27
+tile_1600,bench_triplets_per_cycle,1.9226
+tile_1600,cell_area_um2,17142.7
+tile_1600,core_area_um2,43113.6
+tile_1600,die_area_um2,44024.6
+tile_1600,excepted_endpoints,24
+tile_1600,exceptions,4
+tile_1600,hold_slack_ns,0.00989
+tile_1600,period_ns,0.625
+tile_1600,power_mw,195.743
+tile_1600,setup_slack_ns,0.010393
+tile_1600,synth_cells,92856
+tile_1600,timed_endpoints,87242
+tile_1600,wire_length_um,825085

@@ -9,6 +9,12 @@ missing report section or a run that prints no result, so a check that cannot
 run never passes. The simulator and the timer are named by the variables
 ``SIM`` and ``STA``, which the tool definitions in ``tools/`` give.
 
+``make checks`` runs them on the 1.4 GHz grade's levels into ``build/checks``,
+and ``make checks GRADE=1600`` on the 1.6 GHz grade's (``tile_1600``,
+``cluster_1600``) into ``build/checks_1600``. Flat timing takes the grade's
+constraints and the budgets of the grade's integration notes, and the idle
+check the grade's configurations.
+
 .. list-table::
    :header-rows: 1
 

@@ -21,9 +21,10 @@ report_timing_summary $reports _before
 # final reports. step_start is left out, since its 390 ps input budget leaves no setup
 # slack for more hold buffers. At 625 ps a link input's setup and hold limits lie about
 # 35 ps apart at SS, and rx_flit[139] missed setup by 8.5 ps behind buffers kept for the
-# 25 ps. In the 1.6 GHz grade the flat mean arrival at FF came within 1 ps of the cluster's
-# reference (rx_flit[94] held 20.6 ps flat and 20.5 ps in the cluster), so 10 ps is kept.
-set link_launch_margin [dict get {1400 25 1600 10} $grade]
+# 25 ps. Sign-off takes the reference at each corner's own mean arrival, 13 ps later at
+# FF than this session's, and with 10 ps kept here rx_flit[73] had +5.4 ps of hold here
+# and -4.6 ps at sign-off, with +44 ps of setup. The 1.6 GHz grade keeps 15 ps.
+set link_launch_margin [dict get {1400 25 1600 15} $grade]
 set link_inputs [get_ports {rx_flit* rx_head rx_valid tx_credit}]
 set_input_delay {*}[at_mean_arrival clk] -min -$link_launch_margin $link_inputs
 

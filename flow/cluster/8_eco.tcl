@@ -124,10 +124,21 @@ proc faster_master {master} {
   }
   return ""
 }
-proc try_master {inst master endpoint} {
+proc slew_misses {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -violators
+  }
+  return [regexp -all {VIOLATED} $report]
+}
+# A register sized down may no longer drive its scan link: flit_in[55] as SDFHx1 broke the
+# slew limit on it, so a swap that adds a slew miss is taken back too.
+proc try_master {inst master endpoint {check_slew 0}} {
   set before [get_property $inst ref_name]
+  if {$check_slew} {
+    set misses [slew_misses]
+  }
   replace_cell $inst [get_lib_cells */$master]
-  if {[get_property $endpoint slack_min] < 0} {
+  if {[get_property $endpoint slack_min] < 0 || ($check_slew && [slew_misses] > $misses)} {
     replace_cell $inst [get_lib_cells */$before]
     return 0
   }
@@ -142,7 +153,7 @@ if {$grade == 1600} {
     set master [get_property $register ref_name]
     set output [get_pins -of_objects $register -filter "direction == output"]
     if {[regexp {^SDFHx[24]_} $master] && [get_property $output slack_max] > 50} {
-      incr swapped [try_master $register [regsub {^SDFHx[24]_} $master SDFHx1_] $endpoint]
+      incr swapped [try_master $register [regsub {^SDFHx[24]_} $master SDFHx1_] $endpoint 1]
     }
     set buffers {}
     foreach point [get_property $path points] {

@@ -177,7 +177,7 @@ slvt-cluster: $(CLUSTER)
 	python3 scripts/check_cells.py $(call final_of,$(CLUSTER)) --lib-dir $(LIB_DIR)
 
 flat-timing:
-	STA="$(PNR)" FLAT_SPEF_NAMES=kit scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
+	STA="$(PNR)" FLAT_SPEF_NAMES=kit FLAT_SDC=constraints/$(CLUSTER)_MODE.sdc scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
 	  $(SIGNED_TILE)/layout/final.v $(SIGNED_CLUSTER)/parasitics/CORNER.spef \
 	  $(SIGNED_TILE)/parasitics/CORNER.spef $(INTEGRATION_BUDGETS)
 

@@ -301,6 +301,16 @@ utilization of the core (macros counted).
      -
      - 0
      - layouts equal to those of run 20
+   * - 28
+     - 55d0d8d
+     - tile_1600, cluster_1600
+     - release 1.0's RTL at 625 ps through the ECO stage
+     - +6.2, -8.5
+     - 0, -130.2
+     - +10.1, +10.0
+     -
+     - 0
+     - tile 26,700 (62%) placed, cluster 180,924 (88%) placed
    * - 29
      - d4b6ee1
      - tile, cluster, tile_1600, cluster_1600
@@ -311,5 +321,26 @@ utilization of the core (macros counted).
      -
      -
      - 559 and 716 pins equal to release 1.0's
+
+   * - 30
+     - ebaa492
+     - tile_1600, cluster_1600
+     - sign-off of the 1.6 GHz grade, record runs
+     - +10.4, +6.3 (sign-off)
+     - 0
+     - +9.9, +2.2 (sign-off); -10.4 flat (open)
+     -
+     - 0
+     - tile 17,143 cells
+   * - 31
+     - ebaa492
+     - tile, cluster
+     - the 1.4 GHz grade rebuilt from release 1.1's design files
+     - layouts equal to those of runs 24 and 27
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something are beside this table.

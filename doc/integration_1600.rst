@@ -141,3 +141,42 @@ pin edge uses only in part. The 1.4 GHz grade's figures therefore hold at
 625 ps with at least 32 ps of late margin and 11 ps of early margin, and we
 kept them. The tile of this grade is signed off with exactly these budgets,
 and the flat timing check holds them on the sign-off results.
+
+Measured figures
+----------------
+
+These come from run 30, the sign-off runs of ``tile_1600`` and
+``cluster_1600`` on the layouts of the design files of commit ebaa492, and
+``make checks GRADE=1600`` on their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, sign-off
+     - tile +10.4 ps, cluster +6.3 ps (``rx_flit[94]``)
+   * - hold at FF, sign-off
+     - tile +9.9 ps, cluster +2.2 ps (``rx_flit[68]``)
+   * - flat timing of both levels
+     - setup +5.0 ps (``tx_flit[177]``); hold -10.4 ps at FF on
+       ``rx_flit[68]``, also missed on other link inputs and ``step_start``
+       (open)
+   * - clock insertion, skew across both levels
+     - 599.2 ps at SS; skew 53.6 ps at SS, 52.7 ps at FF
+   * - tile port budgets, worst margin
+     - +23.7 ps late (``u_tile_se`` inputs, SS), +1.1 ps early (``u_tile_sw``
+       outputs, FF)
+   * - static drop
+     - tile 0.34%, cluster grid 2.16% (VDD) and 2.17% (VSS)
+   * - power at TT, workload
+     - tile 195.7 mW, cluster 793.7 mW with its tiles' macros; idle standard
+       cells 3.9% of full load (9.00 of 228.61 mW)
+
+The flat hold miss lies on the link inputs and ``step_start``, whose delays
+count from the mean clock arrival. Sign-off times them against the cluster's
+registers alone and passes them. Flat timing takes the mean over the
+registers of both levels, which lies about 12 ps earlier at FF, and fails
+them. The chip should time these inputs flat with its own registers, and
+expect hold at FF to need up to 11 ps more delay on the router's or the
+retiming register's side until the cluster closes it.

@@ -28,6 +28,76 @@ changes only documents and records leaves the release's views as they are.
      - record runs at e041c3f (run 24); ``signoff run --release`` at both levels from a clean checkout (run 27)
      - hand-off documents and views only: integration notes from the release
        layouts, resolved constraints, records, DRC window coverage
+   * - 1.1
+     - ebaa492
+     - the commit that adds this row
+     - 1.6 GHz grade: record runs (run 30); 1.4 GHz grade: runs 24 and 27 on
+       the same layouts (run 31)
+     - the 1.6 GHz grade, with the flat timing of that grade open
+
+Release 1.1
+-----------
+
+Release 1.1 adds the 1.6 GHz grade for parts whose HBM3 controller runs at
+6.4 Gb/s: the levels ``tile_1600`` and ``cluster_1600``, with ``clk`` at
+625 ps, the same RTL, outline, pins, supply straps and scan ports as release
+1.0, and their own configurations, constraints and build folders.
+``make signoff`` still signs off the 1.4 GHz grade, and ``make signoff
+GRADE=1600`` the 1.6 GHz grade, from the same commit.
+
+- No pipeline stage was cut. Synthesis and placement repair at 625 ps met
+  every endpoint of the cut list (run 28), so every latency, depth and the
+  credit bound are those of release 1.0, and both grades pass the locked
+  testbench of release 1.0 unchanged.
+- The handshake takes 290 ps in this grade, behind a retiming register of
+  the chip on ``step_start`` and on ``step_done``. The spine's unit bench runs
+  whole steps through one and two such registers each way.
+- The cluster's ECO stage trims the link inputs' hold buffers by threshold
+  voltage in this grade. The 1.4 GHz grade's settings are unchanged, and its
+  layouts rebuild equal to release 1.0's (run 31).
+- The floorplan check holds both grades to release 1.0's die box and pins
+  (run 29). The tile port budgets are derived again for 625 ps and keep the
+  1.4 GHz figures (integration notes of the grade).
+- The design review gained the grade's findings D1 to D4 and the review of
+  its cut plan, E1 to E4.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - 1.4 GHz grade
+   * - design files
+     - ebaa492
+     - ebaa492, whose layouts equal those of 656f1e5
+   * - sign-off
+     - record runs of run 30: ``tile_1600`` SIGNOFF PASS (its next full run
+       passed with the record check too), ``cluster_1600`` SIGNOFF PASS (29 passed; record not applicable)
+     - release runs of run 27 and record runs of run 24 on the same layouts
+   * - own checks
+     - all pass but flat timing: hold -10.4 ps at FF on ``rx_flit[68]``
+       (``signoff/pending``, row ``flat-timing-1600``)
+     - all pass (run 27)
+   * - views
+     - ``make views GRADE=1600`` into ``build/views_1600``, VIEWS_1600
+     - ``make views``, as in release 1.0.1
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.6 GHz grade is not signed off as a whole: flat timing misses hold at
+  FF by up to 10.4 ps on link inputs and ``step_start``. Three hold margins of
+  the ECO stage were tried (run 30). The remedy left is on the clock side.
+- The cluster of the 1.6 GHz grade was signed off by its record run only,
+  not by a further full run with the record check.
+- Neither grade was signed off from a clean checkout of release 1.1, and no
+  ``--release`` run was made at this release.
+- The link inputs of the 1.6 GHz grade keep +6.3 ps of setup and +2.2 ps of
+  hold at sign-off, and the tile's early budget margin is +1.1 ps flat at FF.
+- Those of releases 1.0 and 1.0.1 below stand.
 
 Release 1.0.1
 -------------

@@ -18,6 +18,25 @@ cluster,setup_slack_ns,0.019772
 cluster,synth_cells,18053
 cluster,timed_endpoints,41240
 cluster,wire_length_um,649127
+cluster_1600,bench_cycles,26605
+cluster_1600,bench_full_from_ns,9805.34
+cluster_1600,bench_full_to_ns,13942.8
+cluster_1600,bench_idle_from_ns,8245.67
+cluster_1600,bench_idle_to_ns,8934.27
+cluster_1600,bench_triplets_per_cycle,1.9226
+cluster_1600,cell_area_um2,5359.83
+cluster_1600,core_area_um2,205345
+cluster_1600,die_area_um2,205780
+cluster_1600,excepted_endpoints,928
+cluster_1600,exceptions,20
+cluster_1600,hold_slack_ns,0.002188
+cluster_1600,max_delays_ns,0.625
+cluster_1600,period_ns,0.625
+cluster_1600,power_mw,793.681
+cluster_1600,setup_slack_ns,0.006286
+cluster_1600,synth_cells,17987
+cluster_1600,timed_endpoints,41240
+cluster_1600,wire_length_um,674125
 tile,bench_cycles,26438
 tile,bench_full_from_ns,11083.4
 tile,bench_full_to_ns,15810.1

@@ -82,7 +82,8 @@ Release record
        (``signoff/pending``, row ``flat-timing-1600``)
      - all pass (run 27)
    * - views
-     - ``make views GRADE=1600`` into ``build/views_1600``, VIEWS_1600
+     - ``make views GRADE=1600 VIEWS_ALLOW_OPEN=1`` into ``build/views_1600``:
+       50 files, the MANIFEST marked NOT SIGNED OFF for the flat timing
      - ``make views``, as in release 1.0.1
 
 Known misses and weaknesses

@@ -149,7 +149,8 @@ The plan's section on the 1.6 GHz grade was reviewed before its limits were
 locked, and four faults (D1 to D4) were fixed in the plan. Once the first run
 at 625 ps had given the cut list (run 28), a second review, independent of
 the cut plan, worked it against the requirements, the plan and the grade's
-limits, and found four more (E1 to E4). The plan that came out adds no
+limits, and found four more (E1 to E4). E1 and E2 are open: the grade's flat
+timing misses hold at FF on its link inputs and ``step_start``. The plan that came out adds no
 pipeline stage, so no latency, depth or credit bound changed.
 
 .. list-table::
@@ -199,19 +200,21 @@ pipeline stage, so no latency, depth or credit bound changed.
        optimism), and one hold buffer is 15 to 22 ps at FF.
      - serious
      - The link inputs are judged by sign-off and flat timing. The ECO stage
-       of this grade keeps the hold margin that flat timing measured (the flat
-       mean at FF came within 1 ps of the cluster's reference) and trims the
-       link inputs' hold buffers by threshold voltage one at a time to a
-       20 ps setup goal.
-     - ``cluster_1600`` sign-off at SS and FF; flat timing (run 30)
+       of this grade trims the link inputs' hold buffers by threshold voltage
+       one at a time to a 20 ps setup goal, within an extra hold margin of
+       15 ps. Sign-off then passes (+6.3 ps setup, +2.2 ps hold), but flat
+       timing misses hold at FF by 10.4 ps, and no margin of the three tried
+       met both. Open: the remedy left is on the clock side.
+     - ``cluster_1600`` sign-off at SS and FF; flat timing (run 30),
+       ``flat-timing-1600`` in ``signoff/pending``
    * - E2
      - ``step_start`` gets no early launch in the ECO, and with the flat mean
        12 ps earlier at FF, as at 1.4 GHz, its hold of +7.7 ps would fail
        flat.
      - serious
-     - None in the flow: flat timing at 625 ps put the flat mean at FF within
-       1 ps of the cluster's reference, and gave ``step_start`` +5.8 ps of
-       hold on the flow's databases.
+     - None that holds. On the flow's databases flat timing gave
+       ``step_start`` +5.8 ps of hold, but on sign-off's SPEF -6.8 ps at FF,
+       with the link inputs. Sign-off passes it at +5.3 ps. Open with E1.
      - flat timing at FF (run 30); ``cluster_1600`` sign-off
    * - E3
      - The locked testbench lowers ``step_start`` one cycle after

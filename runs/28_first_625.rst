@@ -174,7 +174,10 @@ while hold holds. The first try (15 ps margin, 10 ps goal, commit db079c4)
 gave +2.9 ps. Flat timing of the flow's databases then showed the flat mean
 arrival at FF within 1 ps of the cluster's reference (``rx_flit[94]``,
 20.6 ps flat and 20.5 ps in the cluster), not the 12 ps of release 1.0, so
-the margin went to 10 ps and the goal to 20 ps (commit 00f3ab0).
+the margin went to 10 ps and the goal to 20 ps (commit 00f3ab0). Sign-off later
+found the link inputs' hold 10 ps worse than the flow, and flat timing 12 ps
+worse again at FF; run 30 settles the margin at 15 ps and leaves the flat hold
+open.
 
 .. list-table::
    :header-rows: 1

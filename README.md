@@ -110,7 +110,7 @@ helper of the sign-off command.
 | item | state | where |
 | --- | --- | --- |
 | specification, interface notes, integration notes | written | `doc/` |
-| design review, with the plan's findings, five later cases, and the 1.6 GHz grade's findings D1 to D4 and E1 to E4 | every case fixed or answered, each with its test or run | [doc/design_review.rst](doc/design_review.rst) |
+| design review, with the plan's findings, five later cases, and the 1.6 GHz grade's findings D1 to D4 and E1 to E4 | every case fixed, each with its test or run, but E1 and E2 of the 1.6 GHz grade, the flat hold of its link inputs (open) | [doc/design_review.rst](doc/design_review.rst) |
 | reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
 | testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both | `tb/`, [doc/testbench.rst](doc/testbench.rst) |

@@ -30,7 +30,7 @@ changes only documents and records leaves the release's views as they are.
        layouts, resolved constraints, records, DRC window coverage
    * - 1.1
      - ebaa492
-     - the commit that adds this row
+     - 7c03efc
      - 1.6 GHz grade: record runs (run 30); 1.4 GHz grade: runs 24 and 27 on
        the same layouts (run 31)
      - the 1.6 GHz grade, with the flat timing of that grade open

@@ -30,8 +30,8 @@ check passes. Each release is named by its commits:
 | --- | --- | --- | --- |
 | 1.0 | 656f1e5 | 61366ad | runs 20 and 22 |
 | 1.0.1 | 656f1e5 | 194b9a4 | runs 24 and 27 |
-| 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | the commit that adds release 1.1 to the release notes | runs 24 and 27, layouts equal by run 31 |
-| 1.1, 1.6 GHz grade | ebaa492 | the same | run 30, flat timing open |
+| 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | 7c03efc | runs 24 and 27, layouts equal by run 31 |
+| 1.1, 1.6 GHz grade | ebaa492 | 7c03efc | run 30, flat timing open |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what

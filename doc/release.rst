@@ -75,7 +75,8 @@ Release record
      - ebaa492, whose layouts equal those of 656f1e5
    * - sign-off
      - record runs of run 30: ``tile_1600`` SIGNOFF PASS (its next full run
-       passed with the record check too), ``cluster_1600`` SIGNOFF PASS (29 passed; record not applicable)
+       passed with the record check too), ``cluster_1600`` SIGNOFF PASS (29
+       passed, and 30 with the record check in the full run after it)
      - release runs of run 27 and record runs of run 24 on the same layouts
    * - own checks
      - all pass but flat timing: hold -10.4 ps at FF on ``rx_flit[68]``
@@ -92,8 +93,6 @@ Known misses and weaknesses
 - The 1.6 GHz grade is not signed off as a whole: flat timing misses hold at
   FF by up to 10.4 ps on link inputs and ``step_start``. Three hold margins of
   the ECO stage were tried (run 30). The remedy left is on the clock side.
-- The cluster of the 1.6 GHz grade was signed off by its record run only,
-  not by a further full run with the record check.
 - Neither grade was signed off from a clean checkout of release 1.1, and no
   ``--release`` run was made at this release.
 - The link inputs of the 1.6 GHz grade keep +6.3 ps of setup and +2.2 ps of

@@ -18,6 +18,8 @@ Sign-off
                  (the full run after the record run, record 20 of 20 items passed; 25 min at -j 8)
    cluster_1600  SIGNOFF PASS cluster_1600: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
                  (the record run; 38 min at -j 8)
+   cluster_1600  SIGNOFF PASS cluster_1600: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+                 (the full run after it, record 21 of 21 items passed; 39 min at -j 8)
    setup/func/SS 0.010393 ns, g_lane[0].u_lane.a_held[3][17]$_DFFE_PP_/QN to g_lane[0].u_lane.g_mul[3].u_mul.sum[19]$_DFF_P_/D
    hold/func/FF  0.00989 ns, u_front.load_data[238]$_DFFE_PP_/QN to u_front.g_coord[1].u_sram.u_macro/wd_in[110]
    port_skew/func/SS/clk 0.015678 ns (at most 0.03125)
@@ -134,7 +136,5 @@ Not run
 
 - ``make signoff GRADE=1600`` from a clean checkout, and ``signoff run
   --release`` at either level of the grade.
-- A full sign-off run of ``cluster_1600`` after its record run, which would
-  run its record check.
 - DRC window coverage of the grade's layouts beyond the sign-off runs' own
   draws.

@@ -42,8 +42,8 @@ each release changed.
 The 1.4 GHz column comes from run 27, the release runs of release 1.0.1 and
 `make checks` on their results, from a clean checkout of commit c51b8ab with
 the design files of 656f1e5. The 1.6 GHz column comes from run 30, the record
-runs of `tile_1600` and `cluster_1600` (with the full run of `tile_1600` after
-it) on the layouts of the design files of ebaa492, and `make checks GRADE=1600` on
+runs of `tile_1600` and `cluster_1600`, and the full runs after them, which
+pass with their record checks, on the layouts of the design files of ebaa492, and `make checks GRADE=1600` on
 their results. Where the grades' limits differ, both are given.
 
 | target | limit | 1.4 GHz grade (run 27) | 1.6 GHz grade (run 30) |
@@ -118,7 +118,7 @@ helper of the sign-off command.
 | mutants | both levels pass (tile 29 of 30 and 15 of 20, cluster 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
 | flow | both levels of both grades through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
 | own checks | 1.4 GHz grade: scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass; 1.6 GHz grade: all pass but flat timing, which misses hold at FF by 10.4 ps on link inputs (open, `signoff/pending`) | [doc/checks.rst](doc/checks.rst), [runs/27_release.rst](runs/27_release.rst), [runs/30_grade_1600_signoff.rst](runs/30_grade_1600_signoff.rst) |
-| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27); the same layouts from release 1.1 (run 31); `tile_1600` and `cluster_1600` SIGNOFF PASS in their record runs (run 30), not from a clean checkout | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/27_release.rst](runs/27_release.rst) |
+| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27); the same layouts from release 1.1 (run 31); `tile_1600` and `cluster_1600` SIGNOFF PASS in their record runs and in full runs after them (run 30), not from a clean checkout | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/27_release.rst](runs/27_release.rst) |
 | DRC windows | every draw passes; the union of the draws on the release layouts covers 377 of the tile's 475 windows and 1,531 of the cluster's 2,132, not every window (open) | [runs/26_drc_windows.rst](runs/26_drc_windows.rst) |
 | hand-off views | `make views` collects the resolved SDC of each level, mode and corner, whose port paths read back with sign-off's slacks; `make views GRADE=1600` the same for the 1.6 GHz grade | [doc/integration.rst](doc/integration.rst), [runs/25_view_sdc.rst](runs/25_view_sdc.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

@@ -342,5 +342,16 @@ utilization of the core (macros counted).
      -
      -
      -
+   * - 32
+     - 1a5e6c1
+     - cluster_1600
+     - ECO stage with the link input registers' choice and a second round on
+       sign-off's extraction
+     - +2.5 (sign-off); +5.9 flat
+     - 0
+     - +4.4 (sign-off); +3.0 flat
+     -
+     - 0
+     - 251 link input registers to a wider scan flop, 73 hold buffers added
 
 Records of the runs that decided something are beside this table.

@@ -149,8 +149,8 @@ The plan's section on the 1.6 GHz grade was reviewed before its limits were
 locked, and four faults (D1 to D4) were fixed in the plan. Once the first run
 at 625 ps had given the cut list (run 28), a second review, independent of
 the cut plan, worked it against the requirements, the plan and the grade's
-limits, and found four more (E1 to E4). E1 and E2 are open: the grade's flat
-timing misses hold at FF on its link inputs and ``step_start``. The plan that came out adds no
+limits, and found four more (E1 to E4). E1 and E2 were closed last, by the
+cluster ECO stage of this grade (run 32). The plan that came out adds no
 pipeline stage, so no latency, depth or credit bound changed.
 
 .. list-table::
@@ -199,23 +199,26 @@ pipeline stage, so no latency, depth or credit bound changed.
        ``rx_flit[94]`` (+2.9 ps in the flow, about -4 ps with the flow's
        optimism), and one hold buffer is 15 to 22 ps at FF.
      - serious
-     - The link inputs are judged by sign-off and flat timing. The ECO stage
-       of this grade trims the link inputs' hold buffers by threshold voltage
-       one at a time to a 20 ps setup goal, within an extra hold margin of
-       15 ps. Sign-off then passes (+6.3 ps setup, +2.2 ps hold), but flat
-       timing misses hold at FF by 10.4 ps, and no margin of the three tried
-       met both. Open: the remedy left is on the clock side.
-     - ``cluster_1600`` sign-off at SS and FF; flat timing (run 30),
-       ``flat-timing-1600`` in ``signoff/pending``
+     - The link inputs are judged by sign-off and flat timing. Three hold
+       margins of the ECO stage's trimming missed one or the other (run 30).
+       The causes (run 32): flat timing launches them 13 ps earlier at FF
+       than sign-off's reference; with SDFHx1 in RVT some inputs had too
+       narrow a window of setup plus weighted hold; and the router's
+       extraction put their clock 6 to 10 ps earlier at FF than sign-off's.
+       The ECO stage now gives each input register the scan flop with the
+       widest window, and times a second round on sign-off's extraction
+       against a launch 16 ps early.
+     - ``cluster_1600`` sign-off at SS and FF; flat timing at SS and FF
+       (run 32, and the clean-checkout runs of run 33)
    * - E2
      - ``step_start`` gets no early launch in the ECO, and with the flat mean
        12 ps earlier at FF, as at 1.4 GHz, its hold of +7.7 ps would fail
        flat.
      - serious
-     - None that holds. On the flow's databases flat timing gave
-       ``step_start`` +5.8 ps of hold, but on sign-off's SPEF -6.8 ps at FF,
-       with the link inputs. Sign-off passes it at +5.3 ps. Open with E1.
-     - flat timing at FF (run 30); ``cluster_1600`` sign-off
+     - ``step_start`` keeps the link inputs' early launch in the ECO stage of
+       this grade, whose handshake budget is the links' 290 ps (run 30 had
+       -6.8 ps flat at FF).
+     - flat timing at FF (run 32); ``cluster_1600`` sign-off
    * - E3
      - The locked testbench lowers ``step_start`` one cycle after
        ``step_done`` rises, so it cannot run the handshake with the chip's

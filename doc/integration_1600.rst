@@ -145,9 +145,9 @@ and the flat timing check holds them on the sign-off results.
 Measured figures
 ----------------
 
-These come from run 30, the sign-off runs of ``tile_1600`` and
-``cluster_1600`` on the layouts of the design files of commit ebaa492, and
-``make checks GRADE=1600`` on their results.
+These come from run 33, ``make signoff GRADE=1600`` from a clean checkout of
+commit b75699b (design files of 1a5e6c1), and ``make checks GRADE=1600`` on
+its results. The tile's layout is that of run 30.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +155,11 @@ These come from run 30, the sign-off runs of ``tile_1600`` and
    * - figure
      - value
    * - setup at SS, sign-off
-     - tile +10.4 ps, cluster +6.3 ps (``rx_flit[94]``)
+     - tile +10.4 ps, cluster +2.5 ps (``rx_flit[64]``)
    * - hold at FF, sign-off
-     - tile +9.9 ps, cluster +2.2 ps (``rx_flit[68]``)
+     - tile +9.9 ps, cluster +4.4 ps
    * - flat timing of both levels
-     - setup +5.0 ps (``tx_flit[177]``); hold -10.4 ps at FF on
-       ``rx_flit[68]``, also missed on other link inputs and ``step_start``
-       (open)
+     - setup +5.9 ps (``tx_flit[177]``); hold +3.0 ps at FF (``rx_flit[215]``)
    * - clock insertion, skew across both levels
      - 599.2 ps at SS; skew 53.6 ps at SS, 52.7 ps at FF
    * - tile port budgets, worst margin
@@ -170,13 +168,13 @@ These come from run 30, the sign-off runs of ``tile_1600`` and
    * - static drop
      - tile 0.34%, cluster grid 2.16% (VDD) and 2.17% (VSS)
    * - power at TT, workload
-     - tile 195.7 mW, cluster 793.7 mW with its tiles' macros; idle standard
-       cells 3.9% of full load (9.00 of 228.61 mW)
+     - tile 195.7 mW, cluster 793.9 mW with its tiles' macros; idle standard
+       cells 4.0% of full load (9.13 of 228.74 mW)
 
-The flat hold miss lies on the link inputs and ``step_start``, whose delays
-count from the mean clock arrival. Sign-off times them against the cluster's
-registers alone and passes them. Flat timing takes the mean over the
-registers of both levels, which lies about 12 ps earlier at FF, and fails
-them. The chip should time these inputs flat with its own registers, and
-expect hold at FF to need up to 11 ps more delay on the router's or the
-retiming register's side until the cluster closes it.
+The link inputs and ``step_start`` count from the mean clock arrival.
+Sign-off times them against the cluster's registers alone; flat timing takes
+the mean over the registers of both levels, which lies about 13 ps earlier at
+FF (run 32). The cluster's ECO stage keeps their hold against a launch 16 ps
+early, so both pass, with +3.0 ps of hold flat at FF at the worst input. The
+chip should still time these inputs flat with its own registers: the margin
+left for the chip's side of the link is small at FF.

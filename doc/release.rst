@@ -34,6 +34,77 @@ changes only documents and records leaves the release's views as they are.
      - 1.6 GHz grade: record runs (run 30); 1.4 GHz grade: runs 24 and 27 on
        the same layouts (run 31)
      - the 1.6 GHz grade, with the flat timing of that grade open
+   * - 1.1.1
+     - 1a5e6c1
+     - the commit that adds this section
+     - ``make signoff`` and ``make signoff GRADE=1600`` from a clean checkout
+       of b75699b (run 33)
+     - the 1.6 GHz cluster's ECO stage closes the grade's flat timing; both
+       grades signed off from one commit
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 closes what release 1.1 left open: the 1.6 GHz grade's flat
+timing, which missed hold at FF by 10.4 ps on the link inputs and
+``step_start``. Only the cluster's ECO stage changed (``flow/cluster/8_eco.tcl``
+and the new ``flow/common/extract_rc.tcl``), and only in the 1.6 GHz grade.
+RTL, constraints, limits and testbench are those of release 1.1; the tile of
+either grade and the 1.4 GHz cluster rebuild equal to the layouts of release
+1.1.
+
+- Each link input register of the 1.6 GHz cluster takes the scan flop of its
+  drive or larger, of any threshold voltage, whose setup-plus-weighted-hold
+  window is widest (251 of 260 changed, mostly to SDFHx4).
+- A second ECO round times the routed layout on an extraction in OpenROAD
+  that equals sign-off's, since the layout tool's extraction put those
+  registers' clock 6 to 10 ps early at FF, and keeps hold against a launch
+  16 ps early, the flat timing's offset of 13 ps plus a guard.
+- ``step_start`` keeps the link inputs' early launch in this grade.
+- Run 32 records the causes and each step; run 33 the sign-off of both grades.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - 1.4 GHz grade
+   * - design files
+     - 1a5e6c1
+     - 1a5e6c1, whose layouts equal those of 656f1e5
+   * - sign-off
+     - ``make signoff GRADE=1600`` from a clean checkout of b75699b:
+       ``tile_1600`` and ``cluster_1600`` SIGNOFF PASS, record checks passing
+       (run 33)
+     - ``make signoff`` from a clean checkout of b75699b: ``tile`` and
+       ``cluster`` SIGNOFF PASS (run 33)
+   * - cluster timing
+     - sign-off setup +2.5 ps (``rx_flit[64]``), hold +4.4 ps; flat +5.9 ps,
+       +3.0 ps at FF
+     - as release 1.0 (run 27)
+   * - own checks
+     - all pass (run 33)
+     - all pass (run 33, as run 27)
+   * - views
+     - ``make views GRADE=1600`` into ``build/views_1600`` from the run 33
+       clone
+     - ``make views``, as in release 1.0.1
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``signoff run --release`` was made at this release.
+- The 1.6 GHz cluster's margins are thin: setup +2.5 ps on ``rx_flit[64]``
+  at sign-off, flat hold +3.0 ps at FF, and the tile's early budget margin
+  +1.1 ps flat at FF. The second ECO round keeps a 3 ps guard on the flat
+  offset, which it takes as a fixed 16 ps rather than measuring it.
+- The ECO's second round runs an open tool (OpenROAD) for the extraction,
+  because the layout tool's extraction disagreed with sign-off's.
+- Those of releases 1.1, 1.0.1 and 1.0 below stand, but the 1.6 GHz grade's
+  flat timing and the missing clean-checkout runs.
 
 Release 1.1
 -----------

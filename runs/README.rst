@@ -353,5 +353,15 @@ utilization of the core (macros counted).
      -
      - 0
      - 251 link input registers to a wider scan flop, 73 hold buffers added
+   * - 33
+     - b75699b
+     - tile, cluster, tile_1600, cluster_1600
+     - ``make signoff`` and ``make signoff GRADE=1600`` from a clean checkout
+     - +19.5, +19.8; +10.4, +2.5 (sign-off)
+     - 0
+     - +10.9, +9.3; +9.9, +4.4 (sign-off); +3.0 flat at 1.6 GHz
+     -
+     - 0
+     - SIGNOFF PASS at all four levels; 1.4 GHz layouts equal release 1.0's
 
 Records of the runs that decided something are beside this table.

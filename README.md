@@ -16,15 +16,17 @@ halo forces and sends forces out. The specification is
 PASS at both levels on the design files of commit 656f1e5 (sign-off 1.6d): in
 the release runs of release 1.0 (run 20), in the record runs of run 24, and in
 the release runs of release 1.0.1 from a clean checkout (run 27). Every own
-check passes on the same results. The design files of release 1.1 rebuild
-those layouts line for line (run 31), so those runs stand for it.
+check passes on the same results. The design files of releases 1.1 and 1.1.1
+rebuild those layouts line for line (runs 31 and 33), and `make signoff` from a
+clean checkout of b75699b gives SIGNOFF PASS at both levels again (run 33).
 
-The 1.6 GHz grade (levels `tile_1600` and `cluster_1600`) gives SIGNOFF PASS
-at both levels on the layouts of the design files of commit ebaa492 (run 30).
-It is **not signed off** as a whole: the flat timing of both levels, one of
-our own checks, misses hold at FF by up to 10.4 ps on link inputs and
-`step_start`, and stands in `signoff/pending` with its cause. Every other own
-check passes. Each release is named by its commits:
+The 1.6 GHz grade (levels `tile_1600` and `cluster_1600`) is **signed off**
+from release 1.1.1: `make signoff GRADE=1600` from a clean checkout of
+b75699b (design files of 1a5e6c1) gives SIGNOFF PASS at both levels, and
+every own check passes, flat timing of both levels included (run 33). In
+release 1.1 (ebaa492) the flat timing missed hold at FF by 10.4 ps on link
+inputs; the cluster's ECO stage of this grade now closes it (run 32). Each
+release is named by its commits:
 
 | release | design files | release notes | signed off by |
 | --- | --- | --- | --- |
@@ -32,6 +34,7 @@ check passes. Each release is named by its commits:
 | 1.0.1 | 656f1e5 | 194b9a4 | runs 24 and 27 |
 | 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | 7c03efc | runs 24 and 27, layouts equal by run 31 |
 | 1.1, 1.6 GHz grade | ebaa492 | 7c03efc | run 30, flat timing open |
+| 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | see the release notes | run 33, from a clean checkout of b75699b |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what
@@ -41,21 +44,22 @@ each release changed.
 
 The 1.4 GHz column comes from run 27, the release runs of release 1.0.1 and
 `make checks` on their results, from a clean checkout of commit c51b8ab with
-the design files of 656f1e5. The 1.6 GHz column comes from run 30, the record
-runs of `tile_1600` and `cluster_1600`, and the full runs after them, which
-pass with their record checks, on the layouts of the design files of ebaa492, and `make checks GRADE=1600` on
-their results. Where the grades' limits differ, both are given.
+the design files of 656f1e5; run 33 gave the same figures from a clean
+checkout of b75699b. The 1.6 GHz column comes from run 33, `make signoff
+GRADE=1600` from a clean checkout of b75699b (design files of 1a5e6c1), and
+`make checks GRADE=1600` on its results. Where the grades' limits differ,
+both are given.
 
-| target | limit | 1.4 GHz grade (run 27) | 1.6 GHz grade (run 30) |
+| target | limit | 1.4 GHz grade (run 27) | 1.6 GHz grade (run 33) |
 | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C, WNS at least 0 | 714 ps; 625 ps | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | tile +10.4 ps; cluster +6.3 ps (`rx_flit[94]`); flat +5.0 ps (`tx_flit[177]`) |
-| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | tile +9.9 ps; cluster +2.2 ps (`rx_flit[68]`); **flat -10.4 ps at FF (open)** |
+| main clock at SS, 0.63 V, 100 C, WNS at least 0 | 714 ps; 625 ps | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | tile +10.4 ps; cluster +2.5 ps (`rx_flit[64]`); flat +5.9 ps (`tx_flit[177]`) |
+| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | tile +9.9 ps; cluster +4.4 ps; flat +3.0 ps at FF (`rx_flit[215]`) |
 | triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | 1.9226 |
 | inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | held (the same RTL and bench) |
 | clock insertion across both levels | at most 650 ps | 588.3 ps at SS | 599.2 ps at SS |
 | clock skew across both levels | at most 120 ps | 31.7 ps at SS, 25.5 ps at FF | 53.6 ps at SS, 52.7 ps at FF |
-| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW) | 3.9% (9.00 of 228.61 mW) |
-| SLVT cells | at most 25% | tile 7.5%, spine 9.0% | tile 10.9%, spine 13.0% |
+| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW) | 4.0% (9.13 of 228.74 mW) |
+| SLVT cells | at most 25% | tile 7.5%, spine 9.0% | tile 10.9%, spine 13.4% |
 | outline | tile at most 44,100 um2, cluster at most 206,000 um2; the 1.6 GHz grade also release 1.0's die box and pins | tile 44,025 um2, cluster 205,780 um2 | the same; die box and all 559 and 716 pins equal to release 1.0's (run 29) |
 | channels between tiles and spine | at most 10 um | 4 um | 4 um |
 | routing layers | tile M1-M6, top M7 | held | held |
@@ -110,15 +114,15 @@ helper of the sign-off command.
 | item | state | where |
 | --- | --- | --- |
 | specification, interface notes, integration notes | written | `doc/` |
-| design review, with the plan's findings, five later cases, and the 1.6 GHz grade's findings D1 to D4 and E1 to E4 | every case fixed, each with its test or run, but E1 and E2 of the 1.6 GHz grade, the flat hold of its link inputs (open) | [doc/design_review.rst](doc/design_review.rst) |
+| design review, with the plan's findings, five later cases, and the 1.6 GHz grade's findings D1 to D4 and E1 to E4 | every case fixed, each with its test or run; E1 and E2 closed by the 1.6 GHz cluster ECO stage (runs 32 and 33) | [doc/design_review.rst](doc/design_review.rst) |
 | reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
 | testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
 | coverage | passes at both levels | sign-off |
 | mutants | both levels pass (tile 29 of 30 and 15 of 20, cluster 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
-| flow | both levels of both grades through routing and GDS, no router violation; an ECO stage on the routed cluster | `flow/`, [runs/README.rst](runs/README.rst) |
-| own checks | 1.4 GHz grade: scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass; 1.6 GHz grade: all pass but flat timing, which misses hold at FF by 10.4 ps on link inputs (open, `signoff/pending`) | [doc/checks.rst](doc/checks.rst), [runs/27_release.rst](runs/27_release.rst), [runs/30_grade_1600_signoff.rst](runs/30_grade_1600_signoff.rst) |
-| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27); the same layouts from release 1.1 (run 31); `tile_1600` and `cluster_1600` SIGNOFF PASS in their record runs and in full runs after them (run 30), not from a clean checkout | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/27_release.rst](runs/27_release.rst) |
+| flow | both levels of both grades through routing and GDS, no router violation; an ECO stage on the routed cluster, whose 1.6 GHz second round times the layout on an OpenROAD extraction equal to sign-off's (run 32) | `flow/`, [runs/README.rst](runs/README.rst) |
+| own checks | 1.4 GHz grade: scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass; 1.6 GHz grade: all pass, flat timing +5.9/+3.0 ps (run 33) | [doc/checks.rst](doc/checks.rst), [runs/27_release.rst](runs/27_release.rst), [runs/33_clean_signoff_both_grades.rst](runs/33_clean_signoff_both_grades.rst) |
+| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27); the same layouts from release 1.1 (run 31); all four levels `tile`, `cluster`, `tile_1600`, `cluster_1600` SIGNOFF PASS by `make signoff` and `make signoff GRADE=1600` from a clean checkout of b75699b (run 33); no `--release` run at release 1.1.1 | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/33_clean_signoff_both_grades.rst](runs/33_clean_signoff_both_grades.rst) |
 | DRC windows | every draw passes; the union of the draws on the release layouts covers 377 of the tile's 475 windows and 1,531 of the cluster's 2,132, not every window (open) | [runs/26_drc_windows.rst](runs/26_drc_windows.rst) |
 | hand-off views | `make views` collects the resolved SDC of each level, mode and corner, whose port paths read back with sign-off's slacks; `make views GRADE=1600` the same for the 1.6 GHz grade | [doc/integration.rst](doc/integration.rst), [runs/25_view_sdc.rst](runs/25_view_sdc.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

@@ -36,7 +36,7 @@ changes only documents and records leaves the release's views as they are.
      - the 1.6 GHz grade, with the flat timing of that grade open
    * - 1.1.1
      - 1a5e6c1
-     - the commit that adds this section
+     - 464bed8
      - ``make signoff`` and ``make signoff GRADE=1600`` from a clean checkout
        of b75699b (run 33)
      - the 1.6 GHz cluster's ECO stage closes the grade's flat timing; both

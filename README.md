@@ -34,7 +34,7 @@ release is named by its commits:
 | 1.0.1 | 656f1e5 | 194b9a4 | runs 24 and 27 |
 | 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | 7c03efc | runs 24 and 27, layouts equal by run 31 |
 | 1.1, 1.6 GHz grade | ebaa492 | 7c03efc | run 30, flat timing open |
-| 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | see the release notes | run 33, from a clean checkout of b75699b |
+| 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | 464bed8 | run 33, from a clean checkout of b75699b |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what

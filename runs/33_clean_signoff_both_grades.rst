@@ -48,6 +48,7 @@ floorplan with release 1.0's die box and pins, idle power 4.0% (9.13 of
 (``rx_flit[215]``), insertion 599.2 ps at SS, skew 53.6 ps at SS and 52.7 ps
 at FF, tile port budgets met with +23.7 ps late (SS) and +1.1 ps early (FF)
 at the worst pins. ``make checks`` on the 1.4 GHz grade: scan, reset, SLVT
-(7.5%, 9.0%), floorplan and flat timing (setup +16.8 ps, hold +9.3 ps) pass.
+(7.5%, 9.0%), floorplan, flat timing (setup +16.8 ps, hold +9.3 ps) and idle
+power (4.0%, 8.44 of 213.68 mW) pass; both ``make`` runs ended with exit 0.
 
 Not run here: ``signoff run --release`` at either grade.

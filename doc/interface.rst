@@ -139,6 +139,61 @@ frames the next one wrongly. A header flit always starts a new packet: a packet
 cut short by a header counts one in ``STATUS.framing`` and its written payload
 stays written.
 
+Credit overrun
+~~~~~~~~~~~~~~
+
+From release 1.2 the cluster checks every flit against the credits that it has
+returned. Release 1.1.1 and earlier have no check: there a flit sent without a
+credit overwrites the buffer's oldest unread flit.
+
+Credits outstanding are the credits returned on ``rx_credit`` since the
+inbound logic left reset, less the flits written into the buffer. A flit is
+taken when, in its ``rx_valid`` cycle, the ``rx_credit`` pulses of that cycle
+and every earlier cycle outnumber the flits written from earlier cycles.
+Otherwise the flit is an overrun. It is dropped: it is not written, the
+buffer's pointers and its unread flits are unchanged, no credit is returned
+for it, and ``STATUS.credit_overrun`` (bit 9) is set. A dropped flit is not
+counted, so a single overrun never makes the count drift, and the next
+credited flit is taken as usual. A router that sends one flit per credit never
+causes an overrun.
+
+The check holds from the first cycle in which the inbound logic is out of
+reset. With E1 the first rising ``clk`` edge after ``rst_n`` rises, that logic
+leaves reset at the second edge, E2. A flit whose ``rx_valid`` is sampled at
+E3 or later is checked, so one sampled at E3, before any credit has been
+returned, is an overrun. A flit sampled at E2 or earlier meets the input
+register in reset and is lost without status, as in release 1.1.1.
+
+The packet decode takes the flits that follow a dropped flit under the
+framing rules above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dropped flit
+     - outcome
+   * - a payload flit inside a packet
+     - the packet's later flits take its place, each written one flit position
+       earlier than it was sent, and the packet is still one flit short when
+       the next header arrives. That header cuts it and counts one in
+       ``STATUS.framing``. A last-flagged packet cut so does not end the load,
+       which then ends with the next last-flagged packet
+   * - a header
+     - its payload flits are discarded, with their credits returned, until the
+       next header, as after reset. A count packet is lost. If the packet
+       before it was still short of payload, the payload completes that
+       packet first. A dropped last-flagged header leaves the load open, so no
+       hold starts
+   * - a flit while the buffer is full, as in a hold
+     - the eight buffered flits and the packet state are unchanged
+
+Bit 9 is set at the second rising ``clk`` edge after the edge that samples the
+dropped flit's ``rx_valid``. A write of ``STATUS`` takes effect at the third
+rising ``clk`` edge after the ``pclk`` edge that samples the access's setup
+phase. A write of 1 to bit 9 clears it, but an overrun whose bit is set at the
+same edge leaves it set. The bit is cleared by ``rst_n`` and kept through
+``presetn`` alone.
+
 Header flit (``rx_head`` = 1):
 
 .. list-table::
@@ -278,8 +333,9 @@ four-phase handshake and answered from there, so an access takes a few
      - RO, W1C
      - 0
      - [3:0] staging overflow per tile (write 1 to clear), [8] busy (load ended,
-       compute or drain), [23:16] framing count (saturates, cleared by a write
-       of bit 16)
+       compute or drain), [9] credit overrun (release 1.2 on; write 1 to
+       clear; reads 0 in release 1.1.1 and earlier), [23:16] framing count
+       (saturates, cleared by a write of bit 16)
    * - 0x024
      - ``STEPS``
      - RO

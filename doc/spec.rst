@@ -444,6 +444,40 @@ flight, and so the predicted rate of about 1.9 triplets a cycle. The
 handshake is level-sensitive, so the chip's retiming registers only lengthen
 each phase by a cycle.
 
+Credit overrun (release 1.2)
+----------------------------
+
+The router holds eight credits and sends one flit per credit. A router that
+sends without a credit, because of a fault or a credit count that was not
+cleared with ``rst_n``, would write over the inbound buffer's oldest unread
+flit, and the step's forces would come out wrong with nothing to show for it.
+From release 1.2 the inbound logic catches such a flit where it happens.
+
+- The inbound logic counts the credits outstanding at the router: the credits
+  returned on ``rx_credit`` since it left reset, less the flits written into
+  the buffer. A dropped flit is not counted, so an overrun never makes the
+  count drift. The count never exceeds eight, because credits outstanding,
+  flits buffered and flits in flight together never exceed the buffer's eight
+  entries.
+- A register holds whether a credit is outstanding, loaded from the count's
+  next value, so the flag is already set when a credited flit reaches the
+  input register. The buffer's write enable is the input register's valid bit
+  gated by that flag, one gate from registers.
+- A flit that reaches the input register with no credit outstanding is
+  dropped and raises a one-cycle overrun pulse. The pulse is registered at the
+  south edge and carried up the spine to ``STATUS`` in the north band, where
+  bit 9 (``credit_overrun``) is sticky.
+- The rule holds from the first cycle in which the inbound logic is out of
+  reset. A flit offered earlier meets the input register in reset and is lost
+  without status, as in release 1.1.1, because catching it would need a second
+  capture ahead of the link's input registers.
+- Normal traffic is unchanged: every latency in cycles, the credit bound of
+  five cycles and the rate stay as they are.
+
+The interface notes give the outcome at the ports, the timing of bit 9 and the
+outcome of a dropped header or payload flit. The change is made as an ECO on
+the released cluster layouts of both grades (see *RTL freeze*).
+
 RTL freeze
 ----------
 
@@ -454,3 +488,9 @@ where the frozen database allows. The frozen RTL was changed once after
 freeze, by the commit that removes the range check from the scatter's round
 robin, because the cluster's mutant report showed that check to be true in
 every state.
+
+Release 1.2 adds the credit overrun check as an ECO. The frozen RTL and its
+scripts stay as they are and still build the layouts of release 1.1.1. The
+change to the RTL and the tests is a patch (``eco/credit_overrun.patch``) that
+make applies to a copy, and a scripted stage edits the routed cluster
+database of each grade. The tiles are unchanged.

@@ -243,3 +243,78 @@ port budgets against what each side needs in all four placed contexts, the
 APB crossing and reset synchronizers within 625 ps, the depths and credit
 bound in cycles, SLVT, idle power, insertion, skew, the IR split and the
 outline.
+
+The credit overrun change
+-------------------------
+
+The plan's section on the credit overrun check of release 1.2 was reviewed
+before the work started, from the requirements, the plan and the released
+specification and spine RTL. Five faults (C1 to C5) were fixed in the plan.
+The tests named below are those of the patch ``eco/credit_overrun.patch``,
+which the ECO levels ``cluster_eco1`` and ``cluster_1600_eco1`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The count of credits outstanding subtracted the flits taken, the
+       overrun flit among them. A ninth flit in a hold drove the count to -1
+       (15 in four bits), after which every step dropped a good flit, and a
+       second uncredited flit overwrote the oldest unread one.
+     - serious
+     - The count subtracts only flits written into the buffer.
+     - ``+test=apb``: a ninth flit in the hold, then four loads each sent
+       into the next hold, with exact forces and no overrun flagged; the
+       inbound unit bench's two loads after a ninth flit. Both fail with the
+       count decremented by ``valid_in``
+   * - C2
+     - Flits offered before the inbound logic leaves reset never reach
+       ``valid_in``, so a bench written from "since ``rst_n`` ended"
+       expects bit 9 where the design cannot set it. Catching them would need
+       a second capture ahead of the link input registers.
+     - minor
+     - The check holds from the first cycle in which the inbound logic is
+       out of reset (edge E3 after ``rst_n`` rises); earlier flits are lost
+       without status, as in release 1.1.1.
+     - ``+test=apb``: a flit at E2, lost and not flagged, and one at E3,
+       flagged; the same in the inbound unit bench
+   * - C3
+     - No bench could cause an overrun or read bit 9. A clear that wins over
+       a same-cycle overrun, or a pulse that never reaches bit 9, would pass
+       every check, equivalence included, since it compares against the
+       same patched RTL.
+     - serious
+     - The patched bench's router sends uncredited flits in ``+test=apb``
+       and checks ``STATUS`` through a write of 1 at the overrun's edge, one
+       edge before and one after, ``presetn`` alone and ``rst_n`` alone.
+       The ECO levels' sign-off runs that bench, with coverage and mutants.
+     - ``+test=apb``, which fails on a clear that wins, on a pulse tied to 0
+       and on a pulse one cycle late; the ECO levels' mutants
+   * - C4
+     - Copying the changed registers' fan-in cones misses the change or
+       breaks the frozen layout: the buffer's entries are enabled through
+       clock gates, whose enables a cone traced from D pins leaves as they
+       were, while cones traced through clock pins bring in new clock gates.
+     - serious
+     - The ECO stage edits the netlist: one gate of ``valid_in`` and the
+       registered credit flag takes over every load of ``valid_in`` in the
+       buffer's write, and the count and status logic is added, with no start
+       cell removed.
+     - sign-off equivalence and frozen checks of ``cluster_eco1`` and
+       ``cluster_1600_eco1``
+   * - C5
+     - The changed nets were to be routed without repair, but the overrun
+       pulse crosses the spine from the south to the north band: unbuffered,
+       about 530 ps of delay and 1.26 ns of slew, against the kit's 320 ps
+       limit.
+     - serious
+     - The ECO repairs slew, capacitance and timing of the new nets with
+       buffers in free sites of the spine.
+     - sign-off slack and electrical checks of both ECO levels; flat timing
+       of both grades

@@ -515,3 +515,94 @@ Limits
   that load lasts.
 - The first reset is not checked by the root gate checker, which is armed
   when it ends. The later resets of ``reset_clk`` and ``conflicts`` are.
+
+Credit overrun tests (release 1.2)
+----------------------------------
+
+The tests of the credit overrun check are part of ``eco/credit_overrun.patch``,
+which make applies to a copy of ``rtl/`` and ``tb/`` in ``build/eco1/source``.
+The committed bench stays as it is, and the ECO levels' sign-off runs the
+patched one. Both were written from the interface notes' section *Credit
+overrun*, not from the RTL. The twelve runs keep their names and checks, and
+every run also compares ``STATUS.credit_overrun`` with the expected value at
+each step.
+
+The patched router can send a flit without a credit at a chosen edge, and
+fails if it still holds a credit then, so every such flit is an overrun by the
+specification's rule. A dropped flit is not framed, is owed no credit and is
+not counted as sent, so the credit bound and the credit counts stay exact.
+``rst_n`` clears the expected bit and ``presetn`` leaves it.
+
+``+test=apb`` carries the cases, after its existing content:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - expected
+   * - a ninth flit while the hold keeps eight buffered
+     - ``STATUS`` 0x300, no credit for it, the bit kept by writes of 0 and of
+       0x1000F and cleared by a write of 0x200
+   * - four loads after it, each sent into the next hold, all eight credits
+       spent
+     - exact forces and no overrun at any step (the count did not drift)
+   * - a write of 1 to bit 9 that takes effect at the overrun's edge, one
+       edge after it and one edge before it
+     - 0x300, 0x100 and 0x300
+   * - a payload flit dropped in the middle of a list packet
+     - ``STATUS.framing`` 1 when the re-sent packet's header cuts it, exact
+       forces
+   * - a header dropped while the packet before it is five flits short
+     - its payload completes that packet, no framing count, exact forces
+   * - a header dropped at a packet boundary, then two payload flits
+     - the payload discarded with its credits returned
+   * - ``rst_n`` alone in mid-load with a flit sampled at E2, and with one at
+       E3; an access in the first ``pclk`` cycle after each
+     - E2: ``STATUS`` 0, eight credits; E3: ``STATUS`` 0x200
+   * - ``presetn`` alone in mid-load, a read in the first ``pclk`` cycle after
+     - bit 9 kept, step exact
+
+The inbound unit bench (``tb/unit/spine/tb_inbound.sv``, ``make eco-unit``)
+drives ``fc_inbound`` at its ports against a reference decoder and checks each
+write out of the buffer, the credits, the hold, ``framing_error`` and the
+overrun pulse to the cycle: a ninth flit in the hold and two loads after it, a
+dropped count header, headers dropped between packets and in a short packet,
+payload dropped in a list and in an odd position packet, a dropped
+last-flagged header, and flits at E2 and at E3 after a reset.
+
+Planted faults, each in a scratch copy of the patched RTL, were seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault
+     - failing check
+   * - the clear wins over a same-edge overrun
+     - ``apb``, the same-edge write: ``STATUS`` reads 0x100, expected 0x300
+   * - the pulse tied to 0 at the register file
+     - ``apb``: bit 9 never set, 14 errors
+   * - the count decremented by ``valid_in`` (a dropped flit counted)
+     - ``apb``, the loads after the ninth flit: an overrun flagged in step 0,
+       then the watchdog; the unit bench: a pulse with no dropped flit due
+   * - the pulse one cycle late
+     - ``apb``, the write one edge after: 0x300, expected 0x100; the unit bench
+   * - release 1.1.1's RTL
+     - ``apb``: bit 9 never set and the ninth flit written; the unit bench:
+       the oldest unread flit overwritten
+
+Limits of these tests:
+
+- The bound port checker (``tb/check_cluster_ports.sv``) owes a credit for
+  every ``rx_valid`` and frames dropped headers, so after an overrun it takes
+  the inbound side as busy until the next ``rst_n``. It reports nothing
+  false, but its check that a root gate is not left open is idle for the
+  rest of that stretch of ``apb``.
+- The top bench fixes the edge of the write's effect against the edge that
+  sets bit 9, not each against a port, because the interface notes give no
+  sampling edge for reads. The unit bench fixes the pulse's cycle.
+- Flits earlier than E2 are covered at the E2 boundary only, since the
+  router drives nothing while ``rst_n`` is low.
+- A count that drifts shows only once the router spends all eight credits,
+  which the loads sent into a hold do. Free-flowing loads would miss it.

@@ -8,13 +8,19 @@ SLVT ?= 0
 # the grade that the aggregate targets (signoff, checks, views, early, equiv) act on.
 GRADE ?= 1400
 GRADE_SUFFIX := $(if $(filter 1600,$(GRADE)),_1600,$(if $(filter 1400,$(GRADE)),,$(error GRADE is 1400 or 1600)))
-ALL_LEVELS := tile cluster tile_1600 cluster_1600
+# Release 1.2 ships each grade's cluster with the credit overrun ECO (levels cluster_eco1 and
+# cluster_1600_eco1) on the released cluster's routed database, which its own level still builds.
+ECO_LEVELS := cluster_eco1 cluster_1600_eco1
+ALL_LEVELS := tile cluster tile_1600 cluster_1600 $(ECO_LEVELS)
 TILE := tile$(GRADE_SUFFIX)
-CLUSTER := cluster$(GRADE_SUFFIX)
+RELEASED_CLUSTER := cluster$(GRADE_SUFFIX)
+CLUSTER := $(RELEASED_CLUSTER)_eco1
 LEVELS := $(TILE) $(CLUSTER)
-# level_kind LEVEL: tile or cluster; tile_of LEVEL: the tile level that a cluster level places
+# level_kind LEVEL: tile or cluster; base_of LEVEL: the frozen level that an ECO level starts
+# from; tile_of LEVEL: the tile level that a cluster level places
 level_kind = $(firstword $(subst _, ,$(1)))
-tile_of = $(subst cluster,tile,$(1))
+base_of = $(subst _eco1,,$(1))
+tile_of = $(subst cluster,tile,$(call base_of,$(1)))
 STAGES := floorplan pdn place cts route finish
 STAGE_floorplan := 2_floorplan
 STAGE_pdn := 3_pdn
@@ -37,9 +43,12 @@ DESIGN_tile := designs/tile.json
 DESIGN_cluster := design.json
 DESIGN_tile_1600 := designs/tile_1600.json
 DESIGN_cluster_1600 := designs/cluster_1600.json
+DESIGN_cluster_eco1 := designs/cluster_eco1.json
+DESIGN_cluster_1600_eco1 := designs/cluster_1600_eco1.json
 $(foreach level,$(ALL_LEVELS),$(eval RTL_$(level) := $(call rtl_files,$(DESIGN_$(level)))))
-# A level's constraints are its own where it has them, else those of its kind.
-sdc_of = $(firstword $(wildcard constraints/$(1)_$(2).sdc) constraints/$(call level_kind,$(1))_$(2).sdc)
+# A level's constraints are its own where it has them, else those of its kind. An ECO level
+# takes its frozen level's.
+sdc_of = $(firstword $(wildcard constraints/$(call base_of,$(1))_$(2).sdc) constraints/$(call level_kind,$(1))_$(2).sdc)
 tile_lib_of = build/$(call tile_of,$(1))/abstract/fc_tile_slow.lib
 LIB_DIR := $(PLATFORM)/lib/NLDM
 
@@ -119,10 +128,61 @@ tile tile_1600: %: build/%/$(call last_stage,tile).odb
 cluster: tile build/cluster/$(call last_stage,cluster).odb
 cluster_1600: tile_1600 build/cluster_1600/$(call last_stage,cluster).odb
 
+# CREDIT OVERRUN ECO
+# The change to the RTL and the tests is a patch, applied to a copy of rtl/ and tb/ in
+# build/eco1/source, which the ECO levels' design files name. The frozen sources stay as they
+# are, so the released levels still build and sign off from them.
+ECO_PATCH := eco/credit_overrun.patch
+ECO_SOURCE := build/eco1/source
+ECO_INPUTS := $(sort $(RTL_cluster) $(shell git ls-files tb 2>/dev/null))
+ECO_PATCHED := $(sort $(RTL_cluster_eco1) $(ECO_SOURCE)/tb/tb_cluster.sv)
+.PHONY: eco-source $(ECO_LEVELS)
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(ECO_PATCH) $(ECO_INPUTS)
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -s -p1 -d $(ECO_SOURCE) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+$(ECO_PATCHED): $(ECO_SOURCE)/applied ;
+
+# The inbound unit bench of the patched copy.
+.PHONY: eco-unit
+eco-unit: $(ECO_SOURCE)/applied
+	BUILD_DIR=$(abspath build/eco1/unit) $(ECO_SOURCE)/tb/unit/spine/run_inbound.sh > /dev/null \
+	  || { tail -20 build/eco1/unit/run.log; exit 1; }
+	grep -E "^(PASS|FAIL)" build/eco1/unit/run.log
+
+# The ECO stage edits the released cluster's routed database of its grade, adds and places
+# the new cells, repairs and routes the changed nets, fills and writes the GDS.
+define eco_rules
+build/$(1)/9_credit.sha: build/$(2)/8_eco.odb build/$(2)/8_eco.def FORCE
+	@scripts/stamp.sh $$@ build/$(2)/8_eco.odb flow/eco/credit_overrun.tcl flow/eco/image.tcl \
+	  $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/cluster/*.tcl)
+build/$(1)/9_credit.odb: build/$(1)/9_credit.sha
+	@mkdir -p build/$(1)/logs
+	FC_START=build/$(2) FC_TILE_VIEWS=build/$(3)/abstract FC_GRADE=$(4) \
+	  $(call flow_env,$(1)) $(PNR) -log build/$(1)/logs/9_credit.log flow/eco/credit_overrun.tcl > /dev/null \
+	  || { tail -n 30 build/$(1)/logs/9_credit.log; exit 1; }
+	$(call merge_gds,$(1),fc_cluster,9_credit)
+	FC_TILE_VIEWS=build/$(3)/abstract $(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) -log build/$(1)/logs/image.log \
+	  flow/eco/image.tcl > /dev/null || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
+$(1): $(2) build/$(1)/9_credit.odb
+check-floorplan-$(1): build/$(1)/9_credit.odb scripts/check_floorplan.tcl
+	$$(call run_flow,$(1),scripts/check_floorplan.tcl,check_floorplan)
+	@grep -E '^(FAIL|pass die box|check_floorplan)' build/$(1)/logs/check_floorplan.log
+build/$(1)/synth/inputs.sha: $(ECO_SOURCE)/applied
+endef
+$(eval $(call eco_rules,cluster_eco1,cluster,tile,1400))
+$(eval $(call eco_rules,cluster_1600_eco1,cluster_1600,tile_1600,1600))
+
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/netlist.v)
-last_netlist = $(firstword $(wildcard $(foreach stage,8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
+last_netlist = $(firstword $(wildcard $(foreach stage,9_credit 8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
 
 early: $(LEVELS:%=early-%)
 $(ALL_LEVELS:%=early-%): early-%:
@@ -145,7 +205,7 @@ power-sources: build/cluster/3_pdn.odb
 CHECKS := build/checks$(GRADE_SUFFIX)
 INTEGRATION_BUDGETS := $(if $(GRADE_SUFFIX),doc/integration$(GRADE_SUFFIX).rst,doc/integration.rst)
 FINAL_tile = build/$(1)/7_finish.v
-FINAL_cluster = build/$(1)/8_eco.v
+FINAL_cluster = build/$(1)/$(if $(findstring _eco1,$(1)),9_credit,8_eco).v
 final_of = $(call FINAL_$(call level_kind,$(1)),$(1))
 SIGNED_TILE := build/signoff/$(TILE)
 SIGNED_CLUSTER := build/signoff/$(CLUSTER)
@@ -167,7 +227,8 @@ reset-tile: $(TILE)
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level tile $(call final_of,$(TILE)) \
 	  --work $(CHECKS)/reset_final_tile
 reset-cluster: $(CLUSTER)
-	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster --rtl --work $(CHECKS)/reset_rtl_cluster
+	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster --rtl --design $(DESIGN_$(CLUSTER)) \
+	  --work $(CHECKS)/reset_rtl_cluster
 	SIM="$(SIM)" python3 scripts/check_reset_x.py --level cluster $(call final_of,$(CLUSTER)) $(call final_of,$(TILE)) \
 	  --work $(CHECKS)/reset_final_cluster
 
@@ -177,7 +238,7 @@ slvt-cluster: $(CLUSTER)
 	python3 scripts/check_cells.py $(call final_of,$(CLUSTER)) --lib-dir $(LIB_DIR)
 
 flat-timing:
-	STA="$(PNR)" FLAT_SPEF_NAMES=kit FLAT_SDC=constraints/$(CLUSTER)_MODE.sdc scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
+	STA="$(PNR)" FLAT_SPEF_NAMES=kit FLAT_SDC=constraints/$(call base_of,$(CLUSTER))_MODE.sdc scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
 	  $(SIGNED_TILE)/layout/final.v $(SIGNED_CLUSTER)/parasitics/CORNER.spef \
 	  $(SIGNED_TILE)/parasitics/CORNER.spef $(INTEGRATION_BUDGETS)
 
@@ -201,13 +262,13 @@ DOC_SOURCE ?= runs in build/signoff at commit $(shell git rev-parse --short HEAD
 .PHONY: doc-tables
 doc-tables:
 	@mkdir -p $(CHECKS)/pins
-	python3 scripts/pin_placement.py --def build/cluster/8_eco.def --lef build/tile/abstract/fc_tile.lef \
+	python3 scripts/pin_placement.py --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(TILE)/abstract/fc_tile.lef \
 	  --out $(CHECKS)/pins/pin_placement.txt
 	python3 scripts/doc_tables.py --out doc/tables --source "$(DOC_SOURCE)" --flat $(CHECKS)/flat \
-	  --signoff build/signoff --def build/cluster/8_eco.def --lef build/tile/abstract/fc_tile.lef \
+	  --signoff build/signoff --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(TILE)/abstract/fc_tile.lef \
 	  --pins $(CHECKS)/pins/pin_placement.txt --power-sources signoff/cluster_power.toml \
 	  --idle $(POWER)/report/summary.txt --scan-cluster $(CHECKS)/scan_cluster/chains.txt \
-	  --scan-tile $(CHECKS)/scan_tile/chains.txt
+	  --scan-tile $(CHECKS)/scan_tile/chains.txt --tile-level $(TILE) --cluster-level $(CLUSTER)
 
 # SIGN-OFF
 # The tile signs off first, since the cluster's levels check reads its result.
@@ -215,6 +276,8 @@ doc-tables:
 signoff: signoff-$(TILE) signoff-$(CLUSTER) checks
 signoff-cluster: signoff-tile
 signoff-cluster_1600: signoff-tile_1600
+signoff-cluster_eco1: signoff-tile
+signoff-cluster_1600_eco1: signoff-tile_1600
 $(ALL_LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS)
 

@@ -7,7 +7,7 @@
 FLOW_LEVELS := tile cluster tile_1600 cluster_1600
 FLOW_STAGES := 2_floorplan 3_pdn 4_place 5_cts 6_route 7_finish 8_eco
 flow_kind = $(firstword $(subst _, ,$(1)))
-flow_tile = $(subst cluster,tile,$(1))
+flow_tile = $(subst _eco1,,$(subst cluster,tile,$(1)))
 
 flow_env = FC_LEVEL=$(call flow_kind,$(1)) FC_BUILD=build/$(1) FC_THREADS=$(THREADS) FC_PLATFORM=$(PLATFORM)
 

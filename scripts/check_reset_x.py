@@ -17,8 +17,8 @@ DESIGNS = {"cluster": ROOT / "design.json", "tile": ROOT / "designs" / "tile.jso
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.M)
 
 
-def rtl_files(level):
-    design = json.loads(DESIGNS[level].read_text())
+def rtl_files(level, design_file=None):
+    design = json.loads((pathlib.Path(design_file) if design_file else DESIGNS[level]).read_text())
     files = [ROOT / name for name in design["files"]]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
@@ -32,6 +32,7 @@ def main():
     parser.add_argument("netlists", nargs="*", help="the level's netlist, then those of its hardened blocks")
     parser.add_argument("--level", required=True, choices=sorted(DESIGNS))
     parser.add_argument("--rtl", action="store_true", help="simulate the level's RTL instead of netlists")
+    parser.add_argument("--design", help="the design file whose RTL --rtl reads, where it is not the level's own")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
@@ -43,7 +44,7 @@ def main():
 
     # SOURCES
     if options.rtl:
-        arguments, files = rtl_files(options.level)
+        arguments, files = rtl_files(options.level, options.design)
         defined = set()
         for path in files:
             defined.update(MODULE.findall(pathlib.Path(path).read_text()))

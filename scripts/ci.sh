@@ -27,6 +27,14 @@ step bench-checks make --no-print-directory bench-checks
 step tile_1600-design signoff run signoff/tile_1600.toml -j 4 --only lock,design --out build/ci/signoff-tile_1600
 step cluster_1600-design signoff run signoff/cluster_1600.toml -j 4 --only lock,design --out build/ci/signoff-cluster_1600
 
+# CREDIT OVERRUN ECO: the patched copy of the RTL and tests, its bench, coverage and unit bench
+step eco-source make --no-print-directory eco-source
+step cluster_eco1-bench signoff run signoff/cluster_eco1.toml -j 4 --only lock,design,bench,coverage \
+  --out build/ci/signoff-cluster_eco1
+step cluster_1600_eco1-design signoff run signoff/cluster_1600_eco1.toml -j 4 --only lock,design \
+  --out build/ci/signoff-cluster_1600_eco1
+step eco-unit make --no-print-directory eco-unit
+
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while
 # the flow takes its four threads.
@@ -38,6 +46,10 @@ tile_mutants=$!
   step cluster-mutants signoff run signoff/cluster.toml -j 4 --only mutants --out build/ci/mutants-cluster
 ) &
 cluster_mutants=$!
+(
+  step cluster_eco1-mutants signoff run signoff/cluster_eco1.toml -j 4 --only mutants --out build/ci/mutants-cluster_eco1
+) &
+eco_mutants=$!
 
 # FLOW, CONSTRAINTS, EQUIVALENCE AND FLOORPLAN OF EACH GRADE
 early_jobs=()
@@ -55,10 +67,13 @@ for grade in 1400 1600; do
   early_jobs+=($!)
   step $tile-equiv make --no-print-directory equiv-$tile
   step $cluster-equiv make --no-print-directory equiv-$cluster
-  step $cluster-floorplan make --no-print-directory check-floorplan GRADE=$grade
+  step $cluster-floorplan make --no-print-directory check-floorplan-$tile check-floorplan-$cluster
+  step ${cluster}_eco1-flow make --no-print-directory ${cluster}_eco1
+  step ${cluster}_eco1-equiv make --no-print-directory equiv-${cluster}_eco1
+  step ${cluster}_eco1-floorplan make --no-print-directory check-floorplan-${cluster}_eco1
 done
 
-wait "${early_jobs[@]}" $tile_mutants $cluster_mutants
+wait "${early_jobs[@]}" $tile_mutants $cluster_mutants $eco_mutants
 
 passed=$(grep -l '^PASS' "$logs"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$logs"/*.result | wc -l)

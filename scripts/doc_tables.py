@@ -400,10 +400,12 @@ def main():
     parser.add_argument("--idle", required=True, help="summary of the idle power check")
     parser.add_argument("--scan-cluster", required=True)
     parser.add_argument("--scan-tile", required=True)
+    parser.add_argument("--tile-level", default="tile", help="the tile's sign-off level")
+    parser.add_argument("--cluster-level", default="cluster", help="the cluster's sign-off level")
     options = parser.parse_args()
 
-    tile_run = os.path.join(options.signoff, "tile")
-    cluster_run = os.path.join(options.signoff, "cluster")
+    tile_run = os.path.join(options.signoff, options.tile_level)
+    cluster_run = os.path.join(options.signoff, options.cluster_level)
     tables = {
         "clock_arrival": ("flat timing of both levels", lambda: clock_arrival(options.flat)),
         "port_clocks": ("flat timing of both levels", lambda: port_clocks(options.flat)),

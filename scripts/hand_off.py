@@ -25,9 +25,14 @@ def kind_of(level):
     return level.split("_")[0]
 
 
+def cluster_stage(cluster):
+    """The last stage of a cluster level: the credit overrun ECO levels end a stage later."""
+    return "9_credit" if cluster.endswith("_eco1") else "8_eco"
+
+
 def pin_sources(tile, cluster):
     """Read but not copied: the pin placement comes from these."""
-    return ((f"build/{cluster}/8_eco.def", cluster), (f"build/{tile}/abstract/fc_tile.lef", tile))
+    return ((f"build/{cluster}/{cluster_stage(cluster)}.def", cluster), (f"build/{tile}/abstract/fc_tile.lef", tile))
 
 
 def resolved_sdc(sdc, level, mode, corner):
@@ -68,7 +73,7 @@ def included_tables(notes):
 def views(signoff, checks, sdc, tile, cluster, notes):
     """(destination, source, contents, level whose sign-off run it comes from)"""
     rows = [
-        ("cluster/fc_cluster.gds", f"build/{cluster}/8_eco.gds",
+        ("cluster/fc_cluster.gds", f"build/{cluster}/{cluster_stage(cluster)}.gds",
          "cluster layout after the ECO stage, with the tile's layout merged into the fc_tile cell that is "
          "placed four times (west MY, east R0); the kit's memory cells are empty", cluster),
         ("cluster/fc_cluster.v", f"{signoff}/{cluster}/layout/final.v",
@@ -296,7 +301,7 @@ def main():
     period = next(iter(periods.values()))
 
     # CLUSTER GDS
-    faults, gds_summary = check_gds(f"build/{options.cluster}/8_eco.gds")
+    faults, gds_summary = check_gds(f"build/{options.cluster}/{cluster_stage(options.cluster)}.gds")
     for fault in faults:
         print(f"views: cluster GDS: {fault}")
     failed |= bool(faults)

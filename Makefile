@@ -278,8 +278,10 @@ signoff-cluster: signoff-tile
 signoff-cluster_1600: signoff-tile_1600
 signoff-cluster_eco1: signoff-tile
 signoff-cluster_1600_eco1: signoff-tile_1600
+# SIGNOFF_FLAGS passes flags to every run, such as --release --record for a release.
+SIGNOFF_FLAGS ?=
 $(ALL_LEVELS:%=signoff-%): signoff-%: %
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 # build/views holds the results of the 1.4 GHz grade's last sign-off runs, with a MANIFEST,

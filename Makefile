@@ -156,10 +156,16 @@ eco-unit: $(ECO_SOURCE)/applied
 	  || { tail -20 build/eco1/unit/run.log; exit 1; }
 	grep -E "^(PASS|FAIL)" build/eco1/unit/run.log
 
+# Release 1.1.1's bench, as committed, on the patched RTL and on the changed netlists.
+.PHONY: $(ECO_LEVELS:%=locked-bench-%)
+$(ECO_LEVELS:%=locked-bench-%): locked-bench-%: %
+	python3 scripts/locked_bench.py $* --base $(DESIGN_$(call base_of,$*)) --out build/eco1/locked
+	signoff run build/eco1/locked/$*.toml -j $(THREADS) --only design,bench,gatesim --out build/eco1/locked/$*
+
 # The ECO stage edits the released cluster's routed database of its grade, adds and places
 # the new cells, repairs and routes the changed nets, fills and writes the GDS.
 define eco_rules
-build/$(1)/9_credit.sha: build/$(2)/8_eco.odb build/$(2)/8_eco.def FORCE
+build/$(1)/9_credit.sha: build/$(2)/8_eco.odb FORCE
 	@scripts/stamp.sh $$@ build/$(2)/8_eco.odb flow/eco/credit_overrun.tcl flow/eco/image.tcl \
 	  $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/cluster/*.tcl)
 build/$(1)/9_credit.odb: build/$(1)/9_credit.sha

@@ -77,8 +77,10 @@ design-files:
 
 # SYNTHESIS
 # Stamps hold a hash of each step's inputs, so a step reruns when their content changes, not their dates.
+# A cluster level's synthesis reads its grade's routed tile view, so it waits for it: under
+# make -j it could otherwise read the placement-stage view, or none.
 define synth_rules
-build/$(1)/synth/inputs.sha: FORCE
+build/$(1)/synth/inputs.sha: FORCE $(if $(filter cluster,$(call level_kind,$(1))),$(call tile_lib_of,$(1)))
 	@scripts/stamp.sh $$@ $(RTL_$(1)) $(call sdc_of,$(1),func) $(SYNTH_INPUTS) =SLVT=$(SLVT) \
 	  $(if $(filter cluster,$(call level_kind,$(1))),?$(call tile_lib_of,$(1)))
 

@@ -155,13 +155,6 @@ foreach name $link_registers {
 proc link_register {inst} {
   return [dict exists $::link_set [string map {\\ {}} [$inst getName]]]
 }
-proc driver_y {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return -1
-  }
-  return [lindex [location [$driver getInst]] 1]
-}
 proc band_top {inst} {
   set top [lindex [location $inst] 1]
   set net [[$inst findITerm D] getNet]

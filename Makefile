@@ -178,7 +178,8 @@ build/$(1)/9_credit.odb: build/$(1)/9_credit.sha
 	$(call merge_gds,$(1),fc_cluster,9_credit)
 	FC_TILE_VIEWS=build/$(3)/abstract $(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) -log build/$(1)/logs/image.log \
 	  flow/eco/image.tcl > /dev/null || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
-$(1): $(2) build/$(1)/9_credit.odb
+# The level's sign-off compares the changed netlist with the synthesized patched RTL.
+$(1): $(2) build/$(1)/9_credit.odb $(1)-synth
 check-floorplan-$(1): build/$(1)/9_credit.odb scripts/check_floorplan.tcl
 	$$(call run_flow,$(1),scripts/check_floorplan.tcl,check_floorplan)
 	@grep -E '^(FAIL|pass die box|check_floorplan)' build/$(1)/logs/check_floorplan.log

@@ -10,10 +10,13 @@ run never passes. The simulator and the timer are named by the variables
 ``SIM`` and ``STA``, which the tool definitions in ``tools/`` give.
 
 ``make checks`` runs them on the 1.4 GHz grade's levels into ``build/checks``,
-and ``make checks GRADE=1600`` on the 1.6 GHz grade's (``tile_1600``,
-``cluster_1600``) into ``build/checks_1600``. Flat timing takes the grade's
-constraints and the budgets of the grade's integration notes, and the idle
-check the grade's configurations.
+and ``make checks GRADE=1600`` on the 1.6 GHz grade's into
+``build/checks_1600``. From release 1.2 the cluster of each grade is its ECO
+level (``cluster_eco1``, ``cluster_1600_eco1``), the released cluster with the
+credit overrun ECO, and the tile is ``tile`` or ``tile_1600`` as before. Flat
+timing takes the grade's constraints and the budgets of the grade's
+integration notes, the idle check the grade's configurations, and the reset
+check's RTL run the ECO level's patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +62,8 @@ the work folder, renamed and otherwise unchanged. Timing checks stay on, and
 their delays are zero.
 
 ``make scan-tile scan-cluster`` reads the final netlists (``7_finish.v`` of
-the tile, ``8_eco.v`` of the cluster with the tile's for its four copies).
+the tile, the last stage's netlist of the cluster, ``9_credit.v`` of an ECO
+level, with the tile's for its four copies).
 
 Seen to fail on the placed development tile with one flop's ``SE`` tied low
 (34 of 66 bits wrong on chain 0), and with one flop's ``SI`` left open (the
@@ -88,7 +92,7 @@ starts at X.
 With ``--rtl`` the sources are the level's RTL list. Otherwise the script
 takes netlists and the kit's cell models, which are pessimistic about X, so a
 netlist can fail where its RTL passes. ``make reset-tile reset-cluster`` runs
-the RTL and the final netlists of each level, the cluster's ``8_eco.v`` with
+the RTL and the final netlists of each level, the cluster's last netlist with
 the tile's ``7_finish.v`` for its four copies. The netlists from synthesis are
 no longer checked, since the final netlists hold the same logic with scan,
 clock tree and repair added.

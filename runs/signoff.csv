@@ -37,6 +37,44 @@ cluster_1600,setup_slack_ns,0.006286
 cluster_1600,synth_cells,17987
 cluster_1600,timed_endpoints,41240
 cluster_1600,wire_length_um,674125
+cluster_1600_eco1,bench_cycles,26605
+cluster_1600_eco1,bench_full_from_ns,9805.34
+cluster_1600_eco1,bench_full_to_ns,13942.8
+cluster_1600_eco1,bench_idle_from_ns,8245.67
+cluster_1600_eco1,bench_idle_to_ns,8934.27
+cluster_1600_eco1,bench_triplets_per_cycle,1.9226
+cluster_1600_eco1,cell_area_um2,5381.99
+cluster_1600_eco1,core_area_um2,205345
+cluster_1600_eco1,die_area_um2,205780
+cluster_1600_eco1,excepted_endpoints,932
+cluster_1600_eco1,exceptions,20
+cluster_1600_eco1,hold_slack_ns,0.004383
+cluster_1600_eco1,max_delays_ns,0.625
+cluster_1600_eco1,period_ns,0.625
+cluster_1600_eco1,power_mw,793.887
+cluster_1600_eco1,setup_slack_ns,0.004029
+cluster_1600_eco1,synth_cells,18005
+cluster_1600_eco1,timed_endpoints,41272
+cluster_1600_eco1,wire_length_um,675004
+cluster_eco1,bench_cycles,26438
+cluster_eco1,bench_full_from_ns,11083.4
+cluster_eco1,bench_full_to_ns,15810.1
+cluster_eco1,bench_idle_from_ns,9316.99
+cluster_eco1,bench_idle_to_ns,10102.4
+cluster_eco1,bench_triplets_per_cycle,1.9226
+cluster_eco1,cell_area_um2,5335.94
+cluster_eco1,core_area_um2,205345
+cluster_eco1,die_area_um2,205780
+cluster_eco1,excepted_endpoints,932
+cluster_eco1,exceptions,20
+cluster_eco1,hold_slack_ns,0.009296
+cluster_eco1,max_delays_ns,0.714
+cluster_eco1,period_ns,0.714
+cluster_eco1,power_mw,690.153
+cluster_eco1,setup_slack_ns,0.019922
+cluster_eco1,synth_cells,17996
+cluster_eco1,timed_endpoints,41272
+cluster_eco1,wire_length_um,650051
 tile,bench_cycles,26438
 tile,bench_full_from_ns,11083.4
 tile,bench_full_to_ns,15810.1

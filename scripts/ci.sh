@@ -42,14 +42,13 @@ step eco-unit make --no-print-directory eco-unit
   step tile-mutants signoff run signoff/tile.toml -j 4 --only mutants --out build/ci/mutants-tile
 ) &
 tile_mutants=$!
+# The two cluster mutant runs go one after the other: each proof of a cluster mutant takes
+# up to 14 GB, and three side by side with the flow ran the machine out of memory.
 (
   step cluster-mutants signoff run signoff/cluster.toml -j 4 --only mutants --out build/ci/mutants-cluster
-) &
-cluster_mutants=$!
-(
   step cluster_eco1-mutants signoff run signoff/cluster_eco1.toml -j 4 --only mutants --out build/ci/mutants-cluster_eco1
 ) &
-eco_mutants=$!
+cluster_mutants=$!
 
 # FLOW, CONSTRAINTS, EQUIVALENCE AND FLOORPLAN OF EACH GRADE
 early_jobs=()
@@ -73,7 +72,7 @@ for grade in 1400 1600; do
   step ${cluster}_eco1-floorplan make --no-print-directory check-floorplan-${cluster}_eco1
 done
 
-wait "${early_jobs[@]}" $tile_mutants $cluster_mutants $eco_mutants
+wait "${early_jobs[@]}" $tile_mutants $cluster_mutants
 
 passed=$(grep -l '^PASS' "$logs"/*.result | wc -l)
 failed=$(grep -l '^FAIL' "$logs"/*.result | wc -l)

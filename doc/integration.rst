@@ -7,15 +7,41 @@ the step sequencer and the APB bus reach its north edge, and the chip's M9
 supply straps feed it from above. ``make views`` collects the files that the
 chip needs into ``build/views`` (see *Hand-off views*).
 
-These notes describe release 1.0.1, whose layouts are those of release 1.0
-(design files of commit 656f1e5). Both levels give SIGNOFF PASS on them, and
-every own check passes. The measured figures come from run 24, the sign-off
-runs of both levels at commit e041c3f on those layouts, and from the flat
-timing, idle power and scan checks on run 24's results. The release runs of
-release 1.0 and the clean-checkout run 22 gave the same figures. A table that
+These notes describe release 1.2: the tile of release 1.1.1 and the cluster
+level ``cluster_eco1``, the released cluster with the credit overrun ECO (see
+*Release 1.2*). Both give SIGNOFF PASS in release runs from a clean checkout,
+and every own check passes (run 35). The measured figures come from those
+runs and from the flat timing, idle power and scan checks on their results;
+the 1.4 GHz tile's layout and figures are those of release 1.0. A table that
 comes from a report is written by ``scripts/doc_tables.py`` (``make
 doc-tables``) and says so above it. The release notes list the releases and
 the runs that signed each one off.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the credit overrun check of the inbound link: a flit that
+the router sends without a credit is dropped and sets ``STATUS`` bit 9
+(``credit_overrun``), which a write of 1 clears (see the interface notes,
+*Credit overrun*). The router needs no change, since a router that sends one
+flit per credit never causes an overrun. Everything else seen at the pins is
+release 1.1.1's: outline, pins, supplies, clocks, latencies in cycles and the
+credit bound. The cluster's views come from the ECO level ``cluster_eco1``
+(``cluster_1600_eco1`` in the 1.6 GHz grade), the released cluster with
+eight new scan flops and about 50 new cells. The tile and its views are
+release 1.1.1's. The new flops join the spine's ``clk`` chains next to the
+flops nearest them, so chain lengths change (see *Scan*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - chains that changed
+   * - 1.4 GHz
+     - bit 49: 1,795 flops, inverting (1,788, true, before); bit 52: 1,789
+       flops, inverting (1,788, true, before)
+   * - 1.6 GHz
+     - bit 50: 1,795 flops, inverting (1,787 before)
 
 Outline and placement
 ---------------------
@@ -70,8 +96,9 @@ Port timing
 The cluster's constraints give the chip's share of each port path as an input
 or output delay, with the specification's figures. The delays count from the
 mean clock arrival at the cluster's own registers, which the sign-off run of
-run 24 put 529.1 ps behind the ``clk`` pin at SS, 404.0 ps at TT and 333.0 ps
-at FF (``pclk``: 112.6, 81.4 and 64.0 ps). The chip's tree must therefore
+``cluster_eco1`` in run 35 put 529.2 ps behind the ``clk`` pin at SS, 404.1 ps
+at TT and 333.1 ps at FF (``pclk``: 112.6, 81.4 and 64.0 ps; run 24 gave
+529.1, 404.0 and 333.0 ps on the release 1.0 cluster). The chip's tree must therefore
 balance the router's registers against the cluster's registers, taking the
 ``clk`` pin as a sink with that latency, not against the pin itself.
 
@@ -147,10 +174,10 @@ with either set.
 
 The sign-off run timed every port path against these delays with the tile's
 timing views, and all of them met. The worst is ``step_start`` into
-``u_sequencer.start_in``, +19.8 ps at SS, which is also the cluster's worst
+``u_sequencer.start_in``, +19.9 ps at SS, which is also the cluster's worst
 setup slack. The flat timing of both levels, which reads the netlists and
-parasitics of both levels instead, gives the same path +16.8 ps, the worst
-setup slack of both levels (run 24).
+parasitics of both levels instead, gives the same path +16.3 ps, the worst
+setup slack of both levels (run 35).
 
 Clocks
 ------
@@ -322,7 +349,7 @@ SS and FF with a 10% derate instead (late 1.10, early 0.90), so any figure of
 a path that starts or ends at a memory is an estimate. The power of the
 memories is what their Liberty views and the specification's assumption
 (5 mW per 256x128 macro, 3 mW per 256x64 or 128x64 macro) give, so power and
-IR drop are estimates too. The worst paths of run 24 touch no memory.
+IR drop are estimates too. The worst paths of runs 24 and 35 touch no memory.
 
 .. list-table::
    :header-rows: 1

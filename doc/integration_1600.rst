@@ -10,9 +10,9 @@ of both grades to release 1.0's (run 29). Everything in the integration notes
 of the 1.4 GHz grade holds for this grade too, except what this note gives.
 
 ``make views GRADE=1600`` collects the grade's views into
-``build/views_1600``, with the same file names as the 1.4 GHz grade's. They
-come from the levels ``tile_1600`` and ``cluster_1600`` and their sign-off
-runs.
+``build/views_1600``, with the same file names as the 1.4 GHz grade's. From
+release 1.2 they come from the levels ``tile_1600`` and ``cluster_1600_eco1``
+(the released cluster with the credit overrun ECO) and their sign-off runs.
 
 Differences from the 1.4 GHz grade
 ----------------------------------
@@ -145,9 +145,11 @@ and the flat timing check holds them on the sign-off results.
 Measured figures
 ----------------
 
-These come from run 33, ``make signoff GRADE=1600`` from a clean checkout of
-commit b75699b (design files of 1a5e6c1), and ``make checks GRADE=1600`` on
-its results. The tile's layout is that of run 30.
+These come from run 35, the release runs of release 1.2 from a clean
+checkout (``tile_1600`` at commit dc96ddb, ``cluster_1600_eco1`` at fad255a,
+the same design files), and ``make checks GRADE=1600`` on their results. The
+tile's layout is that of run 30. Release 1.1.1's figure follows in
+parentheses where the ECO moved it.
 
 .. list-table::
    :header-rows: 1
@@ -155,13 +157,14 @@ its results. The tile's layout is that of run 30.
    * - figure
      - value
    * - setup at SS, sign-off
-     - tile +10.4 ps, cluster +2.5 ps (``rx_flit[64]``)
+     - tile +10.4 ps, cluster +4.0 ps (``rx_flit[64]``; +2.5)
    * - hold at FF, sign-off
      - tile +9.9 ps, cluster +4.4 ps
    * - flat timing of both levels
-     - setup +5.9 ps (``tx_flit[177]``); hold +3.0 ps at FF (``rx_flit[215]``)
+     - setup +4.7 ps (``tx_flit[177]``; +5.9); hold +4.0 ps at FF
+       (``rx_flit[215]``; +3.0)
    * - clock insertion, skew across both levels
-     - 599.2 ps at SS; skew 53.6 ps at SS, 52.7 ps at FF
+     - 599.2 ps at SS; skew 53.6 ps at SS, 52.8 ps at FF (52.7)
    * - tile port budgets, worst margin
      - +23.7 ps late (``u_tile_se`` inputs, SS), +1.1 ps early (``u_tile_sw``
        outputs, FF)
@@ -169,12 +172,12 @@ its results. The tile's layout is that of run 30.
      - tile 0.34%, cluster grid 2.16% (VDD) and 2.17% (VSS)
    * - power at TT, workload
      - tile 195.7 mW, cluster 793.9 mW with its tiles' macros; idle standard
-       cells 4.0% of full load (9.13 of 228.74 mW)
+       cells 4.0% of full load (9.16 of 228.77 mW; 9.13 of 228.74)
 
 The link inputs and ``step_start`` count from the mean clock arrival.
 Sign-off times them against the cluster's registers alone; flat timing takes
 the mean over the registers of both levels, which lies about 13 ps earlier at
 FF (run 32). The cluster's ECO stage keeps their hold against a launch 16 ps
-early, so both pass, with +3.0 ps of hold flat at FF at the worst input. The
+early, so both pass, with +4.0 ps of hold flat at FF at the worst input. The
 chip should still time these inputs flat with its own registers: the margin
 left for the chip's side of the link is small at FF.

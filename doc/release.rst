@@ -41,6 +41,102 @@ changes only documents and records leaves the release's views as they are.
        of b75699b (run 33)
      - the 1.6 GHz cluster's ECO stage closes the grade's flat timing; both
        grades signed off from one commit
+   * - 1.2
+     - dc96ddb
+     - RELEASE_NOTES
+     - ``signoff run --release`` at ``tile``, ``tile_1600`` (dc96ddb),
+       ``cluster_eco1`` and ``cluster_1600_eco1`` (fad255a) from a clean
+       checkout (run 35)
+     - the credit overrun check, ``STATUS`` bit 9, as an ECO on the released
+       clusters of both grades
+
+Release 1.2
+-----------
+
+Release 1.2 adds the credit overrun check to the inbound link of both grades:
+a flit that the router sends without a credit is dropped and sets ``STATUS``
+bit 9 (``credit_overrun``), instead of overwriting the inbound buffer's oldest
+unread flit. The interface notes give the rule and its timing. The change is
+an ECO on the released cluster layouts of release 1.1.1, so the frozen RTL,
+scripts and layouts stay as they were and rebuild unchanged, and the tiles are
+release 1.1.1's.
+
+- The RTL and test change is ``eco/credit_overrun.patch``, which make applies
+  to a copy in ``build/eco1/source``: a four-bit count of credits
+  outstanding, a registered flag loaded from its next value, one gate between
+  ``valid_in`` and the buffer's write, a copy of ``rx_credit`` registered
+  beside the count, the overrun pulse and the sticky bit; the overrun cases of
+  the bench's ``apb`` run and a unit bench of the inbound path.
+- The ECO stage (``flow/eco/credit_overrun.tcl``) edits each grade's routed
+  cluster database: eight scan flops and about 40 gates, placed in free sites
+  clear of the link input band, a leaf buffer for the inbound registers,
+  repair of the new nets, incremental routing, fill and GDS. No start cell
+  moves, resizes or goes, and no link input net is rerouted (run 34).
+- The levels ``cluster_eco1`` and ``cluster_1600_eco1`` sign off the changed
+  clusters with the grades' locked limits, a ``[frozen]`` table and the ECO's
+  goals. ``make signoff`` signs off ``tile`` and ``cluster_eco1``, and with
+  ``GRADE=1600`` ``tile_1600`` and ``cluster_1600_eco1``.
+- Chip integration sees ``STATUS`` bit 9 and the changed scan chains (see the
+  integration notes). Outline, pins, supplies, clocks, latencies in cycles
+  and the credit bound are release 1.1.1's.
+
+Release record
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - 1.4 GHz grade
+   * - design files
+     - dc96ddb
+     - dc96ddb
+   * - release runs, clean checkout with the lock beside it (run 35)
+     - ``tile_1600`` SIGNOFF PASS at dc96ddb; ``cluster_1600_eco1`` SIGNOFF
+       PASS at fad255a
+     - ``tile`` SIGNOFF PASS at dc96ddb; ``cluster_eco1`` SIGNOFF PASS at
+       fad255a
+   * - cluster timing, sign-off
+     - setup +4.0 ps (``rx_flit[64]``), hold +4.4 ps
+     - setup +19.9 ps (``step_start``), hold +9.3 ps
+   * - flat timing
+     - setup +4.7 ps, hold +4.0 ps at FF
+     - setup +16.3 ps, hold +9.3 ps at FF
+   * - ECO figures
+     - 46 cells added, none removed, moved or resized, 105 nets rerouted
+     - 47 cells added, none removed, moved or resized, 135 nets rerouted
+   * - own checks
+     - all pass (run 35)
+     - all pass (run 35)
+   * - views
+     - ``make views GRADE=1600`` from the run 35 clone
+     - ``make views`` from the run 35 clone
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The release runs of the tiles were made at dc96ddb and those of the ECO
+  clusters at fad255a, which adds the ECO levels' record rows that a release
+  run needs and cannot write. The design files are the same, but the four
+  runs are not of one commit.
+- The 1.6 GHz cluster's margins stay thin: +4.0 ps of setup at sign-off and
+  +4.0 ps of hold flat at FF on the link inputs, and the tile's early budget
+  margin +1.1 ps flat at FF. The ECO moved the sign-off reference register of
+  the port delays, which gave the link inputs 1.5 ps of setup at SS in
+  sign-off's timing without changing their cells or wires.
+- The ECO's clock hookup moved latencies a little: at 1.4 GHz the flat
+  insertion rose from 588.3 to 591.3 ps and the skew from 31.7 to 34.7 ps at
+  SS; rerouted neighbour clock nets at 1.6 GHz took 1.2 ps from the flat
+  setup of ``tx_flit[177]``.
+- The bound port checker of ``make bench-checks`` does not model dropped
+  flits, so after an overrun in ``apb`` its root gate check is idle until
+  the next reset (see the testbench notes).
+- The frozen levels ``cluster`` and ``cluster_1600`` were rebuilt byte for
+  byte but not signed off again in full at this release; a part of the
+  1.6 GHz level's checks (slack, clocks, electrical) was run and gave
+  release 1.1.1's figures.
+- Those of release 1.1.1 below stand, but the missing ``--release`` runs.
 
 Release 1.1.1
 -------------

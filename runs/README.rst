@@ -363,5 +363,25 @@ utilization of the core (macros counted).
      -
      - 0
      - SIGNOFF PASS at all four levels; 1.4 GHz layouts equal release 1.0's
+   * - 34
+     - 22a2ace
+     - cluster_eco1, cluster_1600_eco1
+     - credit overrun ECO on the released cluster databases (five trials)
+     - -12.5 (router, 1.6 GHz, as at the start); +27.4 (router, 1.4 GHz)
+     - -24.8; 0
+     - +6.5; +10.0 (router)
+     -
+     - 0
+     - 46 and 47 cells added; no start cell moved; no link input net rerouted
+   * - 35
+     - dc96ddb, fad255a
+     - tile, tile_1600, cluster_eco1, cluster_1600_eco1
+     - ``signoff run --release`` from a clean checkout, own checks, views
+     - +19.5, +19.9; +10.4, +4.0 (sign-off)
+     - 0
+     - +10.9, +9.3; +9.9, +4.4 (sign-off); +4.0 flat at 1.6 GHz
+     -
+     - 0
+     - SIGNOFF PASS at all four levels; release 1.1.1's layouts rebuilt byte for byte
 
 Records of the runs that decided something are beside this table.

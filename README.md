@@ -12,21 +12,17 @@ halo forces and sends forces out. The specification is
 
 ![cluster layout, supply grid hidden](doc/images/cluster.png)
 
-**Signed off.** The 1.4 GHz grade (levels `tile` and `cluster`) gives SIGNOFF
-PASS at both levels on the design files of commit 656f1e5 (sign-off 1.6d): in
-the release runs of release 1.0 (run 20), in the record runs of run 24, and in
-the release runs of release 1.0.1 from a clean checkout (run 27). Every own
-check passes on the same results. The design files of releases 1.1 and 1.1.1
-rebuild those layouts line for line (runs 31 and 33), and `make signoff` from a
-clean checkout of b75699b gives SIGNOFF PASS at both levels again (run 33).
-
-The 1.6 GHz grade (levels `tile_1600` and `cluster_1600`) is **signed off**
-from release 1.1.1: `make signoff GRADE=1600` from a clean checkout of
-b75699b (design files of 1a5e6c1) gives SIGNOFF PASS at both levels, and
-every own check passes, flat timing of both levels included (run 33). In
-release 1.1 (ebaa492) the flat timing missed hold at FF by 10.4 ps on link
-inputs; the cluster's ECO stage of this grade now closes it (run 32). Each
-release is named by its commits:
+**Signed off, release 1.2.** Release 1.2 adds the credit overrun check of
+the inbound link (`STATUS` bit 9) to both grades as an ECO on the released
+cluster layouts: the levels `cluster_eco1` and `cluster_1600_eco1` are the
+release 1.1.1 clusters with the ECO stage of `flow/eco/credit_overrun.tcl`,
+and the tiles are release 1.1.1's. `signoff run --release` gives SIGNOFF PASS
+at `tile` and `tile_1600` (commit dc96ddb) and at `cluster_eco1` and
+`cluster_1600_eco1` (commit fad255a, which adds only their record rows), all
+from one clean checkout with the lock beside it, and every own check of both
+grades passes on those results (run 35). The design files of release 1.1.1
+still rebuild its layouts byte for byte, so the frozen levels `cluster` and
+`cluster_1600` stay buildable with their own configurations.
 
 | release | design files | release notes | signed off by |
 | --- | --- | --- | --- |
@@ -35,6 +31,7 @@ release is named by its commits:
 | 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | 7c03efc | runs 24 and 27, layouts equal by run 31 |
 | 1.1, 1.6 GHz grade | ebaa492 | 7c03efc | run 30, flat timing open |
 | 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | 464bed8 | run 33, from a clean checkout of b75699b |
+| 1.2, both grades | dc96ddb (tiles and released clusters of 1.1.1, ECO levels) | RELEASE_NOTES | run 35, release runs from a clean checkout of dc96ddb and fad255a |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what
@@ -42,32 +39,32 @@ each release changed.
 
 ## Targets
 
-The 1.4 GHz column comes from run 27, the release runs of release 1.0.1 and
-`make checks` on their results, from a clean checkout of commit c51b8ab with
-the design files of 656f1e5; run 33 gave the same figures from a clean
-checkout of b75699b. The 1.6 GHz column comes from run 33, `make signoff
-GRADE=1600` from a clean checkout of b75699b (design files of 1a5e6c1), and
-`make checks GRADE=1600` on its results. Where the grades' limits differ,
-both are given.
+Both columns come from run 35: the release runs of release 1.2 from a clean
+checkout (tiles at dc96ddb, ECO clusters at fad255a, the same design files)
+and `make checks` of each grade on their results. The clusters are the ECO
+levels `cluster_eco1` and `cluster_1600_eco1`. Where the grades' limits
+differ, both are given; release 1.1.1's figure follows in parentheses where
+the ECO moved it.
 
-| target | limit | 1.4 GHz grade (run 27) | 1.6 GHz grade (run 33) |
+| target | limit | 1.4 GHz grade (run 35) | 1.6 GHz grade (run 35) |
 | --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C, WNS at least 0 | 714 ps; 625 ps | tile +19.5 ps; cluster +19.8 ps (`step_start`); flat +16.8 ps | tile +10.4 ps; cluster +2.5 ps (`rx_flit[64]`); flat +5.9 ps (`tx_flit[177]`) |
-| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | tile +9.9 ps; cluster +4.4 ps; flat +3.0 ps at FF (`rx_flit[215]`) |
+| main clock at SS, 0.63 V, 100 C, WNS at least 0 | 714 ps; 625 ps | tile +19.5 ps; cluster +19.9 ps (`step_start`; +19.8); flat +16.3 ps (+16.8) | tile +10.4 ps; cluster +4.0 ps (`rx_flit[64]`; +2.5); flat +4.7 ps (`tx_flit[177]`; +5.9) |
+| hold at SS, TT and FF | at least 0 | tile +10.9 ps; cluster +9.3 ps; flat +9.3 ps at FF | tile +9.9 ps; cluster +4.4 ps; flat +4.0 ps at FF (`rx_flit[215]`; +3.0) |
 | triplets per cycle, crystalline silicon | at least 1.7 | 1.9226 | 1.9226 |
 | inbound credit after its flit | at most 5 cycles | held (assertion in every bench run) | held (the same RTL and bench) |
-| clock insertion across both levels | at most 650 ps | 588.3 ps at SS | 599.2 ps at SS |
-| clock skew across both levels | at most 120 ps | 31.7 ps at SS, 25.5 ps at FF | 53.6 ps at SS, 52.7 ps at FF |
-| idle power, standard cells | at most 15% of full load | 4.0% (8.44 of 213.68 mW) | 4.0% (9.13 of 228.74 mW) |
+| clock insertion across both levels | at most 650 ps | 591.3 ps at SS (588.3) | 599.2 ps at SS |
+| clock skew across both levels | at most 120 ps | 34.7 ps at SS (31.7), 26.7 ps at FF (25.5) | 53.6 ps at SS, 52.8 ps at FF (52.7) |
+| idle power, standard cells | at most 15% of full load | 4.0% (8.47 of 213.71 mW; 8.44 of 213.68) | 4.0% (9.16 of 228.77 mW; 9.13 of 228.74) |
 | SLVT cells | at most 25% | tile 7.5%, spine 9.0% | tile 10.9%, spine 13.4% |
-| outline | tile at most 44,100 um2, cluster at most 206,000 um2; the 1.6 GHz grade also release 1.0's die box and pins | tile 44,025 um2, cluster 205,780 um2 | the same; die box and all 559 and 716 pins equal to release 1.0's (run 29) |
+| outline | tile at most 44,100 um2, cluster at most 206,000 um2; release 1.0's die box and pins | tile 44,025 um2, cluster 205,780 um2; die box and all 559 and 716 pins equal to release 1.0's | the same |
 | channels between tiles and spine | at most 10 um | 4 um | 4 um |
 | routing layers | tile M1-M6, top M7 | held | held |
 | static IR drop | tile 1%, top 2%; tile 0.5%, top 2.5% | tile 0.30%; cluster 1.87% (VDD), 1.88% (VSS) | tile 0.34% (VDD and VSS); cluster 2.16% (VDD), 2.17% (VSS) |
 | tile cells | about 70,000 | 87,894 synthesized | 92,856 synthesized |
-| spine cells | about 25,000 | 18,053 synthesized | 17,987 synthesized |
+| spine cells | about 25,000 | 17,996 synthesized from the patched RTL; 47 cells added by the ECO | 18,005 synthesized from the patched RTL; 46 cells added by the ECO |
 | tile port budgets in every placed context | hold | worst margin +30.1 ps late (SS), +18.1 ps early (FF) | worst margin +23.7 ps late (SS), +1.1 ps early (FF) |
 | mutants | tile at least 85% of all, 70% of control; cluster the same | tile 29 of 30 and 15 of 20; cluster 26 of 30 and 19 of 20 | tile 29 of 30 and 15 of 20; cluster 26 of 30 and 19 of 20 |
+| ECO goals | the ECO levels' own: at most 100 cells added, none removed, moved or resized, at most 300 nets rerouted | 47 added, 0, 0, 0, 135 rerouted | 46 added, 0, 0, 0, 105 rerouted |
 
 The tile start utilization (62.4% with macros, run 08) is the same in both
 grades.
@@ -91,8 +88,11 @@ The test command is `make ci`.
 | `make bench` | the twelve testbench runs through the sign-off command |
 | `make bench-checks` | the twelve runs with the checkers of `tb/checks.f` bound into the design, in both simulators |
 | `make tile`, `make cluster` | synthesis, floorplan, power grid, placement, clock tree, routing and GDS of a level; `make tile_1600 cluster_1600` for the 1.6 GHz grade |
-| `make signoff` | both levels of the 1.4 GHz grade to GDS, the sign-off command at each level, then `make checks`; `make signoff GRADE=1600` does the same for the 1.6 GHz grade |
-| `make checks` | the project's own checks: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
+| `make cluster_eco1`, `make cluster_1600_eco1` | the released cluster of the grade, then the credit overrun ECO on its routed database (`flow/eco/credit_overrun.tcl`), and synthesis of the patched RTL |
+| `make eco-source`, `make eco-unit` | the patched copy of `rtl/` and `tb/` in `build/eco1/source` (`eco/credit_overrun.patch`); the inbound unit bench on it |
+| `make locked-bench-cluster_eco1` | release 1.1.1's committed bench on the patched RTL and, in gate simulation, on an ECO level's netlists (also `-cluster_1600_eco1`) |
+| `make signoff` | `tile` and `cluster_eco1` to GDS, the sign-off command at each level, then `make checks`; `make signoff GRADE=1600` does the same for `tile_1600` and `cluster_1600_eco1`; `SIGNOFF_FLAGS=--release` passes flags to the runs |
+| `make checks` | the project's own checks on the grade's tile and ECO cluster: scan shift, four-state reset, SLVT share, floorplan, flat timing, idle power |
 | `make views` | the hand-off views in `build/views` (`build/views_1600` with `GRADE=1600`): GDS, LEF, Liberty, netlists, SPEF, resolved SDC of each mode and corner (read back by `make view-sdc`), pin placement, flat timing, the integration notes and a MANIFEST |
 | `make doc-tables` | the integration notes' tables of measured figures, from the last sign-off runs and own checks |
 
@@ -114,15 +114,15 @@ helper of the sign-off command.
 | item | state | where |
 | --- | --- | --- |
 | specification, interface notes, integration notes | written | `doc/` |
-| design review, with the plan's findings, five later cases, and the 1.6 GHz grade's findings D1 to D4 and E1 to E4 | every case fixed, each with its test or run; E1 and E2 closed by the 1.6 GHz cluster ECO stage (runs 32 and 33) | [doc/design_review.rst](doc/design_review.rst) |
+| design review, with the plan's findings, five later cases, the 1.6 GHz grade's findings D1 to D4 and E1 to E4, and the credit overrun change's C1 to C5 | every case fixed, each with its test or run; C1 to C5 by the patched bench, the unit bench and the ECO levels' sign-off (runs 34 and 35) | [doc/design_review.rst](doc/design_review.rst) |
 | reference model and test cases | bit-exact, self-checked | `model/`, `tests/cases/` |
 | RTL | complete at full size, `LANES` = 2 | `rtl/` |
-| testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both | `tb/`, [doc/testbench.rst](doc/testbench.rst) |
+| testbench | twelve runs pass in Verilator and the four-state simulator; bound checkers (`make bench-checks`) pass in both; the patched bench of release 1.2 adds the overrun cases to `apb`, which fail on four planted faults, and release 1.1.1's bench passes on the patched RTL and both changed netlists (run 34) | `tb/`, `eco/`, [doc/testbench.rst](doc/testbench.rst) |
 | coverage | passes at both levels | sign-off |
-| mutants | both levels pass (tile 29 of 30 and 15 of 20, cluster 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
-| flow | both levels of both grades through routing and GDS, no router violation; an ECO stage on the routed cluster, whose 1.6 GHz second round times the layout on an OpenROAD extraction equal to sign-off's (run 32) | `flow/`, [runs/README.rst](runs/README.rst) |
-| own checks | 1.4 GHz grade: scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass; 1.6 GHz grade: all pass, flat timing +5.9/+3.0 ps (run 33) | [doc/checks.rst](doc/checks.rst), [runs/27_release.rst](runs/27_release.rst), [runs/33_clean_signoff_both_grades.rst](runs/33_clean_signoff_both_grades.rst) |
-| sign-off | tile and cluster SIGNOFF PASS on the design files of 656f1e5: release runs of 1.0 (run 20), record runs (run 24, the rows of `runs/signoff.csv`), release runs of 1.0.1 from a clean checkout (run 27); the same layouts from release 1.1 (run 31); all four levels `tile`, `cluster`, `tile_1600`, `cluster_1600` SIGNOFF PASS by `make signoff` and `make signoff GRADE=1600` from a clean checkout of b75699b (run 33); no `--release` run at release 1.1.1 | `runs/signoff.csv`, [runs/24_records.rst](runs/24_records.rst), [runs/33_clean_signoff_both_grades.rst](runs/33_clean_signoff_both_grades.rst) |
+| mutants | every level passes (tile 29 of 30 and 15 of 20, cluster and ECO clusters 26 of 30 and 19 of 20); by reasoning and emulation, no port stimulus carries a survivor to a compared output (run 21) | [doc/release.rst](doc/release.rst), [runs/21_mutant_survivors.rst](runs/21_mutant_survivors.rst) |
+| flow | both levels of both grades through routing and GDS, no router violation; an ECO stage on the routed cluster, whose 1.6 GHz second round times the layout on an OpenROAD extraction equal to sign-off's (run 32); the credit overrun ECO on each grade's released cluster, no start cell moved and no link input net rerouted (run 34) | `flow/`, [runs/README.rst](runs/README.rst) |
+| own checks | both grades, release 1.2: scan shift, four-state reset, SLVT, floorplan, flat timing with port budgets and idle power pass on the ECO clusters with their tiles (run 35) | [doc/checks.rst](doc/checks.rst), [runs/35_release_1_2.rst](runs/35_release_1_2.rst) |
+| sign-off | release 1.2: `tile`, `tile_1600`, `cluster_eco1` and `cluster_1600_eco1` SIGNOFF PASS in `--release` runs from a clean checkout (run 35), the ECO levels recorded in `runs/signoff.csv`; the frozen levels `cluster` and `cluster_1600` signed off at release 1.1.1 (run 33), their layouts rebuilt unchanged here | `runs/signoff.csv`, [runs/35_release_1_2.rst](runs/35_release_1_2.rst), [runs/33_clean_signoff_both_grades.rst](runs/33_clean_signoff_both_grades.rst) |
 | DRC windows | every draw passes; the union of the draws on the release layouts covers 377 of the tile's 475 windows and 1,531 of the cluster's 2,132, not every window (open) | [runs/26_drc_windows.rst](runs/26_drc_windows.rst) |
 | hand-off views | `make views` collects the resolved SDC of each level, mode and corner, whose port paths read back with sign-off's slacks; `make views GRADE=1600` the same for the 1.6 GHz grade | [doc/integration.rst](doc/integration.rst), [runs/25_view_sdc.rst](runs/25_view_sdc.rst) |
 | RTL freeze | declared at 9af479b | [doc/spec.rst](doc/spec.rst) |

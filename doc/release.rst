@@ -43,7 +43,7 @@ changes only documents and records leaves the release's views as they are.
        grades signed off from one commit
    * - 1.2
      - dc96ddb
-     - RELEASE_NOTES
+     - f2bea61
      - ``signoff run --release`` at ``tile``, ``tile_1600`` (dc96ddb),
        ``cluster_eco1`` and ``cluster_1600_eco1`` (fad255a) from a clean
        checkout (run 35)
@@ -110,8 +110,8 @@ Release record
      - all pass (run 35)
      - all pass (run 35)
    * - views
-     - ``make views GRADE=1600`` from the run 35 clone
-     - ``make views`` from the run 35 clone
+     - ``make views GRADE=1600`` from the run 35 clone (50 files, not open)
+     - ``make views`` from the run 35 clone (49 files, not open)
 
 Known misses and weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

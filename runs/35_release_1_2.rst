@@ -156,3 +156,24 @@ because the inbound registers' leaf buffer loads a branch that also clocks
 The ECO's own figures (sign-off ``frozen`` and ``goals``): 1.4 GHz 47 cells
 added and 135 nets rerouted, 1.6 GHz 46 and 105, no start cell removed,
 moved or resized in either.
+
+Views
+-----
+
+``make views GRADE=1600`` in the clone collected 50 files into
+``build/views_1600`` and ``make views`` 49 files into ``build/views``, both
+from the release runs, each MANIFEST starting ``Both levels SIGNOFF PASS, and
+the flat timing passes.`` and naming commit fad255a. Their 12 resolved SDC
+files each read back with sign-off's slack at every port path (14,649 port
+paths at 1.6 GHz, 14,646 at 1.4 GHz). The views carry the integration notes of fad255a; the
+notes' figures of release 1.2 were written after, at f2bea61.
+
+Not run
+-------
+
+- ``make signoff`` was not run as one command: its steps, the sign-off run of
+  each level (here with ``--release``) and then ``make checks``, were run one
+  by one, so that the record rows could be written between them and no two
+  large runs met in memory.
+- The frozen levels ``cluster`` and ``cluster_1600`` were not signed off
+  again in full; their layouts equal release 1.1.1's.

@@ -31,7 +31,7 @@ still rebuild its layouts byte for byte, so the frozen levels `cluster` and
 | 1.1, 1.4 GHz grade | ebaa492, whose layouts equal 656f1e5's | 7c03efc | runs 24 and 27, layouts equal by run 31 |
 | 1.1, 1.6 GHz grade | ebaa492 | 7c03efc | run 30, flat timing open |
 | 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | 464bed8 | run 33, from a clean checkout of b75699b |
-| 1.2, both grades | dc96ddb (tiles and released clusters of 1.1.1, ECO levels) | RELEASE_NOTES | run 35, release runs from a clean checkout of dc96ddb and fad255a |
+| 1.2, both grades | dc96ddb (tiles and released clusters of 1.1.1, ECO levels) | f2bea61 | run 35, release runs from a clean checkout of dc96ddb and fad255a |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what

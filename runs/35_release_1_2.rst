@@ -177,3 +177,12 @@ Not run
   large runs met in memory.
 - The frozen levels ``cluster`` and ``cluster_1600`` were not signed off
   again in full; their layouts equal release 1.1.1's.
+
+CI
+--
+
+``.ci/run`` with ``CI=true`` and an empty ``HOME`` on a fresh clone of
+fb7d4ae: 37 passed, 0 failed, in about 49 minutes, over the 30 that CI aims
+at. The two cluster mutant runs, one after the other, took 1,243 s and
+1,183 s of it. The ECO levels' steps: bench and coverage 67 s, unit bench
+17 s, ECO stage 87 s and 74 s, equivalence 10 s each, floorplan 5 s and 6 s.

@@ -5,6 +5,17 @@ open_stage 7_finish {slow fast}
 read_constraints_after_tree
 set reports [report_stage 8_eco]
 
+# BUFFER REMOVAL
+# remove_buffers with an empty or unmatched name takes out every buffer, the clock tree
+# too, so each removal names exactly one existing buffer or the stage stops.
+proc remove_buffer {name} {
+  set cells [get_cells -quiet $name]
+  if {$name eq "" || [llength $cells] != 1 || ![regexp {^(BUF|HB)} [get_property $cells ref_name]]} {
+    error "eco: '$name' is not one buffer, nothing removed"
+  }
+  remove_buffers $name
+}
+
 # PARASITICS OF THE ROUTED LAYOUT
 array set clock_layers {tile M5-M6 cluster M5-M7}
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
@@ -74,7 +85,7 @@ dict for {endpoint buffers} $candidates {
     if {[get_property $pin slack_min] < $removal_margin + $buffer_hold} {
       break
     }
-    remove_buffers $buffer
+    remove_buffer $buffer
     lappend gone $buffer
     incr removed
   }
@@ -102,7 +113,7 @@ foreach buffer [lsort -dictionary [lmap cell [get_cells -quiet hold*] {get_full_
     continue
   }
   if {$slack > $hold_margin + $spare_buffer_hold} {
-    remove_buffers $buffer
+    remove_buffer $buffer
     incr spare
   }
 }
@@ -299,7 +310,7 @@ if {$grade == 1600} {
         }
       }
       if {$kept eq ""} {
-        remove_buffers $buffer
+        remove_buffer $buffer
       } else {
         replace_cell $buffer [get_lib_cells */$kept]
         incr added

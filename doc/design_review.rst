@@ -318,3 +318,54 @@ which the ECO levels ``cluster_eco1`` and ``cluster_1600_eco1`` run.
        buffers in free sites of the spine.
      - sign-off slack and electrical checks of both ECO levels; flat timing
        of both grades
+
+The spare cells change
+----------------------
+
+The plan's section on the spare cells of release 1.3 was reviewed before the
+work started, from the requirements and the whole plan. Two faults were fixed
+in the plan. They are numbered S1 and S2 within this change, apart from the
+S1 to S5 of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Islands 80 um apart in the 30 um spine cannot give a 40 um reach: a
+       register at the column's east edge halfway between two islands on its
+       centreline is 14 + 40 = 54 um from either. The south and north bands
+       run the die's whole width with no island region outside the spine, so
+       the inbound buffer's registers under the ``rx_`` pins lie beyond every
+       island.
+     - serious
+     - Island sites follow from the reach: every register outside a keep-out
+       band lies within 40 um of an island's flop and each gate kind. The
+       south band beside the link input band and the north band below its
+       port rows are island regions over their whole width. Registers inside
+       a band are reached from its edge, and their worst distance is
+       reported with the reason. The estimate of cells comes from the
+       resulting island count.
+     - the reach check (``scripts/check_spares.tcl``) on each changed
+       database at all four levels, in CI; seen to fail on a database with
+       one island removed
+   * - S2
+     - Taking the nearest clock leaf and chain for a spare flop ignores the
+       domain and the gating. For a sticky status bit in the north band the
+       nearest leaf may be a ``pclk`` leaf (a one-cycle ``clk`` pulse is
+       mostly missed, and the crossing is unlisted), or a ``clk`` leaf behind
+       the register file's write gate (the bit is clocked only in write
+       cycles), and the nearest chain may be the ``pclk`` chain.
+     - serious
+     - A spare flop takes the leaf of the clock and clock gate that its
+       function needs, or the island's spare clock gate, and a chain of its
+       own clock. The spare table gives each island's nearest ungated ``clk``
+       leaf and, in the north band, its nearest ``pclk`` leaf, with their
+       distances.
+     - the spare table's leaf columns, checked by the reach check; the rules
+       for a later fix in the floorplan notes (*Using a spare*)

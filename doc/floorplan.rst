@@ -527,6 +527,199 @@ The abstract and the three models are also copied to ``build/tile/abstract``, so
 the cluster is laid out and signed off against the routed tile. The cluster
 therefore starts once the tile is finished.
 
+Spare cells (release 1.3)
+-------------------------
+
+A fix to a released layout that changes only metal and vias keeps the base
+layers, but only if the logic that it needs is already there. From release
+1.3 each tile and the spine hold islands of spare cells, added as an ECO on the
+routed databases of release 1.2 (``flow/eco/spare_cells.tcl``). The spares are
+tied off and change no function.
+
+Island
+~~~~~~
+
+Each island holds 27 spare cells and five tie cells. Every master is one that
+the design already uses, found by query in the released netlists, at drive 1
+or the smallest that the design uses, and at regular threshold, since a spare
+in use is off the critical paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+     - reason
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 4
+     - the master of 18,266 tile and 7,865 spine registers
+   * - clock gate
+     - ``ICGx2_ASAP7_75t_R``
+     - 1
+     - the cell behind ``fc_clkgate``, and of every synthesis clock gate
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 4 each
+     - drive 1; the kit's smaller ones are on the do-not-use list
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 4
+     - drive 1
+   * - AOI22, OAI22
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 2 each
+     - drive 1
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 2
+     - drive 1, used 505 times in the tile
+   * - two-input multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - the kit has no multiplexer cell; AO22 with an inverter on one select
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - the smallest buffer off the do-not-use list
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 5
+     - holds the inputs low, at most 16 inputs a tie cell
+
+Every input is tied low, the flops' and the clock gate's clock pins included,
+and every output is open. The five tie groups are the four flops (16 inputs),
+the clock gate with the AOI22s and one OAI22 (15), the other OAI22 with the
+XOR2s and AO22s (16), the NAND2s and NOR2s (16), and the inverters and buffers
+(6). The island is laid out in five rows from its anchor, one group and its tie
+cell a row, about 6 um wide, so a tie net never leaves its island. The spares
+are off the clock tree and off every scan chain.
+
+Reach and regions
+~~~~~~~~~~~~~~~~~
+
+Every register outside the keep-out bands lies within 40 um (Manhattan,
+between cell centres) of an island's flop and of each of its other kinds. The
+stage finds its sites by query: points on a 4 um grid whose island box lies in
+rows, 1 um clear of every macro, tile and keep-out band. In the tile these are
+the rows beside the port band's edge, the bank channel, the logic region
+beside the accumulator banks, the fetch channel, and the rows below and above
+the tall columns. In the cluster they are the spine column, the row gap between
+the tile rows, the south band east and west of the link input band, and the
+north band below its port rows.
+
+Registers are binned at 2 um. The anchor may lie at most 33 um from a bin (40
+um, less 2 um for the bin and 5 um for the island's spread). The stage sweeps
+the bins from south to north: the lowest bin not yet reached takes the island,
+of all sites that reach it, that reaches the most bins not yet reached, and
+islands that others make redundant are dropped. In the 30 um spine column
+this gives about one island every 40 to 50 um, in line with the 40 um that
+the reach allows at the column's edges.
+
+Keep-out bands
+~~~~~~~~~~~~~~
+
+No spare cell, tie cell or tie wire enters these bands, whose paths hold the
+1.6 GHz grade's thinnest margins (cluster +4.0 ps setup, flat hold +4.0 ps,
+tile early budget +1.1 ps). Each is found by query in the level's database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - band
+     - extent (1.4 GHz grade; 1.6 GHz grade)
+   * - tile
+     - port band, from the pin edge to the first macro column
+     - x 0 to 18.14 um, the whole height
+   * - cluster
+     - link input registers (the loads of ``rx_flit``, ``rx_head``,
+       ``rx_valid`` and ``tx_credit``) and the buffers ahead of them, with 10
+       um beside and above
+     - x 36.7 to 211.5 um, y 0 to 27.3 um; x 36.6 to 213.1 um, y 0 to 28.9 um
+   * - cluster
+     - north band rows that hold the registers and buffers of ``step_`` and
+       ``apb_``, over the whole width
+     - y 504.90 um up; y 504.36 um up
+
+The north band's rows below its port rows are 1.1 um (1.4 GHz) and 0.6 um
+(1.6 GHz) high, less than an island's five rows, so its registers are reached
+from the spine's top island. Registers inside a band are reached from
+islands at its edge. The reach check reports their worst distance, which is
+expected to be large for the link input registers at the band's west end,
+under ``rx_flit``, about 185 um from the nearest island.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A later fix connects spares in metal and takes its inputs from existing nets.
+
+- A spare flop takes the clock that its function needs. A status bit or any
+  register of ``clk`` that must see every cycle takes an ungated ``clk`` leaf
+  net, never a ``pclk`` leaf or a leaf behind a synthesis clock gate only
+  because it is nearer. A register that may stop takes the island's spare
+  clock gate, whose clock comes from an ungated leaf. The spare table gives,
+  for each island, the nearest ungated ``clk`` leaf and, in the north band,
+  the nearest ``pclk`` leaf, with their distances. The fix weighs the skew and
+  load that it adds to the leaf.
+- A spare flop joins the nearest chain of its own clock in metal, between two
+  flops of that chain, never the ``pclk`` chain for a ``clk`` flop, or the fix
+  says why it stays off the chains.
+- A spare input that the fix does not use stays on its tie net.
+- The fix signs off crossings and slack in ``func`` and ``shift`` at the slow
+  and fast corners, and shifts through the changed chain.
+
+Three typical fixes, worked through the 1.4 GHz grade's plan:
+
+- A sticky status bit with a write-1 clear in the spine's north band takes
+  island 18 of the cluster (x 200, y 470 um, beside the register file that
+  holds ``STATUS``): one flop on an ungated ``clk`` leaf, a NOR2 of the flop's ``QN`` and
+  the clear (the kept value), a NOR2 of that and the pulse, and a NOR2 of that
+  and the active-high reset, which gives the flop's next value. The clear is
+  the register file's write decode of the bit, and the read returns the flop
+  through one AO22 of the read multiplexer.
+- A register field's decode takes three gates of the nearest spine island: a
+  NAND2 of two address bits, a NOR2 of that and a third, and a NAND2 with the
+  write strobe.
+- A gate on an enable inside a tile takes one NAND2 or NOR2 of the tile's
+  nearest island; for the scatter's bank enables that is island 11, 17 or 18
+  in the bank channel (x 32 to 36 um).
+
+Estimate and goals
+~~~~~~~~~~~~~~~~~~
+
+The plan of each level, run on release 1.2's databases before any edit, gives
+the islands below. Each island adds 32 cells and five tie nets. The router
+also reroutes neighbours of a changed net, about as many again in release
+1.2's ECO. The goals of the ECO levels are set from this with some margin:
+cells added at most 1,050 in a tile and 700 in the cluster, and nets rerouted
+at most 400 and 300. No start cell is removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands
+     - cells added
+     - tie nets
+   * - ``tile_eco2``
+     - 26
+     - 832
+     - 130
+   * - ``tile_1600_eco2``
+     - 30
+     - 960
+     - 150
+   * - ``cluster_eco2``
+     - 19
+     - 608
+     - 95
+   * - ``cluster_1600_eco2``
+     - 19
+     - 608
+     - 95
+
 Full-size runs
 ~~~~~~~~~~~~~~
 

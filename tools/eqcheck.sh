@@ -10,6 +10,8 @@ kind=${level%%_*}
 top=fc_$kind
 synth=$(dirname "$netlist")
 [ -f "$synth/libraries.txt" ] || synth=build/$level/synth
+# EQ_SYNTH names the synthesis folder where the level has none of its own.
+[ -z "${EQ_SYNTH:-}" ] || synth=$EQ_SYNTH
 here=$(pwd)
 
 # The checker refuses paths through links and inputs beside the job, so it runs in the real folder with its inputs one below.

@@ -29,11 +29,13 @@ define synthesize
 endef
 
 # EQUIVALENCE
-# equivalence LEVEL,NETLIST,RTL_FILES: proves the netlist against the RTL in build/LEVEL/eqcheck.
+# equivalence LEVEL,NETLIST,RTL_FILES[,SYNTH]: proves the netlist against the RTL in build/LEVEL/eqcheck.
+# SYNTH is the synthesis folder whose libraries and hints the proof reads, where the level has
+# none of its own (a spare cell level takes that of the level it starts from).
 EQCHECK_INPUTS := tools/eqcheck.sh tools/eqcheck.job
 define equivalence
 	@mkdir -p build/$(1)/logs
-	tools/eqcheck.sh $(1) $(2) build/$(1)/eqcheck $(3) > build/$(1)/logs/eqcheck.log 2>&1 \
+	EQ_SYNTH=$(4) tools/eqcheck.sh $(1) $(2) build/$(1)/eqcheck $(3) > build/$(1)/logs/eqcheck.log 2>&1 \
 	  || { grep -E 'Verdict|diagnosis' build/$(1)/logs/eqcheck.log; exit 1; }
 	grep -E 'Verdict' build/$(1)/logs/eqcheck.log
 endef

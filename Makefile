@@ -12,14 +12,20 @@ GRADE_SUFFIX := $(if $(filter 1600,$(GRADE)),_1600,$(if $(filter 1400,$(GRADE)),
 # cluster_1600_eco1) on the released cluster's routed database, which its own level still builds.
 ECO_LEVELS := cluster_eco1 cluster_1600_eco1
 ALL_LEVELS := tile cluster tile_1600 cluster_1600 $(ECO_LEVELS)
-TILE := tile$(GRADE_SUFFIX)
+# Release 1.3 adds spare cell islands to release 1.2's routed tile and cluster of each grade
+# (levels tile_eco2, cluster_eco2, tile_1600_eco2 and cluster_1600_eco2), as a base-layer ECO.
+SPARE_LEVELS := tile_eco2 cluster_eco2 tile_1600_eco2 cluster_1600_eco2
+RELEASED_TILE := tile$(GRADE_SUFFIX)
 RELEASED_CLUSTER := cluster$(GRADE_SUFFIX)
-CLUSTER := $(RELEASED_CLUSTER)_eco1
+TILE := $(RELEASED_TILE)_eco2
+CLUSTER := $(RELEASED_CLUSTER)_eco2
 LEVELS := $(TILE) $(CLUSTER)
-# level_kind LEVEL: tile or cluster; base_of LEVEL: the frozen level that an ECO level starts
-# from; tile_of LEVEL: the tile level that a cluster level places
+# Release 1.2's levels of the grade, which the spare levels start from.
+RELEASE_1_2_LEVELS := $(RELEASED_TILE) $(RELEASED_CLUSTER)_eco1
+# level_kind LEVEL: tile or cluster; base_of LEVEL: the released level whose constraints an ECO
+# level takes; tile_of LEVEL: the tile level whose abstract and timing views a cluster level places
 level_kind = $(firstword $(subst _, ,$(1)))
-base_of = $(subst _eco1,,$(1))
+base_of = $(subst _eco2,,$(subst _eco1,,$(1)))
 tile_of = $(subst cluster,tile,$(call base_of,$(1)))
 STAGES := floorplan pdn place cts route finish
 STAGE_floorplan := 2_floorplan
@@ -45,7 +51,12 @@ DESIGN_tile_1600 := designs/tile_1600.json
 DESIGN_cluster_1600 := designs/cluster_1600.json
 DESIGN_cluster_eco1 := designs/cluster_eco1.json
 DESIGN_cluster_1600_eco1 := designs/cluster_1600_eco1.json
-$(foreach level,$(ALL_LEVELS),$(eval RTL_$(level) := $(call rtl_files,$(DESIGN_$(level)))))
+# A spare level changes no function: its design is that of the level it starts from.
+DESIGN_tile_eco2 := $(DESIGN_tile)
+DESIGN_tile_1600_eco2 := $(DESIGN_tile_1600)
+DESIGN_cluster_eco2 := $(DESIGN_cluster_eco1)
+DESIGN_cluster_1600_eco2 := $(DESIGN_cluster_1600_eco1)
+$(foreach level,$(ALL_LEVELS) $(SPARE_LEVELS),$(eval RTL_$(level) := $(call rtl_files,$(DESIGN_$(level)))))
 # A level's constraints are its own where it has them, else those of its kind. An ECO level
 # takes its frozen level's.
 sdc_of = $(firstword $(wildcard constraints/$(call base_of,$(1))_$(2).sdc) constraints/$(call level_kind,$(1))_$(2).sdc)
@@ -55,6 +66,8 @@ LIB_DIR := $(PLATFORM)/lib/NLDM
 .PHONY: all model bench bench-checks tile cluster early equiv signoff views ci design-files FORCE
 .PHONY: $(ALL_LEVELS) $(foreach level,$(ALL_LEVELS),$(level)-synth $(foreach stage,$(STAGES),$(level)-$(stage)))
 .PHONY: $(ALL_LEVELS:%=early-%) $(ALL_LEVELS:%=equiv-%) $(ALL_LEVELS:%=signoff-%) $(ALL_LEVELS:%=cells-%)
+.PHONY: $(SPARE_LEVELS) $(SPARE_LEVELS:%=equiv-%) $(SPARE_LEVELS:%=signoff-%) $(SPARE_LEVELS:%=spares-%)
+.PHONY: $(SPARE_LEVELS:%=spares-probe-%) $(SPARE_LEVELS:%=spares-views-%) $(SPARE_LEVELS:%=check-floorplan-%)
 
 .SECONDARY:
 
@@ -188,12 +201,111 @@ endef
 $(eval $(call eco_rules,cluster_eco1,cluster,tile,1400))
 $(eval $(call eco_rules,cluster_1600_eco1,cluster_1600,tile_1600,1600))
 
+# SPARE CELLS
+# The spare stage reads the routed database of release 1.2's level (spare_start), holds the
+# M1 and M2 wires of its clock and port nets, places and ties the islands, routes the tie nets,
+# fills, and writes 10_spare.odb, .def, .v and .gds with the layout pictures. A cluster level
+# reads release 1.2's tile abstract and merges its grade's tile GDS of the spare stage.
+spare_start_tile_eco2 := build/tile/7_finish
+spare_start_tile_1600_eco2 := build/tile_1600/7_finish
+spare_start_cluster_eco2 := build/cluster_eco1/9_credit
+spare_start_cluster_1600_eco2 := build/cluster_1600_eco1/9_credit
+spare_base = $(patsubst build/%/,%,$(dir $(spare_start_$(1))))
+spare_tile = $(call tile_of,$(1))_eco2
+spare_tile_views = build/$(call tile_of,$(1))/abstract
+SPARE_SCRIPTS := flow/eco/spare_cells.tcl flow/eco/spare_regions.tcl scripts/held_wires.py flow/common/kit.tcl
+SPARE_IMAGE := flow/eco/spare_image.tcl flow/eco/spare_map.py
+SPARE_CHECK := scripts/check_spares.tcl scripts/compare_wires.py flow/eco/spare_regions.tcl
+
+# spare_env LEVEL: the variables of the spare scripts
+spare_env = FC_START=$(spare_start_$(1)).odb FC_HELD_WIRES=build/$(1)/held_wires.txt \
+  FC_TILE_VIEWS=$(call spare_tile_views,$(1)) $(call flow_env,$(1))
+
+define spare_rules
+build/$(1)/10_spare.sha: $(spare_start_$(1)).odb FORCE
+	@scripts/stamp.sh $$@ $(spare_start_$(1)).odb $(spare_start_$(1)).def $(SPARE_SCRIPTS) $(SPARE_IMAGE) \
+	  $(if $(filter cluster,$(call level_kind,$(1))),$(call spare_tile_views,$(1))/fc_tile.lef build/$(call spare_tile,$(1))/10_spare.gds)
+build/$(1)/10_spare.odb: build/$(1)/10_spare.sha
+	@mkdir -p build/$(1)/logs
+	python3 scripts/held_wires.py $(spare_start_$(1)).def --out build/$(1)/held_wires.txt
+	$(call spare_env,$(1)) $(PNR) -log build/$(1)/logs/10_spare.log flow/eco/spare_cells.tcl > /dev/null \
+	  || { tail -n 30 build/$(1)/logs/10_spare.log; exit 1; }
+	grep '^spares:' build/$(1)/logs/10_spare.log | tail -n 4
+	python3 flow/common/gds.py --def build/$(1)/10_spare.def --top fc_$(call level_kind,$(1)) \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/10_spare.gds --allow-empty 'fake.*' \
+	  --lef $(FLOW_GDS_LEFS) $(if $(filter cluster,$(call level_kind,$(1))),$(call spare_tile_views,$(1))/fc_tile.lef) \
+	  --gds $(FLOW_GDS_CELLS) $(if $(filter cluster,$(call level_kind,$(1))),build/$(call spare_tile,$(1))/10_spare.gds) \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	tail -n 1 build/$(1)/logs/gds.log
+	FC_TILE_VIEWS=$(call spare_tile_views,$(1)) $(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) \
+	  -log build/$(1)/logs/image.log flow/eco/spare_image.tcl > /dev/null || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
+
+# The reach check writes the spare table and the islands' map; the wiring comparison reads
+# the keep-out bands from its report.
+spares-$(1): build/$(1)/10_spare.odb $(SPARE_CHECK) flow/eco/spare_map.py
+	FC_TILE_VIEWS=$(call spare_tile_views,$(1)) SPARE_DB=build/$(1)/10_spare.odb SPARE_LEVEL=$(1) \
+	  SPARE_TABLE=build/$(1)/spares.csv SPARE_REPORT=build/$(1)/reports/10_spare/reach.txt \
+	  $(call flow_env,$(1)) $(PNR) -log build/$(1)/logs/reach.log scripts/check_spares.tcl > /dev/null \
+	  || { grep -E '^(FAIL|check_spares|Error)' build/$(1)/logs/reach.log | head -n 20; exit 1; }
+	grep -E '^(reach|inside|check_spares)' build/$(1)/reports/10_spare/reach.txt
+	python3 scripts/compare_wires.py $(spare_start_$(1)).def build/$(1)/10_spare.def \
+	  --keepouts build/$(1)/reports/10_spare/reach.txt --report build/$(1)/reports/10_spare/wires.txt
+	python3 flow/eco/spare_map.py build/$(1)/10_spare.def --reach build/$(1)/reports/10_spare/reach.txt \
+	  --out build/$(1)/reports/10_spare_map.png \
+	  --lef $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef) \
+	  $(if $(filter cluster,$(call level_kind,$(1))),$(call spare_tile_views,$(1))/fc_tile.lef)
+
+# Probes: the reach check must fail on a copy of the database without island 00, and the
+# wiring comparison on a copy of the start DEF with one clock net's wire moved by a site.
+spares-probe-$(1): build/$(1)/10_spare.odb $(SPARE_CHECK) scripts/spare_drop.tcl scripts/probe_wires.py
+	@mkdir -p build/$(1)/probe
+	FC_TILE_VIEWS=$(call spare_tile_views,$(1)) SPARE_DB=build/$(1)/10_spare.odb SPARE_DROP=00 \
+	  SPARE_DROP_DB=build/$(1)/probe/dropped.odb $(call flow_env,$(1)) $(PNR) -log build/$(1)/probe/drop.log \
+	  scripts/spare_drop.tcl > /dev/null || { tail -n 20 build/$(1)/probe/drop.log; exit 1; }
+	! FC_TILE_VIEWS=$(call spare_tile_views,$(1)) SPARE_DB=build/$(1)/probe/dropped.odb SPARE_LEVEL=$(1) \
+	  SPARE_TABLE=build/$(1)/probe/spares.csv SPARE_REPORT=build/$(1)/probe/reach.txt \
+	  $(call flow_env,$(1)) $(PNR) -log build/$(1)/probe/reach.log scripts/check_spares.tcl > /dev/null
+	grep -m 3 '^FAIL register' build/$(1)/probe/reach.txt
+	grep '^check_spares: FAIL' build/$(1)/probe/reach.txt
+	python3 scripts/probe_wires.py $(spare_start_$(1)).def --out build/$(1)/probe/clock_moved.def
+	! python3 scripts/compare_wires.py $(spare_start_$(1)).def build/$(1)/probe/clock_moved.def \
+	  --keepouts build/$(1)/reports/10_spare/reach.txt --report build/$(1)/probe/wires.txt > /dev/null
+	grep -m 1 '^FAIL clock net' build/$(1)/probe/wires.txt
+	@echo "spares-probe-$(1): both probes failed as they must"
+
+$(1): build/$(1)/10_spare.odb $(call spare_base,$(1))
+check-floorplan-$(1): build/$(1)/10_spare.odb scripts/check_floorplan.tcl
+	$$(call run_flow,$(1),scripts/check_floorplan.tcl,check_floorplan)
+	@grep -E '^(FAIL|pass die box|check_floorplan)' build/$(1)/logs/check_floorplan.log
+equiv-$(1): build/$(1)/10_spare.odb build/$(call spare_base,$(1))/synth/netlist.v
+	$$(call equivalence,$(1),build/$(1)/10_spare.v,$(RTL_$(1)),build/$(call spare_base,$(1))/synth)
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_rules,$(level))))
+# A cluster's spare stage merges the tile GDS of its grade's spare stage.
+build/cluster_eco2/10_spare.sha: build/tile_eco2/10_spare.odb
+build/cluster_1600_eco2/10_spare.sha: build/tile_1600_eco2/10_spare.odb
+
+# The tile's views written from the spare stage, each corner in a session of its own, and
+# compared with release 1.2's: the abstract must be the same file, and each timing view's
+# differences are listed.
+define spare_view_rules
+build/$(1)/views/compare.txt: build/$(1)/10_spare.odb flow/common/views.tcl scripts/compare_views.py
+	FC_VIEW_STAGE=10_spare FC_VIEW_SDC=build/$(2)/synth/netlist.sdc $$(call write_view,$(1),slow)
+	FC_VIEW_STAGE=10_spare FC_VIEW_SDC=build/$(2)/synth/netlist.sdc $$(call write_view,$(1),fast)
+	FC_VIEW_STAGE=10_spare FC_VIEW_SDC=build/$(2)/synth/netlist.sdc $$(call write_view,$(1),typical)
+	python3 scripts/compare_views.py --old build/$(2)/views --new build/$(1)/views --out $$@
+spares-views-$(1): build/$(1)/views/compare.txt
+endef
+$(eval $(call spare_view_rules,tile_eco2,tile))
+$(eval $(call spare_view_rules,tile_1600_eco2,tile_1600))
+
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/netlist.v)
 last_netlist = $(firstword $(wildcard $(foreach stage,9_credit 8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
 
-early: $(LEVELS:%=early-%)
+# The spare levels have no placement of their own, so early sign-off acts on release 1.2's.
+early: $(RELEASE_1_2_LEVELS:%=early-%)
 $(ALL_LEVELS:%=early-%): early-%:
 	signoff run signoff/$*.toml -j $(THREADS) --early $(call early_input,$*)
 
@@ -213,15 +325,16 @@ power-sources: build/cluster/3_pdn.odb
 # Each grade's checks read its own levels and write to their own folder.
 CHECKS := build/checks$(GRADE_SUFFIX)
 INTEGRATION_BUDGETS := $(if $(GRADE_SUFFIX),doc/integration$(GRADE_SUFFIX).rst,doc/integration.rst)
-FINAL_tile = build/$(1)/7_finish.v
-FINAL_cluster = build/$(1)/$(if $(findstring _eco1,$(1)),9_credit,8_eco).v
+FINAL_tile = build/$(1)/$(if $(findstring _eco2,$(1)),10_spare,7_finish).v
+FINAL_cluster = build/$(1)/$(if $(findstring _eco2,$(1)),10_spare,$(if $(findstring _eco1,$(1)),9_credit,8_eco)).v
 final_of = $(call FINAL_$(call level_kind,$(1)),$(1))
 SIGNED_TILE := build/signoff/$(TILE)
 SIGNED_CLUSTER := build/signoff/$(CLUSTER)
 .PHONY: power-sources checks flat-timing idle-power scan-tile scan-cluster reset-tile reset-cluster
 .PHONY: slvt-tile slvt-cluster
 
-checks: scan-tile scan-cluster reset-tile reset-cluster slvt-tile slvt-cluster check-floorplan flat-timing idle-power
+checks: scan-tile scan-cluster reset-tile reset-cluster slvt-tile slvt-cluster check-floorplan flat-timing idle-power \
+  spares-$(TILE) spares-$(CLUSTER) spares-views-$(TILE)
 
 scan-tile: $(TILE)
 	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(call final_of,$(TILE)) --top fc_tile --clock clk \
@@ -271,10 +384,10 @@ DOC_SOURCE ?= runs in build/signoff at commit $(shell git rev-parse --short HEAD
 .PHONY: doc-tables
 doc-tables:
 	@mkdir -p $(CHECKS)/pins
-	python3 scripts/pin_placement.py --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(TILE)/abstract/fc_tile.lef \
+	python3 scripts/pin_placement.py --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(RELEASED_TILE)/abstract/fc_tile.lef \
 	  --out $(CHECKS)/pins/pin_placement.txt
 	python3 scripts/doc_tables.py --out doc/tables --source "$(DOC_SOURCE)" --flat $(CHECKS)/flat \
-	  --signoff build/signoff --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(TILE)/abstract/fc_tile.lef \
+	  --signoff build/signoff --def $(basename $(call final_of,$(CLUSTER))).def --lef build/$(RELEASED_TILE)/abstract/fc_tile.lef \
 	  --pins $(CHECKS)/pins/pin_placement.txt --power-sources signoff/cluster_power.toml \
 	  --idle $(POWER)/report/summary.txt --scan-cluster $(CHECKS)/scan_cluster/chains.txt \
 	  --scan-tile $(CHECKS)/scan_tile/chains.txt --tile-level $(TILE) --cluster-level $(CLUSTER)
@@ -287,9 +400,11 @@ signoff-cluster: signoff-tile
 signoff-cluster_1600: signoff-tile_1600
 signoff-cluster_eco1: signoff-tile
 signoff-cluster_1600_eco1: signoff-tile_1600
+signoff-cluster_eco2: signoff-tile_eco2
+signoff-cluster_1600_eco2: signoff-tile_1600_eco2
 # SIGNOFF_FLAGS passes flags to every run, such as --release --record for a release.
 SIGNOFF_FLAGS ?=
-$(ALL_LEVELS:%=signoff-%): signoff-%: %
+$(ALL_LEVELS:%=signoff-%) $(SPARE_LEVELS:%=signoff-%): signoff-%: %
 	signoff run signoff/$*.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS

@@ -70,6 +70,16 @@ for grade in 1400 1600; do
   step ${cluster}_eco1-flow make --no-print-directory ${cluster}_eco1
   step ${cluster}_eco1-equiv make --no-print-directory equiv-${cluster}_eco1
   step ${cluster}_eco1-floorplan make --no-print-directory check-floorplan-${cluster}_eco1
+  # SPARE CELLS: the spare stage through detailed routing, the reach check and wiring
+  # comparison, the tile's views against release 1.2's, equivalence and the floorplan.
+  for level in ${tile}_eco2 ${cluster}_eco2; do
+    step $level-flow make --no-print-directory $level
+    step $level-spares make --no-print-directory spares-$level
+    step $level-probes make --no-print-directory spares-probe-$level
+    step $level-equiv make --no-print-directory equiv-$level
+    step $level-floorplan make --no-print-directory check-floorplan-$level
+  done
+  step ${tile}_eco2-views make --no-print-directory spares-views-${tile}_eco2
 done
 
 wait "${early_jobs[@]}" $tile_mutants $cluster_mutants

@@ -26,13 +26,26 @@ def kind_of(level):
 
 
 def cluster_stage(cluster):
-    """The last stage of a cluster level: the credit overrun ECO levels end a stage later."""
+    """The last stage of a cluster level: the credit overrun ECO levels end a stage later, the
+    spare cell levels two."""
+    if cluster.endswith("_eco2"):
+        return "10_spare"
     return "9_credit" if cluster.endswith("_eco1") else "8_eco"
+
+
+def tile_stage(tile):
+    """The last stage of a tile level: the spare cell levels end with the spare stage."""
+    return "10_spare" if tile.endswith("_eco2") else "7_finish"
+
+
+def tile_abstract(tile):
+    """A spare cell level keeps the abstract and timing views of the tile that it starts from."""
+    return f"build/{tile.removesuffix('_eco2')}/abstract"
 
 
 def pin_sources(tile, cluster):
     """Read but not copied: the pin placement comes from these."""
-    return ((f"build/{cluster}/{cluster_stage(cluster)}.def", cluster), (f"build/{tile}/abstract/fc_tile.lef", tile))
+    return ((f"build/{cluster}/{cluster_stage(cluster)}.def", cluster), (f"{tile_abstract(tile)}/fc_tile.lef", tile))
 
 
 def resolved_sdc(sdc, level, mode, corner):
@@ -84,19 +97,26 @@ def views(signoff, checks, sdc, tile, cluster, notes):
                      f"extracted parasitics of the spine at {corner} ({conditions}), tiles excluded", cluster))
     rows += sdc_rows(sdc, cluster)
     rows += [
-        ("tile/fc_tile.gds", f"build/{tile}/7_finish.gds", "tile layout, the same cell as in the cluster GDS", tile),
-        ("tile/fc_tile.lef", f"build/{tile}/abstract/fc_tile.lef",
+        ("tile/fc_tile.gds", f"build/{tile}/{tile_stage(tile)}.gds", "tile layout, the same cell as in the cluster GDS", tile),
+        ("tile/fc_tile.lef", f"{tile_abstract(tile)}/fc_tile.lef",
          "abstract: outline, pins on M4 and M6, supply pins on M6, M1 to M6 blocked", tile),
         ("tile/fc_tile.v", f"{signoff}/{tile}/layout/final.v", "final netlist of the tile", tile),
     ]
     for corner, tag in LIBERTY.items():
-        rows.append((f"tile/fc_tile_{corner}.lib", f"build/{tile}/abstract/fc_tile_{corner}.lib",
+        rows.append((f"tile/fc_tile_{corner}.lib", f"{tile_abstract(tile)}/fc_tile_{corner}.lib",
                      f"timing model at {tag} ({CORNERS[tag]}), written in a session with that corner alone, "
                      "with the tile's clock insertion", tile))
     for corner, conditions in CORNERS.items():
         rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/{tile}/parasitics/{corner}.spef",
                      f"extracted parasitics of the tile at {corner} ({conditions})", tile))
     rows += sdc_rows(sdc, tile)
+    # The spare tables, which a later metal-only fix is planned from.
+    for level in (tile, cluster):
+        if level.endswith("_eco2"):
+            kind = kind_of(level)
+            rows.append((f"{kind}/fc_{kind}_spares.csv", f"build/{level}/spares.csv",
+                         f"spare table of the {kind}: every spare cell's island, name, master and place, with each "
+                         "island's nearest ungated clk leaf and, in the north band, pclk leaf", level))
     # The first notes are the 1.4 GHz grade's, which a grade's own notes amend. The notes include
     # their tables of measured figures, which go beside them in the views too.
     for index, document in enumerate(notes):

@@ -11,6 +11,8 @@ gds = "build/cluster_eco2/10_spare.gds"
 [frozen]
 start = "build/cluster_eco1/9_credit.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the spare cells are new and tied off: their flops and clock gate, off the clock tree and every scan chain with their clock pins tied low, count as added sinks and registers"
 
 # ECO GOALS
 # Estimates made from the island plan before the first edit (floorplan notes, Spare cells):

@@ -12,6 +12,8 @@ gds = "build/tile_1600_eco2/10_spare.gds"
 [frozen]
 start = "build/tile_1600/7_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the spare cells are new and tied off: their flops and clock gate, off the clock tree and every scan chain with their clock pins tied low, count as added sinks and registers"
 
 # ECO GOALS
 # Estimates made from the island plan before the first edit (floorplan notes, Spare cells):

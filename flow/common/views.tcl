@@ -8,10 +8,18 @@ set corner $::env(FC_VIEWS)
 set views $build/views
 file mkdir $views
 
+# The stage is the routed tile's, or that of an ECO level that make names with the
+# constraints of the level that it starts from.
+set view_stage 7_finish
+set view_sdc $build/synth/netlist.sdc
+if {[info exists ::env(FC_VIEW_STAGE)]} {
+  set view_stage $::env(FC_VIEW_STAGE)
+  set view_sdc $::env(FC_VIEW_SDC)
+}
 read_kit_liberty $corner
-read_db [stage_db 7_finish]
+read_db [stage_db $view_stage]
 set ::clock_tree_built 1
-read_sdc $build/synth/netlist.sdc
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 derate_srams
 

@@ -286,8 +286,8 @@ build/cluster_eco2/10_spare.sha: build/tile_eco2/10_spare.odb
 build/cluster_1600_eco2/10_spare.sha: build/tile_1600_eco2/10_spare.odb
 
 # The tile's views written from the spare stage, each corner in a session of its own, and
-# compared with release 1.2's: the abstract must be the same file, and each timing view's
-# differences are listed.
+# compared with release 1.2's: the abstract must be the same file and the timing views must
+# have the same arcs, whose changed values are listed.
 define spare_view_rules
 build/$(1)/views/compare.txt: build/$(1)/10_spare.odb flow/common/views.tcl scripts/compare_views.py
 	FC_VIEW_STAGE=10_spare FC_VIEW_SDC=build/$(2)/synth/netlist.sdc $$(call write_view,$(1),slow)
@@ -298,6 +298,9 @@ spares-views-$(1): build/$(1)/views/compare.txt
 endef
 $(eval $(call spare_view_rules,tile_eco2,tile))
 $(eval $(call spare_view_rules,tile_1600_eco2,tile_1600))
+# The cluster's spare level is signed off with these timing views.
+cluster_eco2: build/tile_eco2/views/compare.txt
+cluster_1600_eco2: build/tile_1600_eco2/views/compare.txt
 
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.

@@ -592,9 +592,17 @@ Every input is tied low, the flops' and the clock gate's clock pins included,
 and every output is open. The five tie groups are the four flops (16 inputs),
 the clock gate with the AOI22s and one OAI22 (15), the other OAI22 with the
 XOR2s and AO22s (16), the NAND2s and NOR2s (16), and the inverters and buffers
-(6). The island is laid out in five rows from its anchor, one group and its tie
-cell a row, about 6 um wide, so a tie net never leaves its island. The spares
-are off the clock tree and off every scan chain.
+(6). Each cell takes the free site nearest its island's anchor, in its
+group's row or up to 30 rows away and 25 um to either side, the tie cell of a
+group first, so that an island grows from its anchor outwards and a tie net
+never leaves its island. A free site is one that no placed cell, macro, tile or
+keep-out band (with 1 um) takes, and that lies 0.3 um clear of every M1 and M2
+wire and via of a clock net or a net with a port: a spare under such a wire
+would make the router move it to reach the spare's pins. No gap of one site is
+left, which the kit's rows do not allow. The legalizer is not run, since on a
+routed layout it moves new cells away from every signal wire; the placement
+check stands instead. The spares are off the clock tree and off every scan
+chain.
 
 Reach and regions
 ~~~~~~~~~~~~~~~~~
@@ -610,10 +618,15 @@ the tile rows, the south band east and west of the link input band, and the
 north band below its port rows.
 
 Registers are binned at 2 um. The anchor may lie at most 33 um from a bin (40
-um, less 2 um for the bin and 5 um for the island's spread). The stage sweeps
-the bins from south to north: the lowest bin not yet reached takes the island,
-of all sites that reach it, that reaches the most bins not yet reached, and
-islands that others make redundant are dropped. In the 30 um spine column
+um, less 2 um for the bin and 5 um for the island's spread). A site has room
+when its five rows hold free sites, in gaps of three sites or more, for 1.5
+times the island's cell width within 8 um on either side, and gaps for its four
+flops; and it must lie within 31 um of a register on an ungated ``clk`` leaf,
+so that a spare flop can take its clock there. The stage sweeps the bins from
+south to north: the lowest bin not yet reached takes the island, of all sites
+with room that reach it (of all sites, where none with room does), that
+reaches the most bins not yet reached, and islands that others make redundant
+are dropped. In the 30 um spine column
 this gives about one island every 40 to 50 um, in line with the 40 um that
 the reach allows at the column's edges.
 
@@ -670,11 +683,15 @@ A later fix connects spares in metal and takes its inputs from existing nets.
 - The fix signs off crossings and slack in ``func`` and ``shift`` at the slow
   and fast corners, and shifts through the changed chain.
 
-Three typical fixes, worked through the 1.4 GHz grade's plan:
+Three typical fixes, worked through the islands of both grades' final
+databases (the spare tables):
 
 - A sticky status bit with a write-1 clear in the spine's north band takes
-  island 18 of the cluster (x 200, y 470 um, beside the register file that
-  holds ``STATUS``): one flop on an ungated ``clk`` leaf, a NOR2 of the flop's ``QN`` and
+  the spine's top island, island 17 of ``cluster_eco2`` (x 208, y 462 um) or
+  of ``cluster_1600_eco2`` (x 196, y 464 um), beside the register file that
+  holds ``STATUS`` (its registers lie at x 199 to 209, y 447 to 490 um): one
+  flop on an ungated ``clk`` leaf (``clknet_leaf_181_clk``, 2.3 um, and
+  ``clknet_leaf_157_clk``, 0.5 um, in the spare tables), a NOR2 of the flop's ``QN`` and
   the clear (the kept value), a NOR2 of that and the pulse, and a NOR2 of that
   and the active-high reset, which gives the flop's next value. The clear is
   the register file's write decode of the bit, and the read returns the flop
@@ -683,8 +700,10 @@ Three typical fixes, worked through the 1.4 GHz grade's plan:
   NAND2 of two address bits, a NOR2 of that and a third, and a NAND2 with the
   write strobe.
 - A gate on an enable inside a tile takes one NAND2 or NOR2 of the tile's
-  nearest island; for the scatter's bank enables that is island 11, 17 or 18
-  in the bank channel (x 32 to 36 um).
+  nearest island; for the scatter's bank enables (banks at y 62 to 178 um)
+  that is island 06, 10 or 15 of ``tile_eco2`` in the bank channel (x 36 um,
+  y 63, 91 and 144 um), or island 08, 10 or 18 of ``tile_1600_eco2`` (x 32 to
+  36 um, y 79, 96 and 156 um).
 
 Estimate and goals
 ~~~~~~~~~~~~~~~~~~
@@ -719,6 +738,59 @@ at most 400 and 300. No start cell is removed, moved or resized.
      - 19
      - 608
      - 95
+
+Result
+~~~~~~
+
+The stage's own reports (``make LEVEL`` and ``make spares-LEVEL`` at commit
+bc13e8c) against the estimate above. Cells added are the islands' cells with
+their tie cells; a rerouted net is a start net whose wires changed. No clock
+net or port net changed its wires, and no changed wire lies in a keep-out
+band. Reach is the worst distance over all kinds from a register outside the
+bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - islands (estimate)
+     - cells added (goal)
+     - tie nets
+     - start nets rerouted (goal)
+     - worst reach
+     - worst inside a band
+   * - ``tile_eco2``
+     - 28 (26)
+     - 896 (1,050)
+     - 140
+     - 62 (400)
+     - 36.3 um
+     - 61.9 um, port band
+   * - ``tile_1600_eco2``
+     - 31 (30)
+     - 992 (1,050)
+     - 155
+     - 247 (400)
+     - 34.8 um
+     - 59.5 um, port band
+   * - ``cluster_eco2``
+     - 18 (19)
+     - 576 (700)
+     - 90
+     - 95 (300)
+     - 34.7 um
+     - 179 um, link input band; 71 um, north port rows
+   * - ``cluster_1600_eco2``
+     - 18 (19)
+     - 576 (700)
+     - 90
+     - 105 (300)
+     - 35.2 um
+     - 181 um, link input band; 71 um, north port rows
+
+The tiles took two and one islands more than planned: the plan counted rows,
+and the final stage's sites also need free room and an ungated ``clk`` leaf
+near them, which the port band's edge has less of.
 
 Full-size runs
 ~~~~~~~~~~~~~~

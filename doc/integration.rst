@@ -7,15 +7,52 @@ the step sequencer and the APB bus reach its north edge, and the chip's M9
 supply straps feed it from above. ``make views`` collects the files that the
 chip needs into ``build/views`` (see *Hand-off views*).
 
-These notes describe release 1.2: the tile of release 1.1.1 and the cluster
-level ``cluster_eco1``, the released cluster with the credit overrun ECO (see
-*Release 1.2*). Both give SIGNOFF PASS in release runs from a clean checkout,
-and every own check passes (run 35). The measured figures come from those
-runs and from the flat timing, idle power and scan checks on their results;
-the 1.4 GHz tile's layout and figures are those of release 1.0. A table that
-comes from a report is written by ``scripts/doc_tables.py`` (``make
-doc-tables``) and says so above it. The release notes list the releases and
-the runs that signed each one off.
+These notes describe release 1.3: release 1.2's tile and cluster with islands
+of spare cells added to their routed layouts (levels ``tile_eco2`` and
+``cluster_eco2``; see *Release 1.3: spare cells*). The spares change no
+function, pin, outline or supply. The measured figures come from the release
+runs of release 1.3 and from the flat timing, idle power and scan checks on
+their results (the release notes name the runs). A table that comes from a
+report is written by ``scripts/doc_tables.py`` (``make doc-tables``) and says
+so above it. The release notes list the releases and the runs that signed
+each one off.
+
+Release 1.3: spare cells
+------------------------
+
+A later fix that changes only metal and vias can use the spare cells that
+release 1.3 adds. The floorplan notes (*Spare cells (release 1.3)*) give the
+island's mix, the reach, the keep-out bands and the rules for a fix; in short:
+
+- Each tile holds 28 islands (31 in the 1.6 GHz grade) and the spine 18 in
+  both grades, of 27 spares and five tie cells each: four ``SDFHx1`` scan
+  flops, one ``ICGx2`` clock gate, four each of NAND2, NOR2 and inverters, two
+  each of AOI22, OAI22, XOR2, AO22 (the kit has no multiplexer) and
+  ``BUFx2``, at drive 1 and regular threshold. Every register outside the
+  keep-out bands lies within 40 um of a spare of each kind.
+- Every spare input is tied low by a ``TIELOx1`` in its island and every
+  output is open. The spare flops and clock gate are off the clock tree and
+  off every scan chain, so they draw no clock power and shift nothing.
+- No spare, tie cell or tie wire lies in the tile's port band, within 10 um
+  of the cluster's link input registers, or in the north band's handshake and
+  APB port rows, and no clock net or port net changed its wires.
+- The spare tables ``tile/fc_tile_spares.csv`` and
+  ``cluster/fc_cluster_spares.csv`` in the views give every spare's island,
+  instance, master and place, with each island's nearest ungated ``clk`` leaf
+  net and, near the north band, its nearest ``pclk`` leaf net, with their
+  distances. A fix is planned from them.
+- A spare flop takes the clock that its function needs: an ungated ``clk``
+  leaf for a register that must see every cycle, never a ``pclk`` leaf or a
+  leaf behind a clock gate only because it is nearer, or the island's spare
+  clock gate. It joins a chain of its own clock in metal, or the fix says why
+  it stays off the chains, and the fix signs off crossings, slack in both
+  modes at SS and FF, and a shift through the changed chain.
+
+What the chip sees of release 1.3 against release 1.2: the GDS and netlist of
+both levels hold the spares. The tile's abstract is release 1.2's, byte for
+byte. The tile's timing views are written again from its spare stage, a corner
+a session: their arcs are release 1.2's, and some values moved by up to 2.7 ps
+(1.5 ps in the 1.6 GHz grade), where the router moved a neighbour's wire.
 
 Release 1.2
 -----------
@@ -331,6 +368,9 @@ OFF with the reasons.
    * - ``tile/fc_tile_{slow,typical,fast}.lib``
      - the tile's timing models, each written in a session with its corner
        alone
+   * - ``tile/fc_tile_spares.csv``, ``cluster/fc_cluster_spares.csv``
+     - the spare tables of both levels (see *Release 1.3: spare cells*),
+       written by ``scripts/check_spares.tcl`` from the final databases
    * - ``pin_placement.txt``
      - every pin of both levels with side, layer and location
    * - ``flat_timing/``

@@ -39,8 +39,13 @@ def tile_stage(tile):
 
 
 def tile_abstract(tile):
-    """A spare cell level keeps the abstract and timing views of the tile that it starts from."""
+    """A spare cell level keeps the abstract of the tile that it starts from, which its own equals."""
     return f"build/{tile.removesuffix('_eco2')}/abstract"
+
+
+def tile_timing(tile):
+    """A spare cell level's timing views are written from its own layout, a corner a session."""
+    return f"build/{tile}/views" if tile.endswith("_eco2") else f"build/{tile}/abstract"
 
 
 def pin_sources(tile, cluster):
@@ -103,7 +108,7 @@ def views(signoff, checks, sdc, tile, cluster, notes):
         ("tile/fc_tile.v", f"{signoff}/{tile}/layout/final.v", "final netlist of the tile", tile),
     ]
     for corner, tag in LIBERTY.items():
-        rows.append((f"tile/fc_tile_{corner}.lib", f"{tile_abstract(tile)}/fc_tile_{corner}.lib",
+        rows.append((f"tile/fc_tile_{corner}.lib", f"{tile_timing(tile)}/fc_tile_{corner}.lib",
                      f"timing model at {tag} ({CORNERS[tag]}), written in a session with that corner alone, "
                      "with the tile's clock insertion", tile))
     for corner, conditions in CORNERS.items():

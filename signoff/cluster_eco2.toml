@@ -71,11 +71,13 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # HARDENED TILE
+# The abstract is release 1.2's, which the spare stage's equals byte for byte; the timing views
+# are written from the spare stage, a corner a session, since its rerouted nets move some arcs.
 [[macro]]
 name = "fc_tile"
 lef = "build/tile/abstract/fc_tile.lef"
 gds = "build/tile_eco2/10_spare.gds"
-lib = { slow = "build/tile/abstract/fc_tile_slow.lib", typical = "build/tile/abstract/fc_tile_typical.lib", fast = "build/tile/abstract/fc_tile_fast.lib" }
+lib = { slow = "build/tile_eco2/views/fc_tile_slow.lib", typical = "build/tile_eco2/views/fc_tile_typical.lib", fast = "build/tile_eco2/views/fc_tile_fast.lib" }
 
 # MEMORIES
 # The kit's models OR their writes and give the register file the wrong ports, so ours stand in.

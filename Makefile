@@ -298,6 +298,13 @@ spares-views-$(1): build/$(1)/views/compare.txt
 endef
 $(eval $(call spare_view_rules,tile_eco2,tile))
 $(eval $(call spare_view_rules,tile_1600_eco2,tile_1600))
+# The committed copies of the spare tables, in doc/spares, are written from the final
+# databases of all four spare levels by the reach check (make spares-LEVEL), then copied here.
+.PHONY: spare-tables
+spare-tables: $(SPARE_LEVELS:%=spares-%)
+	@mkdir -p doc/spares
+	$(foreach level,$(SPARE_LEVELS),cp build/$(level)/spares.csv doc/spares/$(level).csv;)
+
 # The cluster's spare level is signed off with these timing views.
 cluster_eco2: build/tile_eco2/views/compare.txt
 cluster_1600_eco2: build/tile_1600_eco2/views/compare.txt

@@ -383,5 +383,16 @@ utilization of the core (macros counted).
      -
      - 0
      - SIGNOFF PASS at all four levels; release 1.1.1's layouts rebuilt byte for byte
+   * - 36
+     - bc13e8c
+     - tile_eco2, tile_1600_eco2, cluster_eco2, cluster_1600_eco2
+     - spare cell stage on release 1.2's routed databases (seven trials)
+     -
+     -
+     -
+     -
+     - 0
+     - 896, 992, 576 and 576 cells added; 62, 247, 95 and 105 start nets
+       rerouted; no clock or port net changed; reach check PASS
 
 Records of the runs that decided something are beside this table.

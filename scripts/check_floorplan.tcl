@@ -350,8 +350,27 @@ proc reaches_port {net port} {
   }
   return 0
 }
+# A spare cell island's flop, named so and with its data, scan and clock pins on a tie net of
+# its island, stays off every chain by the spare cell rules.
+proc spare_flop {inst} {
+  if {![regexp {^spare_\d+_flop_\d+$} [$inst getName]]} {
+    return 0
+  }
+  foreach pin {D SI SE CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![regexp {^spare_\d+_tie_\d+_lo$} [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set spare_flops 0
 set flops [lmap inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[spare_flop $inst]} {
+    incr spare_flops
+    continue
+  }
   set inst
 }]
 set plain [llength [lmap inst [$block getInsts] {
@@ -403,6 +422,9 @@ if {![llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   puts "chains [llength $lengths], flops [dict size $on_chain], longest $longest, shortest $shortest, plain flops $plain"
+  if {$spare_flops} {
+    puts "pass $spare_flops spare flops, tied off, on no chain, as the spare cell rules require"
+  }
   if {$level eq "tile" && $plain} {
     fail "$plain plain flops left in the tile"
   }

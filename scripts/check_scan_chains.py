@@ -272,15 +272,28 @@ class Tracer:
                 net = outputs[(inst, exit_bit)]
 
 
-def scan_flops(modules, name, counted=None):
-    """Scan flops in a module and every instance below it."""
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
+SPARE_TIE = re.compile(r"spare_\d+_tie_\d+_lo")
+
+
+def is_spare_flop(instance, pins):
+    """A spare cell island's flop: named so, with its data, scan and clock pins on a tie net of
+    its island. The spare cell rules keep it off every chain."""
+    return bool(SPARE_FLOP.fullmatch(instance)) and all(
+        pins.get(pin) and all(SPARE_TIE.fullmatch(str(bit).strip()) for bit in pins[pin])
+        for pin in ("D", "SI", "SE", "CLK"))
+
+
+def scan_flops(modules, name, counted=None, spares=False):
+    """Scan flops in a module and every instance below it, the spare flops left out; with
+    spares, the spare flops alone."""
     counted = {} if counted is None else counted
     if name not in counted:
         total = 0
-        for master, _, pins in modules[name].instances:
+        for master, instance, pins in modules[name].instances:
             if master in modules:
-                total += scan_flops(modules, master, counted)
-            elif "SI" in pins:
+                total += scan_flops(modules, master, counted, spares)
+            elif "SI" in pins and is_spare_flop(instance, pins) == spares:
                 total += 1
         counted[name] = total
     return counted[name]
@@ -380,11 +393,14 @@ def main():
     # A flop that no chain from scan_in reaches would go untested, so every one must be traced.
     traced = sum(length for length, _, _ in chains)
     present = scan_flops(modules, options.top)
+    spare = scan_flops(modules, options.top, spares=True)
     if not problems and traced != present:
         problems.append(f"the chains hold {traced} flops, but the netlists hold {present} scan flops")
     if problems:
         raise CheckError("\n".join(problems))
     say(f"traced {len(chains)} chains, {traced} of {present} scan flops")
+    if spare:
+        say(f"{spare} spare flops, tied off, are on no chain, as the spare cell rules require")
 
     # SIMULATE
     ties = dict(tie.split("=", 1) for tie in options.tie)

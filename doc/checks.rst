@@ -11,9 +11,10 @@ run never passes. The simulator and the timer are named by the variables
 
 ``make checks`` runs them on the 1.4 GHz grade's levels into ``build/checks``,
 and ``make checks GRADE=1600`` on the 1.6 GHz grade's into
-``build/checks_1600``. From release 1.2 the cluster of each grade is its ECO
-level (``cluster_eco1``, ``cluster_1600_eco1``), the released cluster with the
-credit overrun ECO, and the tile is ``tile`` or ``tile_1600`` as before. Flat
+``build/checks_1600``. From release 1.3 the levels of each grade are its spare
+cell levels (``tile_eco2`` and ``cluster_eco2``, ``tile_1600_eco2`` and
+``cluster_1600_eco2``): release 1.2's tile and credit overrun cluster with
+islands of spare cells. Flat
 timing takes the grade's constraints and the budgets of the grade's
 integration notes, the idle check the grade's configurations, and the reset
 check's RTL run the ECO level's patched RTL.
@@ -39,6 +40,15 @@ check's RTL run the ECO level's patched RTL.
    * - ``check_cells.py``
      - SLVT share of a netlist's cells (written with synthesis)
      - 25%
+   * - ``check_spares.tcl``
+     - spare islands' mix, ties, keep-outs, reach, clock leaves; spare table
+     - 40 um reach, no spare or tie wire in a band, every input tied
+   * - ``compare_wires.py``
+     - an ECO's wiring against its start DEF
+     - no clock or port net changed, no changed wire in a band
+   * - ``compare_views.py``
+     - a spare level's tile views against release 1.2's
+     - the same LEF, the same arcs; changed values listed
 
 Scan shift
 ----------
@@ -63,7 +73,7 @@ their delays are zero.
 
 ``make scan-tile scan-cluster`` reads the final netlists (``7_finish.v`` of
 the tile, the last stage's netlist of the cluster, ``9_credit.v`` of an ECO
-level, with the tile's for its four copies).
+level, ``10_spare.v`` of a spare level, with the tile's for its four copies).
 
 Seen to fail on the placed development tile with one flop's ``SE`` tied low
 (34 of 66 bits wrong on chain 0), and with one flop's ``SI`` left open (the
@@ -247,6 +257,38 @@ filler and decap cells left out, and fails above 25% SLVT. It reads Verilog
 only, so a routed level is checked on the netlist written from its final
 database. Seen to fail on the development tile with every RVT cell renamed to
 SLVT (76%).
+
+Spare cells
+-----------
+
+``make spares-LEVEL`` runs the reach check (``check_spares.tcl``) on a spare
+level's final database. It checks every island's mix and masters, that every
+input of a spare is on a tie net of its island with at most 16 inputs a tie
+cell, that no output drives a net, that no spare cell, tie cell or tie wire
+enters a keep-out band, and that every register outside the bands lies within
+40 um (Manhattan, between cell centres) of an island's flop and of each other
+kind. Registers inside a band are reported with their worst distance and the
+reason. Each island must have an ungated ``clk`` leaf within 40 um, and one
+that serves the north band also a ``pclk`` leaf. The check writes the spare
+table. ``compare_wires.py`` then compares the final DEF's wiring with the
+start DEF's, and fails when a clock net or a net with a port changed its
+wires, when a start net is gone, or when a changed wire lies in a keep-out
+band; it lists every start net that was rerouted.
+
+``make spares-probe-LEVEL`` runs both on bad inputs, and passes only when both
+fail: the reach check on a copy of the database with island 00 removed, and
+the wiring comparison on a copy of the start DEF with one clock net's first
+point moved by a site. Both failed at all four levels (run 36).
+``make spares-views-LEVEL`` writes the tile's views from the spare stage, a
+corner a session, and ``compare_views.py`` fails on a LEF that is not release
+1.2's byte for byte or a timing view with other cells, pins or arcs, and lists
+the values that moved. It failed on a copy with the LEF's width and one arc's
+type changed (run 36).
+
+The scan and floorplan checks count a spare flop (named ``spare_NN_flop_K``,
+with its data, scan and clock pins on a tie net of its island) apart, since
+the spare cell rules keep it off every chain; any other scan flop off a chain
+still fails them. Both failed on ``tile_eco2``'s 112 spare flops before.
 
 Hand-off views
 --------------

@@ -352,8 +352,10 @@ S1 to S5 of the first review.
        reported with the reason. The estimate of cells comes from the
        resulting island count.
      - the reach check (``scripts/check_spares.tcl``) on each changed
-       database at all four levels, in CI; seen to fail on a database with
-       one island removed
+       database at all four levels, in CI: worst reach 34.7 to 36.3 um, and
+       the worst distance inside each band with its reason (run 36); seen to
+       fail on a copy of each database with island 00 removed
+       (``make spares-probe-LEVEL``, in CI)
    * - S2
      - Taking the nearest clock leaf and chain for a spare flop ignores the
        domain and the gating. For a sticky status bit in the north band the
@@ -367,5 +369,8 @@ S1 to S5 of the first review.
        own clock. The spare table gives each island's nearest ungated ``clk``
        leaf and, in the north band, its nearest ``pclk`` leaf, with their
        distances.
-     - the spare table's leaf columns, checked by the reach check; the rules
-       for a later fix in the floorplan notes (*Using a spare*)
+     - the spare table's leaf columns, checked by the reach check, which
+       fails an island with no ungated ``clk`` leaf within 40 um (it failed
+       islands 00 and 08 of the clusters before the stage placed islands near
+       such leaves, run 36); the rules for a later fix in the floorplan notes
+       (*Using a spare*), worked through the final islands

@@ -203,7 +203,8 @@ $(eval $(call eco_rules,cluster_1600_eco1,cluster_1600,tile_1600,1600))
 
 # SPARE CELLS
 # The spare stage reads the routed database of release 1.2's level (spare_start), holds the
-# M1 and M2 wires of its clock and port nets, places and ties the islands, routes the tie nets,
+# M1 and M2 wires of its clock and port nets, weighs the M2 wires of the other signal nets,
+# places and ties the islands, routes the tie nets,
 # fills, and writes 10_spare.odb, .def, .v and .gds with the layout pictures. A cluster level
 # reads release 1.2's tile abstract and merges its grade's tile GDS of the spare stage.
 spare_start_tile_eco2 := build/tile/7_finish
@@ -218,7 +219,7 @@ SPARE_IMAGE := flow/eco/spare_image.tcl flow/eco/spare_map.py
 SPARE_CHECK := scripts/check_spares.tcl scripts/compare_wires.py flow/eco/spare_regions.tcl
 
 # spare_env LEVEL: the variables of the spare scripts
-spare_env = FC_START=$(spare_start_$(1)).odb FC_HELD_WIRES=build/$(1)/held_wires.txt \
+spare_env = FC_START=$(spare_start_$(1)).odb FC_HELD_WIRES=build/$(1)/held_wires.txt FC_SIGNAL_WIRES=build/$(1)/signal_wires.txt \
   FC_TILE_VIEWS=$(call spare_tile_views,$(1)) $(call flow_env,$(1))
 
 define spare_rules
@@ -227,7 +228,8 @@ build/$(1)/10_spare.sha: $(spare_start_$(1)).odb FORCE
 	  $(if $(filter cluster,$(call level_kind,$(1))),$(call spare_tile_views,$(1))/fc_tile.lef build/$(call spare_tile,$(1))/10_spare.gds)
 build/$(1)/10_spare.odb: build/$(1)/10_spare.sha
 	@mkdir -p build/$(1)/logs
-	python3 scripts/held_wires.py $(spare_start_$(1)).def --out build/$(1)/held_wires.txt
+	python3 scripts/held_wires.py $(spare_start_$(1)).def --out build/$(1)/held_wires.txt \
+	  --signal-out build/$(1)/signal_wires.txt
 	$(call spare_env,$(1)) $(PNR) -log build/$(1)/logs/10_spare.log flow/eco/spare_cells.tcl > /dev/null \
 	  || { tail -n 30 build/$(1)/logs/10_spare.log; exit 1; }
 	grep '^spares:' build/$(1)/logs/10_spare.log | tail -n 4

@@ -111,3 +111,21 @@ tile_1600,setup_slack_ns,0.010393
 tile_1600,synth_cells,92856
 tile_1600,timed_endpoints,87242
 tile_1600,wire_length_um,825085
+tile_eco2,bench_cycles,26438
+tile_eco2,bench_full_from_ns,11083.4
+tile_eco2,bench_full_to_ns,15810.1
+tile_eco2,bench_idle_from_ns,9316.99
+tile_eco2,bench_idle_to_ns,10102.4
+tile_eco2,bench_triplets_per_cycle,1.9226
+tile_eco2,cell_area_um2,16414.2
+tile_eco2,core_area_um2,43113.6
+tile_eco2,die_area_um2,44024.6
+tile_eco2,excepted_endpoints,24
+tile_eco2,exceptions,4
+tile_eco2,hold_slack_ns,0.00987
+tile_eco2,period_ns,0.714
+tile_eco2,power_mw,169.973
+tile_eco2,setup_slack_ns,0.019453
+tile_eco2,synth_cells,87894
+tile_eco2,timed_endpoints,87242
+tile_eco2,wire_length_um,801394

@@ -2,7 +2,9 @@
 """Write the wires and vias on M1 to M4 of the nets that an ECO must leave alone.
 
 Those are every clock net and every net with a port. The spare cell stage keeps its
-islands off these shapes, so that the router has no reason to move the nets.
+islands off these shapes, so that the router has no reason to move the nets. With
+--signal-out, the M2 wires and vias of the other signal nets go to a file of their own, which
+the stage avoids where it can.
 Each output line is: net layer x0 y0 x1 y1 (um).
 """
 import argparse
@@ -50,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--signal-out", help="also write the M2 wires and vias of every other signal net here")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -61,6 +64,8 @@ def main():
         sys.exit(f"held_wires: no NETS section in {args.def_file}")
     held = 0
     count = 0
+    signals = 0
+    signal_out = open(args.signal_out, "w") if args.signal_out else None
     with open(args.out, "w") as out:
         for record in text[start.end():end.start()].split(";"):
             record = record.strip()
@@ -70,10 +75,18 @@ def main():
             clock = re.search(r"\+\s+USE\s+CLOCK", record) is not None
             port = re.search(r"\(\s*PIN\s+\S+\s*\)", record) is not None
             routed = re.search(r"\+\s+(ROUTED|FIXED|COVER)\b", record)
-            if not (clock or port) or not routed:
+            if not routed:
+                continue
+            routing = re.sub(r"\+\s+USE\s+\S+", "", record[routed.start():])
+            if not (clock or port):
+                if signal_out:
+                    for layer, x0, y0, x1, y1 in shapes(routing):
+                        if layer == "M2":
+                            signal_out.write(f"{x0 / dbu - HALF_WIDTH:.3f} {y0 / dbu - HALF_WIDTH:.3f} "
+                                             f"{x1 / dbu + HALF_WIDTH:.3f} {y1 / dbu + HALF_WIDTH:.3f}\n")
+                            signals += 1
                 continue
             held += 1
-            routing = re.sub(r"\+\s+USE\s+\S+", "", record[routed.start():])
             for layer, x0, y0, x1, y1 in shapes(routing):
                 if layer not in LOW_LAYERS:
                     continue
@@ -81,6 +94,9 @@ def main():
                           f"{x1 / dbu + HALF_WIDTH:.3f} {y1 / dbu + HALF_WIDTH:.3f}\n")
                 count += 1
     print(f"held_wires: {held} clock and port nets, {count} shapes on M1 to M4")
+    if signal_out:
+        signal_out.close()
+        print(f"held_wires: {signals} M2 shapes of the other signal nets")
     return 0
 
 

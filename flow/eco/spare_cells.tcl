@@ -119,6 +119,51 @@ while {[gets $file line] >= 0} {
 close $file
 puts "spares: $held clock and port wire shapes held on M1 and M2"
 
+# The M2 wires and vias of the other signal nets are soft: a spare may stand under them, but
+# the router must then move them to reach its pins, so each site costs as much, in distance,
+# as the wires over it (one site's width for each wire over each site of the cell).
+set signal_rows [dict create]
+set file [open $::env(FC_SIGNAL_WIRES)]
+set signals 0
+while {[gets $file line] >= 0} {
+  lassign $line x0 y0 x1 y1
+  set x0 [expr {round($x0 * 1000)}]
+  set x1 [expr {round($x1 * 1000)}]
+  set first [expr {int(floor(($y0 * 1000 - $row_y0) / $row_height_dbu))}]
+  set last [expr {int(ceil(($y1 * 1000 - $row_y0) / $row_height_dbu)) - 1}]
+  for {set k [expr {max($first, 0)}]} {$k <= $last} {incr k} {
+    dict lappend signal_rows [expr {$row_y0 + $k * $row_height_dbu}] [list $x0 $x1]
+  }
+  incr signals
+}
+close $file
+puts "spares: $signals M2 shapes of other signal nets weighed"
+set signal_cover [dict create]
+# wire_cost Y SPOT WIDTH: the wires over the sites of a cell at SPOT, in dbu of distance.
+proc wire_cost {y spot width} {
+  set sw $::site_width_dbu
+  if {![dict exists $::signal_cover $y]} {
+    set cover [dict create]
+    if {[dict exists $::signal_rows $y]} {
+      foreach span [dict get $::signal_rows $y] {
+        lassign $span a b
+        for {set i [expr {$a / $sw}]} {$i * $sw < $b} {incr i} {
+          dict incr cover $i
+        }
+      }
+    }
+    dict set ::signal_cover $y $cover
+  }
+  set cover [dict get $::signal_cover $y]
+  set wires 0
+  for {set i [expr {$spot / $sw}]} {$i * $sw < $spot + $width} {incr i} {
+    if {[dict exists $cover $i]} {
+      incr wires [dict get $cover $i]
+    }
+  }
+  return [expr {$wires * $sw}]
+}
+
 # free_gaps Y X0 X1: the free spans of the row at Y between X0 and X1, in dbu.
 proc free_gaps {y x0 x1} {
   if {![dict exists $::row_spans $y]} {
@@ -156,8 +201,9 @@ proc free_gaps {y x0 x1} {
   return $gaps
 }
 
-# find_spot Y X WIDTH: the legal x on the row at Y nearest X where WIDTH fits, within 25 um,
-# that leaves no gap of one site to the next cell or the row's end.
+# find_spot Y X WIDTH: the legal x on the row at Y, within 25 um of X, where WIDTH fits and
+# leaves no gap of one site to the next cell or the row's end, at the least cost of distance
+# and wires over it; {x cost}, or an empty x.
 proc find_spot {y x width} {
   set sw $::site_width_dbu
   set near {}
@@ -186,10 +232,15 @@ proc find_spot {y x width} {
         break
       }
     }
-    set found ""
+    # Legal spots from the nearest outwards, up to 20 sites beyond the first, each costed by
+    # its distance and the wires over it.
+    set first ""
     for {set k 0} {$k <= 2 * ($hi - $lo) / $sw} {incr k} {
       set spot [expr {$want + (($k % 2) ? -1 : 1) * (($k + 1) / 2) * $sw}]
-      if {$spot < $lo || $spot > $hi} {
+      if {$first ne "" && abs($spot - $want) > $first + 20 * $sw} {
+        break
+      }
+      if {$spot < $lo || $spot > $hi || abs($spot - $x) >= $best_cost} {
         continue
       }
       set left $r0
@@ -203,22 +254,20 @@ proc find_spot {y x width} {
           set right [expr {min($right, $a)}]
         }
       }
-      if {$spot - $left != $sw && $right - $spot - $width != $sw} {
-        set found $spot
-        break
+      if {$spot - $left == $sw || $right - $spot - $width == $sw} {
+        continue
+      }
+      if {$first eq ""} {
+        set first [expr {abs($spot - $want)}]
+      }
+      set cost [expr {abs($spot - $x) + [wire_cost $y $spot $width]}]
+      if {$cost < $best_cost} {
+        set best $spot
+        set best_cost $cost
       }
     }
-    if {$found eq ""} {
-      continue
-    }
-    set spot $found
-    set cost [expr {abs($spot - $x)}]
-    if {$cost < $best_cost} {
-      set best $spot
-      set best_cost $cost
-    }
   }
-  return $best
+  return [list $best $best_cost]
 }
 
 # ISLAND SITES
@@ -474,11 +523,11 @@ proc place_spare {inst y x} {
     }
     foreach dy [lsort -unique [list $step [expr {-$step}]]] {
       set row [expr {$y + $dy * $::row_height_dbu}]
-      set spot [find_spot $row $x $width]
+      lassign [find_spot $row $x $width] spot cost
       if {$spot eq ""} {
         continue
       }
-      set cost [expr {abs($spot - $x) + abs($dy) * $::row_height_dbu}]
+      set cost [expr {$cost + abs($dy) * $::row_height_dbu}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $spot $row]
       }

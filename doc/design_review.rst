@@ -352,7 +352,7 @@ S1 to S5 of the first review.
        reported with the reason. The estimate of cells comes from the
        resulting island count.
      - the reach check (``scripts/check_spares.tcl``) on each changed
-       database at all four levels, in CI: worst reach 34.7 to 36.3 um, and
+       database at all four levels, in CI: worst reach 34.5 to 37.9 um, and
        the worst distance inside each band with its reason (run 36); seen to
        fail on a copy of each database with island 00 removed
        (``make spares-probe-LEVEL``, in CI)

@@ -598,8 +598,11 @@ group first, so that an island grows from its anchor outwards and a tie net
 never leaves its island. A free site is one that no placed cell, macro, tile or
 keep-out band (with 1 um) takes, and that lies 0.3 um clear of every M1 and M2
 wire and via of a clock net or a net with a port: a spare under such a wire
-would make the router move it to reach the spare's pins. No gap of one site is
-left, which the kit's rows do not allow. The legalizer is not run, since on a
+would make the router move it to reach the spare's pins. The M2 wires and
+vias of the other signal nets are weighed instead: each wire over each site of
+a cell costs one site's width of distance, so a cell takes a site a little
+farther away rather than one under many wires, since the router moves those
+wires too. No gap of one site is left, which the kit's rows do not allow. The legalizer is not run, since on a
 routed layout it moves new cells away from every signal wire; the placement
 check stands instead. The spares are off the clock tree and off every scan
 chain.
@@ -690,8 +693,8 @@ databases (the spare tables):
   the spine's top island, island 17 of ``cluster_eco2`` (x 208, y 462 um) or
   of ``cluster_1600_eco2`` (x 196, y 464 um), beside the register file that
   holds ``STATUS`` (its registers lie at x 199 to 209, y 447 to 490 um): one
-  flop on an ungated ``clk`` leaf (``clknet_leaf_181_clk``, 2.3 um, and
-  ``clknet_leaf_157_clk``, 0.5 um, in the spare tables), a NOR2 of the flop's ``QN`` and
+  flop on an ungated ``clk`` leaf (``clknet_leaf_181_clk``, 2.5 um, and
+  ``clknet_leaf_157_clk``, 0.4 um, in the spare tables), a NOR2 of the flop's ``QN`` and
   the clear (the kept value), a NOR2 of that and the pulse, and a NOR2 of that
   and the active-high reset, which gives the flop's next value. The clear is
   the register file's write decode of the bit, and the read returns the flop
@@ -742,12 +745,13 @@ at most 400 and 300. No start cell is removed, moved or resized.
 Result
 ~~~~~~
 
-The stage's own reports (``make LEVEL`` and ``make spares-LEVEL`` at commit
-bc13e8c) against the estimate above. Cells added are the islands' cells with
-their tie cells; a rerouted net is a start net whose wires changed. No clock
-net or port net changed its wires, and no changed wire lies in a keep-out
-band. Reach is the worst distance over all kinds from a register outside the
-bands.
+The stage's own reports (``make LEVEL`` and ``make spares-LEVEL``, run 36)
+against the estimate above. Cells added are the islands' cells with their tie
+cells. A rerouted net is a start net whose wires changed, as the stage's
+wiring comparison counts it and as sign-off's ``frozen`` check counts it (the
+goal's figure). No clock net or port net changed its wires, and no changed
+wire lies in a keep-out band. Reach is the worst distance over all kinds from
+a register outside the bands.
 
 .. list-table::
    :header-rows: 1
@@ -756,36 +760,36 @@ bands.
      - islands (estimate)
      - cells added (goal)
      - tie nets
-     - start nets rerouted (goal)
+     - start nets rerouted, stage; sign-off (goal)
      - worst reach
      - worst inside a band
    * - ``tile_eco2``
      - 28 (26)
      - 896 (1,050)
      - 140
-     - 62 (400)
-     - 36.3 um
-     - 61.9 um, port band
+     - 25; 165 (400)
+     - 37.9 um
+     - 61.3 um, port band
    * - ``tile_1600_eco2``
      - 31 (30)
      - 992 (1,050)
      - 155
-     - 247 (400)
-     - 34.8 um
-     - 59.5 um, port band
+     - 90; 245 (400)
+     - 36.0 um
+     - 59.6 um, port band
    * - ``cluster_eco2``
      - 18 (19)
      - 576 (700)
      - 90
-     - 95 (300)
-     - 34.7 um
-     - 179 um, link input band; 71 um, north port rows
+     - 24; 114 (300)
+     - 35.5 um
+     - 179 um, link input band; 70 um, north port rows
    * - ``cluster_1600_eco2``
      - 18 (19)
      - 576 (700)
      - 90
-     - 105 (300)
-     - 35.2 um
+     - 32; 122 (300)
+     - 34.5 um
      - 181 um, link input band; 71 um, north port rows
 
 The tiles took two and one islands more than planned: the plan counted rows,

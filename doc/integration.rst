@@ -51,8 +51,8 @@ island's mix, the reach, the keep-out bands and the rules for a fix; in short:
 What the chip sees of release 1.3 against release 1.2: the GDS and netlist of
 both levels hold the spares. The tile's abstract is release 1.2's, byte for
 byte. The tile's timing views are written again from its spare stage, a corner
-a session: their arcs are release 1.2's, and some values moved by up to 2.7 ps
-(1.5 ps in the 1.6 GHz grade), where the router moved a neighbour's wire.
+a session: their arcs are release 1.2's, and some values moved by up to 2.6 ps
+(0.9 ps in the 1.6 GHz grade), where the router moved a neighbour's wire.
 
 Release 1.2
 -----------

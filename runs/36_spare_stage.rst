@@ -50,10 +50,21 @@ Trials
    and port nets untouchable for the router had changed nothing (the same five
    clock nets in ``tile_1600``), and was taken out.
 
+8. **Signal wires over the spares.** A sign-off run of the frozen and goals
+   checks on ``tile_1600_eco2`` counted 402 nets rerouted, over the goal of
+   400 (the stage's own comparison counted 247; sign-off's count is the
+   larger at every level: 202 against 62 in ``tile_eco2``, 185 against 95 in
+   ``cluster_eco2``). The spares had taken the nearest free sites under the
+   M2 wires of signal nets, which the router then moved to reach the tie
+   nets. Each site now also costs the wires over it, one site's width of
+   distance for each wire over each site; in ``tile_1600_eco2`` the stage's
+   own count fell from 247 to 90.
+
 Final stage
 -----------
 
-At commit bc13e8c (``make LEVEL`` and ``make spares-LEVEL``):
+With the weighed signal wires (``make LEVEL`` and ``make spares-LEVEL``; the
+sign-off count from ``--only frozen,goals`` runs on the same databases):
 
 .. list-table::
    :header-rows: 1
@@ -63,41 +74,41 @@ At commit bc13e8c (``make LEVEL`` and ``make spares-LEVEL``):
      - cells added
      - spread
      - router violations
-     - start nets rerouted
+     - start nets rerouted, stage; sign-off
      - clock or port nets changed
      - reach check
    * - ``tile_eco2``
      - 28
      - 896
-     - 8.7 um
+     - 9.7 um
      - 0
-     - 62
+     - 25; 165
      - 0
-     - PASS, worst 36.3 um
+     - PASS, worst 37.9 um
    * - ``tile_1600_eco2``
      - 31
      - 992
-     - 6.1 um
+     - 6.7 um
      - 0
-     - 247
+     - 90; 245
      - 0
-     - PASS, worst 34.8 um
+     - PASS, worst 36.0 um
    * - ``cluster_eco2``
      - 18
      - 576
-     - 6.1 um
+     - 5.9 um
      - 0
-     - 95
+     - 24; 114
      - 0
-     - PASS, worst 34.7 um
+     - PASS, worst 35.5 um
    * - ``cluster_1600_eco2``
      - 18
      - 576
-     - 4.8 um
+     - 6.4 um
      - 0
-     - 105
+     - 32; 122
      - 0
-     - PASS, worst 35.2 um
+     - PASS, worst 34.5 um
 
 Every start cell kept its place, orientation and master (the stage's own
 check, and sign-off's ``frozen`` below). Each stage run takes under a minute.
@@ -124,9 +135,10 @@ Equivalence and the tile's views
   equals release 1.2's byte for byte in both grades. The timing views have
   release 1.2's cells, pins and arcs; the cell area grew by the spares (26,755
   to 26,871 um2; 27,600 to 27,729 um2 at 1.6 GHz), and values moved by up to
-  2.67 ps at SS, 1.40 ps at FF and 1.77 ps at TT (1.49, 0.98 and 1.11 ps in
-  the 1.6 GHz grade), the largest on ``cfg_box_x[2]``'s setup arc (1.4 GHz)
-  and ``scan_out[9]`` and ``cfg_box_z[14]`` (1.6 GHz). The cluster's spare
+  2.62 ps at SS, 1.78 ps at FF and 2.03 ps at TT (0.94, 0.50 and 0.68 ps in
+  the 1.6 GHz grade), the largest on the setup arcs of ``cfg_box_x[2]`` and
+  ``cfg_box_z[8]`` (1.4 GHz) and ``cfg_box_z[14]`` (1.6 GHz), in the final
+  stage. The cluster's spare
   levels are therefore timed with these views, not with release 1.2's.
 
 Sign-off's first look

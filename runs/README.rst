@@ -386,13 +386,14 @@ utilization of the core (macros counted).
    * - 36
      - bc13e8c
      - tile_eco2, tile_1600_eco2, cluster_eco2, cluster_1600_eco2
-     - spare cell stage on release 1.2's routed databases (seven trials)
+     - spare cell stage on release 1.2's routed databases (eight trials)
      -
      -
      -
      -
      - 0
-     - 896, 992, 576 and 576 cells added; 62, 247, 95 and 105 start nets
-       rerouted; no clock or port net changed; reach check PASS
+     - 896, 992, 576 and 576 cells added; 25, 90, 24 and 32 start nets
+       rerouted by the stage's count; no clock or port net changed; reach
+       check PASS
 
 Records of the runs that decided something are beside this table.

@@ -81,11 +81,20 @@ report_checks -path_delay min -group_path_count 5 > $out/${mode}_${corner}_hold.
 
 # CLOCK ARRIVAL AT THE REGISTERS
 # Memories are left out, as in the sign-off figures; every flop of both levels counts.
+# A spare cell island's flop, named so with its clock pin on a tie net of its island, is
+# unclocked by the spare cell rules and is counted apart.
 set arrivals {}
 set unclocked 0
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set cell [get_cells -of_objects $pin]
   if {[string match fake* [get_property $cell ref_name]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[regexp {(^|/)spare_\d+_flop_\d+$} [get_full_name $cell]] && [llength $net]
+      && [regexp {(^|/)spare_\d+_tie_\d+_lo$} [get_full_name $net]]} {
+    incr spare_flops
     continue
   }
   set clocks [get_property $pin clocks]
@@ -101,6 +110,9 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
 
 # Shift mode holds the clock gates open by case analysis, which the timer does not follow, so the tree is judged in func.
 if {$mode eq "func"} {
+  if {$spare_flops} {
+    note clocks $mode $corner spare_flops_tied_off $spare_flops
+  }
   if {$unclocked} {
     note clocks $mode $corner unclocked_registers $unclocked
     set failed 1

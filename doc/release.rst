@@ -50,6 +50,107 @@ changes only documents and records leaves the release's views as they are.
      - the credit overrun check, ``STATUS`` bit 9, as an ECO on the released
        clusters of both grades
 
+Release 1.3
+-----------
+
+Release 1.3 is not complete: its ``--release`` runs and the full sign-off
+runs of the 1.6 GHz grade are still to be made (see the known misses below),
+so release 1.2 stays the release that chip integration holds.
+
+Release 1.3 adds islands of spare cells to the routed tile and cluster of both
+grades, so that a later fix can change only metal and vias. It changes no
+function, pin, outline, supply, clock or latency. The change is an ECO on
+release 1.2's routed databases (``tile``, ``tile_1600``, ``cluster_eco1``,
+``cluster_1600_eco1``), whose design files still rebuild them unchanged.
+
+- The spare stage (``flow/eco/spare_cells.tcl``) places islands of 27 spares
+  and five tie cells on free sites found by query: 28 islands in the tile (31
+  in the 1.6 GHz grade) and 18 in the spine. No start cell moves, resizes or
+  goes; the spares stay clear of the keep-out bands and of every clock and
+  port wire on M1 and M2, and away from other signal wires where they can;
+  the tie nets are routed with no router violation (run 36).
+- The reach check (``scripts/check_spares.tcl``) holds every register outside
+  the keep-out bands within 40 um of a spare of each kind and writes the spare
+  tables, which are committed in ``doc/spares`` and handed off with the views.
+  The wiring comparison holds every clock and port net's wires unchanged.
+- The levels ``tile_eco2``, ``cluster_eco2``, ``tile_1600_eco2`` and
+  ``cluster_1600_eco2`` sign off the changed layouts with the grades' locked
+  limits, a ``[frozen]`` table whose start is release 1.2's database, and
+  goals committed before the first edit. ``make signoff`` signs off
+  ``tile_eco2`` and ``cluster_eco2``, and with ``GRADE=1600`` the 1.6 GHz
+  levels. The cluster levels take their grade's new tile GDS, release 1.2's
+  tile abstract (which the spare stage's equals byte for byte) and the tile's
+  timing views written from the spare stage.
+- Chip integration sees the spares in the GDS and netlists, the spare tables,
+  and tile timing views whose values moved by up to 2.6 ps (see the
+  integration notes, *Release 1.3: spare cells*).
+
+Release record
+~~~~~~~~~~~~~~
+
+The figures come from run 37: full sign-off runs with ``--record`` in the
+working checkout, on the layouts of commit 8e70bfd, and ``make checks`` of
+both grades on their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - 1.4 GHz grade
+   * - design files
+     - 8e70bfd
+     - 8e70bfd
+   * - sign-off (run 37)
+     - ``tile_1600_eco2`` and ``cluster_1600_eco2``: runs of some checks
+       (bench, size, placement, routing, exceptions, slack, power; frozen and
+       goals), every check passing; no full run
+     - ``tile_eco2`` SIGNOFF PASS; ``cluster_eco2`` every check that had ended passed (26 of 28, mutants among them); its DRC check was still running when these notes were written, so it has no verdict yet
+   * - cluster timing, sign-off
+     - setup +3.9 ps, hold +4.4 ps
+     - setup +20.2 ps, hold +9.3 ps
+   * - flat timing
+     - setup +7.0 ps, hold +4.1 ps at FF
+     - setup +18.3 ps, hold +9.3 ps at FF
+   * - spare figures
+     - tile 992 cells added, 245 nets rerouted; cluster 576, 122
+     - tile 896 cells added, 165 nets rerouted; cluster 576, 114
+   * - own checks
+     - all pass, flat timing and idle power on the partial runs' results
+     - all pass (``make checks``)
+   * - views
+     - not collected
+     - not collected
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``signoff run --release`` was made, and ``make signoff`` was not run
+  from a clean checkout as one command. The sign-off runs were made in the
+  working checkout, whose design files are those of 8e70bfd; a clean checkout
+  of 8e70bfd rebuilt every spare layout byte for byte. Their record rows are
+  committed, so the release runs of all four levels can be made from one
+  commit. Two full sign-off runs side by side ran the machine out of memory
+  twice (run 37): these runs take one level at a time.
+- The cluster levels' power figure counts each tile with its own passing
+  sign-off run's power. Their record rows in ``runs/signoff.csv`` were written
+  by runs of only some checks and hold the spine alone (10.3 and 10.9 mW);
+  each must be written again by a full run beside its tile's passing run
+  before a release run, whose record check would fail on them.
+- The tile's timing views of release 1.3 differ from release 1.2's by up to
+  2.6 ps (0.9 ps at 1.6 GHz) where the router moved a neighbour's wire; the
+  plan had assumed none. The cluster levels are timed with the new views.
+- The spares' tie nets needed 165, 245, 114 and 122 start nets rerouted by
+  sign-off's count (goals 400 and 300); sign-off counts about three times as
+  many as the stage's own comparison, whose count is therefore not the goal's.
+- The reach check measures Manhattan distance between cell centres, not
+  routed length, and the spare table's leaf distances run to the nearest
+  register on the leaf, not to the leaf's wires.
+- A spare flop's clock pin is tied low, so a fix that uses it must cut that
+  tie in metal; the spares' inputs share a tie cell per group, so a fix cuts
+  only the pins that it uses.
+- Those of release 1.2 below stand, but its two-commit release runs.
+
 Release 1.2
 -----------
 

@@ -395,5 +395,16 @@ utilization of the core (macros counted).
      - 896, 992, 576 and 576 cells added; 25, 90, 24 and 32 start nets
        rerouted by the stage's count; no clock or port net changed; reach
        check PASS
+   * - 37
+     - 8e70bfd
+     - tile_eco2, cluster_eco2, tile_1600_eco2, cluster_1600_eco2
+     - sign-off runs in the working checkout (full at 1.4 GHz, partial at 1.6
+       GHz), own checks of both grades, clean-checkout rebuild
+     - +19.5, +20.2; +10.4, +3.9 (sign-off); +18.3, +7.0 flat
+     - 0
+     - +10.9, +9.3; +9.9, +4.4 (sign-off); +9.3, +4.1 flat
+     -
+     - 0
+     - tile_eco2 SIGNOFF PASS; own checks pass at both grades; no release run
 
 Records of the runs that decided something are beside this table.

@@ -56,6 +56,25 @@ cluster_1600_eco1,setup_slack_ns,0.004029
 cluster_1600_eco1,synth_cells,18005
 cluster_1600_eco1,timed_endpoints,41272
 cluster_1600_eco1,wire_length_um,675004
+cluster_1600_eco2,bench_cycles,26605
+cluster_1600_eco2,bench_full_from_ns,9805.34
+cluster_1600_eco2,bench_full_to_ns,13942.8
+cluster_1600_eco2,bench_idle_from_ns,8245.67
+cluster_1600_eco2,bench_idle_to_ns,8934.27
+cluster_1600_eco2,bench_triplets_per_cycle,1.9226
+cluster_1600_eco2,cell_area_um2,5457.05
+cluster_1600_eco2,core_area_um2,205345
+cluster_1600_eco2,die_area_um2,205780
+cluster_1600_eco2,excepted_endpoints,932
+cluster_1600_eco2,exceptions,20
+cluster_1600_eco2,hold_slack_ns,0.004434
+cluster_1600_eco2,max_delays_ns,0.625
+cluster_1600_eco2,period_ns,0.625
+cluster_1600_eco2,power_mw,10.9133
+cluster_1600_eco2,setup_slack_ns,0.003931
+cluster_1600_eco2,synth_cells,18005
+cluster_1600_eco2,timed_endpoints,41272
+cluster_1600_eco2,wire_length_um,675511
 cluster_eco1,bench_cycles,26438
 cluster_eco1,bench_full_from_ns,11083.4
 cluster_eco1,bench_full_to_ns,15810.1
@@ -75,6 +94,25 @@ cluster_eco1,setup_slack_ns,0.019922
 cluster_eco1,synth_cells,17996
 cluster_eco1,timed_endpoints,41272
 cluster_eco1,wire_length_um,650051
+cluster_eco2,bench_cycles,26438
+cluster_eco2,bench_full_from_ns,11083.4
+cluster_eco2,bench_full_to_ns,15810.1
+cluster_eco2,bench_idle_from_ns,9316.99
+cluster_eco2,bench_idle_to_ns,10102.4
+cluster_eco2,bench_triplets_per_cycle,1.9226
+cluster_eco2,cell_area_um2,5411
+cluster_eco2,core_area_um2,205345
+cluster_eco2,die_area_um2,205780
+cluster_eco2,excepted_endpoints,932
+cluster_eco2,exceptions,20
+cluster_eco2,hold_slack_ns,0.009296
+cluster_eco2,max_delays_ns,0.714
+cluster_eco2,period_ns,0.714
+cluster_eco2,power_mw,10.268
+cluster_eco2,setup_slack_ns,0.020198
+cluster_eco2,synth_cells,17996
+cluster_eco2,timed_endpoints,41272
+cluster_eco2,wire_length_um,650665
 tile,bench_cycles,26438
 tile,bench_full_from_ns,11083.4
 tile,bench_full_to_ns,15810.1
@@ -111,6 +149,23 @@ tile_1600,setup_slack_ns,0.010393
 tile_1600,synth_cells,92856
 tile_1600,timed_endpoints,87242
 tile_1600,wire_length_um,825085
+tile_1600_eco2,bench_cycles,26605
+tile_1600_eco2,bench_full_from_ns,9805.34
+tile_1600_eco2,bench_full_to_ns,13942.8
+tile_1600_eco2,bench_idle_from_ns,8245.67
+tile_1600_eco2,bench_idle_to_ns,8934.27
+tile_1600_eco2,bench_triplets_per_cycle,1.9226
+tile_1600_eco2,cell_area_um2,17272
+tile_1600_eco2,core_area_um2,43113.6
+tile_1600_eco2,die_area_um2,44024.6
+tile_1600_eco2,excepted_endpoints,24
+tile_1600_eco2,exceptions,4
+tile_1600_eco2,hold_slack_ns,0.00989
+tile_1600_eco2,period_ns,0.625
+tile_1600_eco2,power_mw,195.745
+tile_1600_eco2,setup_slack_ns,0.010393
+tile_1600_eco2,synth_cells,92856
+tile_1600_eco2,wire_length_um,826074
 tile_eco2,bench_cycles,26438
 tile_eco2,bench_full_from_ns,11083.4
 tile_eco2,bench_full_to_ns,15810.1
@@ -122,10 +177,10 @@ tile_eco2,core_area_um2,43113.6
 tile_eco2,die_area_um2,44024.6
 tile_eco2,excepted_endpoints,24
 tile_eco2,exceptions,4
-tile_eco2,hold_slack_ns,0.00987
+tile_eco2,hold_slack_ns,0.010933
 tile_eco2,period_ns,0.714
 tile_eco2,power_mw,169.973
-tile_eco2,setup_slack_ns,0.019453
+tile_eco2,setup_slack_ns,0.019454
 tile_eco2,synth_cells,87894
 tile_eco2,timed_endpoints,87242
-tile_eco2,wire_length_um,801394
+tile_eco2,wire_length_um,801421

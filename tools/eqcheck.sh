@@ -69,9 +69,12 @@ fi
 
 # CANDIDATE
 # Scan chains are compared in functional mode only, so scan_out leaves the netlist's ports.
-python3 - "$netlist" "$work/in/netlist.v" "$top" <<'PY'
-import re, sys
-source, target, top = sys.argv[1:]
+# A register's name ends with the kind of flop that synthesis chose ($_SDFFE_PP0P_, say), which
+# the checker reads. An ECO netlist keeps the kinds of the synthesis it started from, so where
+# the level's own synthesis names the same register with another kind, the copy takes that name.
+python3 - "$netlist" "$work/in/netlist.v" "$top" "$synth/netlist.v" <<'PY'
+import os, re, sys
+source, target, top, synthesized = sys.argv[1:]
 text = open(source).read()
 start = re.search(r'\bmodule\s+' + top + r'\s*\(', text)
 end = text.index(');', start.end())
@@ -79,6 +82,20 @@ ports = text[start.end():end]
 ports = re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', ports)
 text = text[:start.end()] + ports + text[end:]
 text = re.sub(r'\boutput(\s+\[[^\]]+\])?\s+scan_out\s*;', r'wire\1 scan_out;', text, count=1)
+register = re.compile(r'\\(\S+?)\$_([A-Z0-9_]+)_(?=\s)')
+if os.path.exists(synthesized):
+    kinds = {}
+    for match in register.finditer(open(synthesized).read()):
+        kinds.setdefault(match.group(1), set()).add(match.group(2))
+    renamed = set()
+    def rename(match):
+        theirs = kinds.get(match.group(1), set())
+        if len(theirs) != 1 or match.group(2) in theirs:
+            return match.group(0)
+        renamed.add(match.group(1))
+        return f"\\{match.group(1)}$_{next(iter(theirs))}_"
+    text = register.sub(rename, text)
+    print(f"candidate: {len(renamed)} registers renamed to the kind of the level's synthesis")
 open(target, 'w').write(text)
 PY
 cp -r "$synth/hints" "$work/in/hints"

@@ -188,6 +188,7 @@ build/$(1)/9_credit.odb: build/$(1)/9_credit.sha
 	FC_START=build/$(2) FC_TILE_VIEWS=build/$(3)/abstract FC_GRADE=$(4) \
 	  $(call flow_env,$(1)) $(PNR) -log build/$(1)/logs/9_credit.log flow/eco/credit_overrun.tcl > /dev/null \
 	  || { tail -n 30 build/$(1)/logs/9_credit.log; exit 1; }
+	$$(call stage_gate,$(1),9_credit,build/$(3)/abstract)
 	$(call merge_gds,$(1),fc_cluster,9_credit)
 	FC_TILE_VIEWS=build/$(3)/abstract $(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) -log build/$(1)/logs/image.log \
 	  flow/eco/image.tcl > /dev/null || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
@@ -232,6 +233,7 @@ build/$(1)/10_spare.odb: build/$(1)/10_spare.sha
 	  --signal-out build/$(1)/signal_wires.txt
 	$(call spare_env,$(1)) $(PNR) -log build/$(1)/logs/10_spare.log flow/eco/spare_cells.tcl > /dev/null \
 	  || { tail -n 30 build/$(1)/logs/10_spare.log; exit 1; }
+	$$(call stage_gate,$(1),10_spare,$(call spare_tile_views,$(1)))
 	grep '^spares:' build/$(1)/logs/10_spare.log | tail -n 4
 	python3 flow/common/gds.py --def build/$(1)/10_spare.def --top fc_$(call level_kind,$(1)) \
 	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/10_spare.gds --allow-empty 'fake.*' \

@@ -49,6 +49,9 @@ check's RTL run the ECO level's patched RTL.
    * - ``compare_views.py``
      - a spare level's tile views against release 1.2's
      - the same LEF, the same arcs; changed values listed
+   * - ``stage_gate.sh``, ``stage_gate.tcl``
+     - router violations and slack at the end of every stage that routes
+     - no marker, no negative setup or hold slack, unless ``signoff/pending`` lists it
 
 Scan shift
 ----------
@@ -289,6 +292,180 @@ The scan and floorplan checks count a spare flop (named ``spare_NN_flop_K``,
 with its data, scan and clock pins on a tie net of its island) apart, since
 the spare cell rules keep it off every chain; any other scan flop off a chain
 still fails them. Both failed on ``tile_eco2``'s 112 spare flops before.
+
+Stage gate
+----------
+
+Every stage that routes ends with the gate: the routing stage of each level,
+the cluster's ECO stage, and the credit overrun, spare cell and reset ECO
+stages. The finishing stage only adds fillers to the routed database, so it
+has none. Make calls ``scripts/stage_gate.sh`` through ``stage_gate`` in
+``flow/stages.mk``, right after the stage's script, and the stage fails when
+the gate fails. The failed stage's stamp (``build/LEVEL/STAGE.sha``) is then
+removed, so that the next make runs the stage again instead of taking its
+database as built.
+
+The script runs ``stage_gate.tcl`` in the router's timer, one session for
+each mode. A session reads the stage's database (``build/LEVEL/STAGE.odb``)
+with both corners, extracts it with the kit's rules as the stages do, reads
+the mode's constraints, propagates the clocks and derates the memories. The
+constraints are the level's own (``constraints/LEVEL_MODE.sdc``) or those of
+its kind, so ``tile_1600`` takes ``tile_shift.sdc``, and an ECO level takes
+its frozen level's. A cluster is timed with its grade's tile abstract, and
+the reset stage with the spare tile's views that it places. The session
+reports the worst setup and hold slack at SS and FF, with the endpoint, the
+number of failing endpoints and their sum. A tile takes about 16 s for both
+sessions and a cluster about 10 s at four threads.
+
+The functional session also reads the router's last report of the stage,
+``reports/STAGE/drc.rpt``, or ``drc_round2.rpt`` for the 1.6 GHz grade's ECO
+stage, which routes twice. Every marker there is three lines (its type, its
+sources and its box), and any other line fails the gate.
+
+Each item that can miss has a key in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - key
+   * - router violations
+     - ``route-gate-LEVEL-STAGE-drc``
+   * - setup slack
+     - ``route-gate-LEVEL-STAGE-setup-MODE-CORNER``
+   * - hold slack
+     - ``route-gate-LEVEL-STAGE-hold-MODE-CORNER``
+
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow`` or ``fast``, as
+in ``route-gate-cluster_1600-8_eco-setup-func-slow``. A row gives the key,
+then the figure (the marker count, or the worst slack in ps to 0.1 ps) and
+its cause. The keys have no colon, so the sign-off command leaves them alone,
+and they take no wildcard. A miss fails unless a row lists it, and also when
+it is worse than the row's figure, so a new miss cannot hide under an old
+row. A row of the stage that names no item, or whose item passes, fails the
+gate too, so a row goes once its miss is mended.
+
+The gate also fails where its timing would be incomplete: on a missing
+database, report or constraints file, a session that ends without a verdict,
+a register whose clock pin gets no rising edge (spare flops, whose clock pin
+is on a tie net, are counted apart), and a clock gate whose input is clocked
+and whose output gets no rising edge. OpenSTA passes no rising edge through
+the kit's ICG while its ``SE`` is held at 1, so that every register behind a
+gate would be untimed in shift mode. The router's timer passes it. On every
+routed stage so far, no gate and no register was left without a clock in
+either mode (960 gates in the tile, 671 in the cluster, a few more with the
+spare islands), so shift mode is timed with every register clocked.
+
+The gate times the router's extraction, as the stages do, and not sign-off's.
+At the 1.6 GHz cluster the router's extraction clocks the link input
+registers earlier than sign-off's (run 32). Setup at SS then reads about
+16 ps worse there, which ``signoff/pending`` lists for that grade's cluster
+stages, and hold at FF up to 10 ps better, which the gate cannot see. On
+``cluster_1600``'s routing stage, hold at FF was +5.3 ps by the gate and
+-4.6 ps on the same layout extracted as sign-off does
+(``flow/common/extract_rc.tcl``). The ECO stage times that extraction in its
+second round.
+
+``make gate-probe-LEVEL`` runs the gate twice on a level's routing stage and
+passes only when both runs fail: on a copy of the router's report with one
+marker planted, and on the database timed with a copy of the functional
+constraints in which ``clk``'s period is cut by a tenth and its hold
+uncertainty is 100 ps. On ``tile`` the first failed with one router
+violation and the second with setup at -58.95 ps at SS (2,106 endpoints) and
+hold at -81.88 ps at FF. CI runs the probe on both grades' tiles. The gate
+was also seen to fail on a report with an unknown line, a report cut off
+inside a marker, a missing report, database or constraints file, constraints
+that stop the session, a row without its figure, a row naming no item, a row
+whose item passed, a miss worse than its row's figure, and a copy of the
+shift constraints that disabled one clock gate's arc (12 registers
+unclocked).
+
+On the layouts of commit 7ab5833 no stage had a router violation, an
+unclocked register or a stopped clock gate. The worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stage
+     - func setup SS
+     - func hold FF
+     - shift setup SS
+     - shift hold FF
+   * - ``tile``
+     - ``6_route``
+     - 12.45
+     - 10.12
+     - 7589.30
+     - 12.01
+   * - ``tile_1600``
+     - ``6_route``
+     - 6.20
+     - 10.14
+     - 7587.77
+     - 12.09
+   * - ``cluster``
+     - ``6_route``
+     - 26.88
+     - 10.00
+     - 101.73
+     - 10.00
+   * - ``cluster``
+     - ``8_eco``
+     - 26.88
+     - 10.02
+     - 101.73
+     - 10.02
+   * - ``cluster_1600``
+     - ``6_route``
+     - -12.20 (listed)
+     - 5.28
+     - 108.98
+     - 5.28
+   * - ``cluster_1600``
+     - ``8_eco``
+     - -12.53 (listed)
+     - 6.49
+     - 108.98
+     - 6.49
+   * - ``cluster_eco1``
+     - ``9_credit``
+     - 27.42
+     - 10.02
+     - 82.41
+     - 10.02
+   * - ``cluster_1600_eco1``
+     - ``9_credit``
+     - -12.54 (listed)
+     - 6.51
+     - 82.41
+     - 6.51
+   * - ``tile_eco2``
+     - ``10_spare``
+     - 12.45
+     - 10.12
+     - 7589.30
+     - 12.01
+   * - ``tile_1600_eco2``
+     - ``10_spare``
+     - 6.20
+     - 10.14
+     - 7587.56
+     - 12.09
+   * - ``cluster_eco2``
+     - ``10_spare``
+     - 27.41
+     - 10.02
+     - 82.40
+     - 10.02
+   * - ``cluster_1600_eco2``
+     - ``10_spare``
+     - -12.54 (listed)
+     - 6.51
+     - 82.41
+     - 6.51
+
+Hold at SS and setup at FF held more in every stage.
 
 Hand-off views
 --------------

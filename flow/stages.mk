@@ -22,7 +22,50 @@ define flow_rules
 build/$(1)/$(2).odb: flow/$(call flow_kind,$(1))/$(2).tcl flow/common/kit.tcl
 	$$(call run_flow,$(1),flow/$(call flow_kind,$(1))/$(2).tcl,$(2))
 endef
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 7_finish 8_eco,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out 6_route 7_finish 8_eco,$(FLOW_STAGES)),$(eval $(call flow_rules,$(level),$(stage)))))
+
+# STAGE GATE
+# stage_gate LEVEL,STAGE[,TILE_VIEWS] ends every stage that routes. The stage fails on a router
+# violation, or on negative setup or hold slack in either mode at either corner, that
+# signoff/pending does not list. A cluster is timed with its grade's tile abstract unless the
+# stage placed other tile views. A failed stage loses its stamp, so that the next make runs it
+# again instead of taking its database as built. The finishing stage only adds fillers and
+# has no gate. The 1.6 GHz grade's ECO stage routes twice, and its second report is the final one.
+gate_drc = build/$(1)/reports/$(2)/$(if $(and $(filter 8_eco,$(2)),$(findstring _1600,$(1))),drc_round2,drc).rpt
+gate_views = $(if $(filter cluster,$(call flow_kind,$(1))),FC_TILE_VIEWS=$(or $(2),build/$(call tile_of,$(1))/abstract))
+
+define stage_gate
+	STA="$(PNR)" $(call gate_views,$(1),$(3)) $(call flow_env,$(1)) scripts/stage_gate.sh $(1) $(2) \
+	  $(call gate_drc,$(1),$(2)) $(call sdc_of,$(1),func) $(call sdc_of,$(1),shift) || { rm -f build/$(1)/$(2).sha; exit 1; }
+endef
+
+# The gate must fail on a copy of the routing stage's report with one marker planted, and on
+# its database timed with clk's period cut by a tenth and 100 ps of hold uncertainty.
+GATE_MARKER := violation type: Short\n\tsrcs: net:probe_a net:probe_b\n\tbbox = (1.0000, 1.0000) - (1.0180, 1.0180) on Layer M2\n
+.PHONY: $(FLOW_LEVELS:%=gate-probe-%)
+$(FLOW_LEVELS:%=gate-probe-%): gate-probe-%: scripts/stage_gate.tcl scripts/stage_gate.sh
+	@mkdir -p build/$*/probe
+	cp build/$*/reports/6_route/drc.rpt build/$*/probe/drc.rpt
+	printf '$(GATE_MARKER)' >> build/$*/probe/drc.rpt
+	! STA="$(PNR)" GATE_REPORTS=build/$*/probe/marker GATE_LOGS=build/$*/probe/marker $(call gate_views,$*) \
+	  $(call flow_env,$*) scripts/stage_gate.sh $* 6_route build/$*/probe/drc.rpt $(call sdc_of,$*,func) \
+	  $(call sdc_of,$*,shift) > build/$*/probe/marker.txt
+	grep '^FAIL router violations' build/$*/probe/marker.txt
+	awk '$$1 == "create_clock" && $$3 == "clk" { $$5 = $$5 * 0.9 } { print }' $(call sdc_of,$*,func) > build/$*/probe/func.sdc
+	echo 'set_clock_uncertainty -hold 100 [get_clocks clk]' >> build/$*/probe/func.sdc
+	! STA="$(PNR)" GATE_REPORTS=build/$*/probe/slack GATE_LOGS=build/$*/probe/slack $(call gate_views,$*) \
+	  $(call flow_env,$*) scripts/stage_gate.sh $* 6_route $(call gate_drc,$*,6_route) build/$*/probe/func.sdc \
+	  $(call sdc_of,$*,shift) > build/$*/probe/slack.txt
+	grep '^FAIL setup func slow' build/$*/probe/slack.txt
+	grep '^FAIL hold func fast' build/$*/probe/slack.txt
+	@echo "gate-probe-$*: the gate failed on both as it must"
+
+define route_rules
+build/$(1)/6_route.odb: flow/$(call flow_kind,$(1))/6_route.tcl flow/common/kit.tcl
+	$$(call run_flow,$(1),flow/$(call flow_kind,$(1))/6_route.tcl,6_route)
+	$$(call stage_gate,$(1),6_route)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call route_rules,$(level))))
 
 define flow_chain
 build/$(1)/2_floorplan.odb: build/$(1)/synth/netlist.v build/$(1)/synth/netlist.sdc flow/common/scan.tcl
@@ -90,6 +133,7 @@ build/$(2)/7_finish.odb:
 build/$(2)/8_eco.odb: build/$(2)/7_finish.odb flow/cluster/8_eco.tcl flow/common/kit.tcl flow/common/cts.tcl \
   flow/common/gds.py flow/common/image.tcl
 	$$(call run_flow,$(2),flow/cluster/8_eco.tcl,8_eco)
+	$$(call stage_gate,$(2),8_eco)
 	$$(call merge_gds,$(2),fc_cluster,8_eco)
 	$$(call draw_layout,$(2))
 

@@ -57,6 +57,8 @@ for grade in 1400 1600; do
   tile=tile$suffix
   cluster=cluster$suffix
   step $tile-flow make --no-print-directory $tile
+  # The stage gate must fail on planted faults.
+  step $tile-gate-probe make --no-print-directory gate-probe-$tile
   step $tile-cells make --no-print-directory cells-$tile
   step $cluster-flow make --no-print-directory $cluster
   step $cluster-cells make --no-print-directory cells-$cluster

@@ -340,15 +340,15 @@ power-sources: build/cluster/3_pdn.odb
 CHECKS := build/checks$(GRADE_SUFFIX)
 INTEGRATION_BUDGETS := $(if $(GRADE_SUFFIX),doc/integration$(GRADE_SUFFIX).rst,doc/integration.rst)
 FINAL_tile = build/$(1)/$(if $(findstring _eco2,$(1)),10_spare,7_finish).v
-FINAL_cluster = build/$(1)/$(if $(findstring _eco2,$(1)),10_spare,$(if $(findstring _eco1,$(1)),9_credit,8_eco)).v
+FINAL_cluster = build/$(1)/$(if $(findstring _eco3,$(1)),11_reset,$(if $(findstring _eco2,$(1)),10_spare,$(if $(findstring _eco1,$(1)),9_credit,8_eco))).v
 final_of = $(call FINAL_$(call level_kind,$(1)),$(1))
 SIGNED_TILE := build/signoff/$(TILE)
 SIGNED_CLUSTER := build/signoff/$(CLUSTER)
-.PHONY: power-sources checks flat-timing idle-power scan-tile scan-cluster reset-tile reset-cluster
+.PHONY: power-sources checks flat-timing flat-timing-probe idle-power scan-tile scan-cluster reset-tile reset-cluster
 .PHONY: slvt-tile slvt-cluster
 
-checks: scan-tile scan-cluster reset-tile reset-cluster slvt-tile slvt-cluster check-floorplan flat-timing idle-power \
-  spares-$(TILE) spares-$(CLUSTER) spares-views-$(TILE)
+checks: scan-tile scan-cluster reset-tile reset-cluster slvt-tile slvt-cluster check-floorplan flat-timing flat-timing-probe idle-power \
+  spares-$(TILE) spares-$(SPARE_CLUSTER) spares-views-$(TILE)
 
 scan-tile: $(TILE)
 	SIM="$(SIM)" python3 scripts/check_scan_chains.py $(call final_of,$(TILE)) --top fc_tile --clock clk \
@@ -374,9 +374,18 @@ slvt-cluster: $(CLUSTER)
 	python3 scripts/check_cells.py $(call final_of,$(CLUSTER)) --lib-dir $(LIB_DIR)
 
 flat-timing:
-	STA="$(PNR)" FLAT_SPEF_NAMES=kit FLAT_SDC=constraints/$(call base_of,$(CLUSTER))_MODE.sdc scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER)/layout/final.v \
-	  $(SIGNED_TILE)/layout/final.v $(SIGNED_CLUSTER)/parasitics/CORNER.spef \
-	  $(SIGNED_TILE)/parasitics/CORNER.spef $(INTEGRATION_BUDGETS)
+	STA="$(PNR)" scripts/check_flat_timing.sh $(CHECKS)/flat $(SIGNED_CLUSTER) $(SIGNED_TILE) $(INTEGRATION_BUDGETS)
+
+# The probe asks one tile scan chain link to hold its data for 1 ns in shift mode, and passes
+# only when the check fails on that link's hold.
+flat-timing-probe:
+	@mkdir -p $(CHECKS)/flat_probe
+	! STA="$(PNR)" FLAT_EXTRA_SDC=scripts/flat_timing_probe.sdc scripts/check_flat_timing.sh $(CHECKS)/flat_probe \
+	  $(SIGNED_CLUSTER) $(SIGNED_TILE) $(INTEGRATION_BUDGETS) > $(CHECKS)/flat_probe/check.txt
+	grep -h '^probe:' $(CHECKS)/flat_probe/shift_slow.log
+	grep -E '^boundary shift (slow|fast) \S+ .* scan_hold -[0-9.]+ at \S+/scan_in\[0\] ' $(CHECKS)/flat_probe/shift_slow.txt \
+	  $(CHECKS)/flat_probe/shift_fast.txt
+	@echo "flat-timing-probe: the check failed on the planted shift-mode hold miss as it must"
 
 # The idle check reads the gate-level activity of the workload's two windows on the final netlists,
 # with the parasitics that sign-off extracted at its power corner (the tile's under each instance).

@@ -122,16 +122,32 @@ Flat timing
 -----------
 
 ``check_flat_timing.sh`` runs ``flat_timing.tcl`` once for each mode and
-corner. The session reads the tile's and the cluster's netlists, links
-``fc_cluster`` with its four tiles, reads the cluster's SPEF and the tile's
-SPEF once for each instance (``read_spef -path``), the mode's SDC and the
-memory derates, and propagates the clocks. It reports setup and hold WNS in
-both modes at both corners, and fails on any negative slack.
+corner, on the sign-off run folders of a tile level and a cluster level
+(``build/signoff/LEVEL``). The session reads the Liberty files that the tile's
+sign-off session read at that corner, links ``fc_cluster`` with its four tiles
+from both levels' ``layout/final.v``, reads the cluster's SPEF and the tile's
+SPEF once for each instance (``read_spef -path``), the cluster's constraints
+of the mode as its sign-off session names them and the memory derates, and
+propagates the clocks. It reports setup and hold WNS in both modes at both
+corners, and fails on any negative slack. A missing Liberty file, netlist, SPEF
+or session script fails it, as does a session script without its lists.
 
-In ``func`` mode it also reads the clock arrival at every flop's clock pin in
-both levels, memories left out. The latest arrival must be at most 650 ps and
-the spread within each clock at most 120 ps. Shift mode is left out of this,
-because its case analysis on ``scan_en`` stops the timer at the clock gates.
+The Liberty files include sign-off's copies of the kit's flop libraries, whose
+clock gates have no ``when`` condition on the open-gate fall arc. With the
+kit's own files the plain timer carries no clock through a gate whose test
+enable is held at 1, so shift mode would leave most registers untimed.
+
+In both modes it also reads the clock arrival at every flop's clock pin in
+both levels, memories left out. A flop without a clock fails the check, except
+a spare flop (named ``spare_NN_flop_K``, with its clock pin on its island's tie
+net), which is counted apart. The latest arrival must be at most 650 ps and the
+spread within each clock at most 120 ps.
+
+For each tile it then counts the crossings, the tile pins whose net has a driver
+on one side of the boundary and loads on the other, and gives the worst setup
+and hold slack through them (``boundary`` lines), scan ports apart. In shift
+mode every scan crossing must be timed for both setup and hold, since the
+chains pass from the spine through all four tiles.
 
 In both modes it then lists, for each tile, the clock arrival at the
 registers on either side of the tile's ports (``port_clock`` lines). They are
@@ -162,6 +178,10 @@ skipped.
 
 Seen to fail on the placed development databases, which have no clock tree
 (insertion 45.8 ns), and on integration notes without the budget section.
+``make flat-timing-probe`` runs the check with ``scripts/flat_timing_probe.sdc``
+read after the cluster's constraints. In shift mode that asks the first tile's
+``scan_in[0]`` link to hold its data for 1 ns, and the target passes only when
+the check then fails on that link's hold.
 
 Idle power
 ----------

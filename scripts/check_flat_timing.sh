@@ -1,9 +1,10 @@
 #!/bin/bash
 set -u
 
-if [ $# -ne 6 ]; then
-  echo "usage: $0 OUT CLUSTER_NETLIST TILE_NETLIST CLUSTER_SPEF TILE_SPEF BUDGETS"
-  echo "Each SPEF path holds the word CORNER, which stands for slow and fast, or SS and FF with FLAT_SPEF_NAMES=kit."
+if [ $# -ne 4 ]; then
+  echo "usage: $0 OUT CLUSTER_RUN TILE_RUN BUDGETS"
+  echo "Each run is a sign-off run folder of the level (build/signoff/LEVEL)."
+  echo "FLAT_EXTRA_SDC names a file of constraints read after the cluster's own."
   exit 2
 fi
 if [ -z "${STA:-}" ]; then
@@ -11,21 +12,20 @@ if [ -z "${STA:-}" ]; then
   exit 1
 fi
 out=$1
-export FLAT_CLUSTER_NETLIST=$2 FLAT_TILE_NETLIST=$3 FLAT_CLUSTER_SPEF=$4 FLAT_TILE_SPEF=$5 FLAT_BUDGETS=$6
-export FLAT_OUT=$out FLAT_SDC=${FLAT_SDC:-constraints/cluster_MODE.sdc}
-export FC_PLATFORM=${FC_PLATFORM:-$FLOW_HOME/platforms/asap7}
+export FLAT_OUT=$out FLAT_CLUSTER_RUN=$2 FLAT_TILE_RUN=$3 FLAT_BUDGETS=$4
+export FLAT_EXTRA_SDC=${FLAT_EXTRA_SDC:-}
 script=$(dirname "$0")/flat_timing.tcl
 
 # INPUTS
+# The timer session checks the Liberty files and constraints that the session scripts name.
 missing=0
-for file in "$2" "$3" "$6"; do
+for file in "$4" ${FLAT_EXTRA_SDC:+"$FLAT_EXTRA_SDC"}; do
   [ -f "$file" ] || { echo "FAIL: missing $file"; missing=1; }
 done
-for corner in slow fast; do
-  spef_corner=$corner
-  if [ "${FLAT_SPEF_NAMES:-}" = kit ]; then spef_corner=$([ $corner = slow ] && echo SS || echo FF); fi
-  for file in "${4//CORNER/$spef_corner}" "${5//CORNER/$spef_corner}"; do
-    [ -f "$file" ] || { echo "FAIL: missing $file"; missing=1; }
+for run in "$2" "$3"; do
+  for file in layout/final.v parasitics/SS.spef parasitics/FF.spef \
+      timing/func/SS/sta.tcl timing/func/FF/sta.tcl timing/shift/SS/sta.tcl timing/shift/FF/sta.tcl; do
+    [ -f "$run/$file" ] || { echo "FAIL: missing $run/$file"; missing=1; }
   done
 done
 [ $missing = 0 ] || exit 1
@@ -34,7 +34,6 @@ mkdir -p "$out"
 # ONE SESSION FOR EACH MODE AND CORNER
 status=0
 for mode in func shift; do
-  [ -f "${FLAT_SDC//MODE/$mode}" ] || { echo "FAIL: missing ${FLAT_SDC//MODE/$mode}"; status=1; continue; }
   for corner in slow fast; do
     rm -f "$out/${mode}_$corner.txt"
     FLAT_MODE=$mode FLAT_CORNER=$corner $STA "$script" > "$out/${mode}_$corner.log" 2>&1
@@ -50,7 +49,7 @@ for mode in func shift; do
 done
 
 if [ $status = 0 ]; then
-  echo "PASS: flat timing, clock tree and tile port budgets"
+  echo "PASS: flat timing, clock tree, tile crossings and tile port budgets"
 else
   echo "FAIL: flat timing, see $out"
 fi

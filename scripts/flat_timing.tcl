@@ -2,6 +2,9 @@
 set mode   $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out    $::env(FLAT_OUT)
+set tag    [dict get {slow SS fast FF} $corner]
+set cluster_run $::env(FLAT_CLUSTER_RUN)
+set tile_run    $::env(FLAT_TILE_RUN)
 set result [open $out/${mode}_$corner.txt w]
 
 # LIMITS
@@ -19,47 +22,102 @@ proc number {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-# LIBRARIES
-set nldm $::env(FC_PLATFORM)/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set files [lsort [glob -nocomplain $nldm/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_*.lib*]]
-    if {![llength $files]} {
-      error "no $group $flavor $tag library in $nldm"
-    }
-    read_liberty [lindex $files 0]
+proc extreme {values kind} {
+  set values [lmap value $values {expr {[number $value] ? $value : [continue]}}]
+  if {![llength $values]} {
+    return ""
   }
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $nldm/$macro.lib
+  return [tcl::mathfunc::$kind {*}$values]
 }
 
+proc pin_value {pin property kind} {
+  return [extreme [list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]] $kind]
+}
+
+# SIGN-OFF SESSIONS
+# Each level's sign-off run keeps its timer script for every mode and corner, which names
+# the Liberty files, constraints and variables of that session.
+proc session_list {run name} {
+  set script $run/timing/$::mode/$::tag/sta.tcl
+  set handle [open $script]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^set ::so::$name \\\[list (.*)\\\]\$" $text -> items]} {
+    error "no $name list in $script"
+  }
+  return [lmap item [regexp -all -inline {"[^"]*"} $items] {string trim $item \"}]
+}
+
+proc defines_cell {file cell} {
+  set handle [open $file]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $handle
+  }
+  set found [regexp "cell\\s*\\(\\s*\"?$cell\"?\\s*\\)" [read $handle]]
+  close $handle
+  return $found
+}
+
+# LIBRARIES
+# The session reads the Liberty files of the tile's sign-off session at this corner. Its
+# copies of the kit's flop libraries drop the condition on the clock gates' open-gate fall
+# arc. With the kit's own files the plain timer carries no rising clock edge through a gate
+# whose test enable is held at 1, so in shift mode most registers would lose their clock.
+set libraries [session_list $tile_run libs]
+set names [lmap file $libraries {file tail $file}]
+foreach file [concat $libraries [session_list $cluster_run libs]] {
+  if {![file isfile $file]} {
+    error "missing Liberty file $file of a sign-off session"
+  }
+}
+# The cluster's session reads the tile's timing view, which the tile's netlist replaces here.
+foreach file [session_list $cluster_run libs] {
+  if {[file tail $file] ni $names && ![defines_cell $file fc_tile]} {
+    error "the cluster's sign-off session reads $file, which the tile's does not"
+  }
+}
+foreach file $libraries {
+  read_liberty $file
+}
+set copies [llength [lsearch -all [lmap file $libraries {file normalize $file}] [file normalize $tile_run]/*]]
+note liberty $mode $corner files [llength $libraries] copies $copies from $tile_run
+
 # NETLISTS
-read_verilog $::env(FLAT_TILE_NETLIST)
-read_verilog $::env(FLAT_CLUSTER_NETLIST)
+read_verilog $tile_run/layout/final.v
+read_verilog $cluster_run/layout/final.v
 link_design fc_cluster
 set tiles [get_cells * -filter "ref_name == fc_tile"]
 if {[llength $tiles] != 4} {
   error "the cluster holds [llength $tiles] fc_tile instances, not 4"
 }
+foreach tile $tiles {
+  if {![llength [get_cells -quiet [get_full_name $tile]/*]]} {
+    error "[get_full_name $tile] is linked as a leaf cell, not as the tile's netlist"
+  }
+}
 
 # PARASITICS
 # The tile's SPEF is read once for each placed copy, under its instance.
-set spef_corner $corner
-if {[info exists ::env(FLAT_SPEF_NAMES)] && $::env(FLAT_SPEF_NAMES) eq "kit"} {
-  set spef_corner [dict get {slow SS fast FF} $corner]
-}
-read_spef [string map [list CORNER $spef_corner] $::env(FLAT_CLUSTER_SPEF)]
+read_spef $cluster_run/parasitics/$tag.spef
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] [string map [list CORNER $spef_corner] $::env(FLAT_TILE_SPEF)]
+  read_spef -path [get_full_name $tile] $tile_run/parasitics/$tag.spef
 }
 
 # CONSTRAINTS
+# The cluster's constraints of this mode, with the variables that its sign-off session sets.
 # The port delays count from the mean clock arrival, which the constraints place only
 # once the tree is built, as sign-off reads them.
+foreach {name value} [session_list $cluster_run vars] {
+  set ::$name $value
+  set ::env($name) $value
+}
 set ::clock_tree_built 1
-read_sdc [string map [list MODE $mode] $::env(FLAT_SDC)]
+foreach file [session_list $cluster_run sdc] {
+  read_sdc $file
+}
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  read_sdc $::env(FLAT_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 # The memories have a typical view only, so they keep the derate that each level applies.
 set memories [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
@@ -84,6 +142,7 @@ report_checks -path_delay min -group_path_count 5 > $out/${mode}_${corner}_hold.
 # A spare cell island's flop, named so with its clock pin on a tie net of its island, is
 # unclocked by the spare cell rules and is counted apart.
 set arrivals {}
+set clocked 0
 set unclocked 0
 set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -103,43 +162,38 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     incr unclocked
     continue
   }
+  incr clocked
   foreach clock $clocks {
     dict lappend arrivals [get_name $clock] $arrival [get_full_name $pin]
   }
 }
 
-# Shift mode holds the clock gates open by case analysis, which the timer does not follow, so the tree is judged in func.
-if {$mode eq "func"} {
-  if {$spare_flops} {
-    note clocks $mode $corner spare_flops_tied_off $spare_flops
-  }
-  if {$unclocked} {
-    note clocks $mode $corner unclocked_registers $unclocked
-    set failed 1
-  }
-  if {![dict size $arrivals]} {
-    note clocks $mode $corner no clocked register
-    set failed 1
-  }
-  dict for {clock pairs} $arrivals {
-    set latest -1e30
-    set earliest 1e30
-    foreach {arrival pin} $pairs {
-      if {$arrival > $latest} {
-        set latest $arrival
-        set latest_pin $pin
-      }
-      if {$arrival < $earliest} {
-        set earliest $arrival
-        set earliest_pin $pin
-      }
+if {$spare_flops} {
+  note clocks $mode $corner spare_flops_tied_off $spare_flops
+}
+note clocks $mode $corner clocked_registers $clocked unclocked_registers $unclocked
+if {$unclocked || !$clocked} {
+  set failed 1
+}
+
+dict for {clock pairs} $arrivals {
+  set latest -1e30
+  set earliest 1e30
+  foreach {arrival pin} $pairs {
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
     }
-    set skew [expr {$latest - $earliest}]
-    note insertion $mode $corner $clock registers [expr {[llength $pairs] / 2}] \
-      max [format %.1f $latest] at $latest_pin min [format %.1f $earliest] at $earliest_pin skew [format %.1f $skew]
-    if {$latest > $max_insertion || $skew > $max_skew} {
-      set failed 1
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
     }
+  }
+  set skew [expr {$latest - $earliest}]
+  note insertion $mode $corner $clock registers [expr {[llength $pairs] / 2}] \
+    max [format %.1f $latest] at $latest_pin min [format %.1f $earliest] at $earliest_pin skew [format %.1f $skew]
+  if {$latest > $max_insertion || $skew > $max_skew} {
+    set failed 1
   }
 }
 
@@ -221,6 +275,102 @@ foreach tile $tiles {
   port_register_clocks $tile $mode $corner $clock_pins
 }
 
+# PATHS ACROSS THE TILE BOUNDARIES
+# Every tile pin whose net has a driver on one side and loads on the other is a crossing, and
+# the worst slack at those loads is that of the paths through it. A scan crossing must be timed
+# for setup and hold in shift mode, since each chain passes from the spine through the tiles.
+proc boundary_paths {tile mode corner} {
+  set name [get_full_name $tile]
+  set crossings 0
+  set scan_crossings 0
+  set timed {setup 0 hold 0}
+  set worst {}
+  set untimed {}
+  foreach pin [get_pins $name/*] {
+    if {[get_name $pin] eq "clk"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      continue
+    }
+    set drivers {inside {} outside {}}
+    set loads {inside {} outside {}}
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      set leaf [$connected next]
+      if {![$leaf is_leaf] && ![$leaf is_top_level_port]} {
+        continue
+      }
+      set side [expr {[string first "$name/" [get_full_name $leaf]] == 0 ? "inside" : "outside"}]
+      if {[$leaf is_driver]} {
+        dict lappend drivers $side $leaf
+      } else {
+        dict lappend loads $side $leaf
+      }
+    }
+    $connected finish
+    if {[llength [dict get $drivers outside]] && [llength [dict get $loads inside]]} {
+      set receivers [dict get $loads inside]
+    } elseif {[llength [dict get $drivers inside]] && [llength [dict get $loads outside]]} {
+      set receivers [dict get $loads outside]
+    } else {
+      continue
+    }
+    incr crossings
+    set group [expr {[regexp {^scan_(in|out)\[} [get_name $pin]] ? "scan" : "other"}]
+    if {$group eq "scan"} {
+      incr scan_crossings
+    }
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [extreme [lmap leaf $receivers {get_property $leaf $property}] min]
+      if {$slack eq ""} {
+        if {$group eq "scan"} {
+          lappend untimed "$check [get_full_name $pin]"
+        }
+        continue
+      }
+      dict incr timed $check
+      if {![dict exists $worst $group $check] || $slack < [lindex [dict get $worst $group $check] 0]} {
+        dict set worst $group $check [list $slack [get_full_name $pin]]
+      }
+    }
+  }
+
+  set figures {}
+  foreach group {scan other} {
+    foreach check {setup hold} {
+      set label [expr {$group eq "scan" ? "scan_$check" : $check}]
+      if {[dict exists $worst $group $check]} {
+        lassign [dict get $worst $group $check] slack at
+        lappend figures $label [format %.1f $slack] at $at
+      } else {
+        lappend figures $label -
+      }
+    }
+  }
+  note boundary $mode $corner $name crossings $crossings setup_timed [dict get $timed setup] \
+    hold_timed [dict get $timed hold] scan_crossings $scan_crossings scan_untimed [llength $untimed] {*}$figures
+  if {$mode eq "shift"} {
+    foreach item [lrange $untimed 0 4] {
+      note boundary $mode $corner untimed scan crossing, $item
+    }
+  }
+  return [list $crossings [dict get $timed setup] [dict get $timed hold] [llength $untimed]]
+}
+
+set totals {crossings 0 setup 0 hold 0 untimed 0}
+foreach tile $tiles {
+  foreach key {crossings setup hold untimed} value [boundary_paths $tile $mode $corner] {
+    dict incr totals $key $value
+  }
+}
+note boundary $mode $corner all tiles crossings [dict get $totals crossings] setup_timed [dict get $totals setup] \
+  hold_timed [dict get $totals hold]
+if {$mode eq "shift" && [dict get $totals untimed]} {
+  set failed 1
+}
+
 # TILE PORT BUDGETS
 # Rows of the integration notes' budget table: {patterns direction max min}, in ps from the mean clock arrival
 # at the tile's registers. The tile's inside is charged with no wire delay, so the outside is judged conservatively.
@@ -277,18 +427,6 @@ proc budget_rows {file} {
     error "the section 'Tile port budgets' holds no budget rows"
   }
   return $budgets
-}
-
-proc extreme {values kind} {
-  set values [lmap value $values {expr {[number $value] ? $value : [continue]}}]
-  if {![llength $values]} {
-    return ""
-  }
-  return [tcl::mathfunc::$kind {*}$values]
-}
-
-proc pin_value {pin property kind} {
-  return [extreme [list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]] $kind]
 }
 
 if {$mode eq "func"} {

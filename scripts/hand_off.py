@@ -141,7 +141,8 @@ def views(signoff, checks, sdc, tile, cluster, notes):
     for mode in MODES:
         for corner, tag in FLAT_CORNERS.items():
             judged = "slack, insertion and skew, clock at every tile's port registers, port budgets" \
-                if mode == "func" else "slack, clock at every tile's port registers"
+                if mode == "func" else "slack, insertion and skew, clock at every tile's port registers, " \
+                "every scan crossing of each tile boundary timed"
             rows.append((f"flat_timing/{mode}_{corner}.txt", f"{checks}/{mode}_{corner}.txt",
                          f"flat timing of both levels at {tag} in {mode} mode: {judged}", "flat"))
             for check in ("setup", "hold"):

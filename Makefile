@@ -15,17 +15,22 @@ ALL_LEVELS := tile cluster tile_1600 cluster_1600 $(ECO_LEVELS)
 # Release 1.3 adds spare cell islands to release 1.2's routed tile and cluster of each grade
 # (levels tile_eco2, cluster_eco2, tile_1600_eco2 and cluster_1600_eco2), as a base-layer ECO.
 SPARE_LEVELS := tile_eco2 cluster_eco2 tile_1600_eco2 cluster_1600_eco2
+# Release 1.4 mends two reset defects of the spine as an ECO on the spare level of each grade's
+# cluster (levels cluster_eco3 and cluster_1600_eco3). The tiles are release 1.3's.
+RESET_LEVELS := cluster_eco3 cluster_1600_eco3
+ALL_LEVELS += $(RESET_LEVELS)
 RELEASED_TILE := tile$(GRADE_SUFFIX)
 RELEASED_CLUSTER := cluster$(GRADE_SUFFIX)
 TILE := $(RELEASED_TILE)_eco2
-CLUSTER := $(RELEASED_CLUSTER)_eco2
+SPARE_CLUSTER := $(RELEASED_CLUSTER)_eco2
+CLUSTER := $(RELEASED_CLUSTER)_eco3
 LEVELS := $(TILE) $(CLUSTER)
 # Release 1.2's levels of the grade, which the spare levels start from.
 RELEASE_1_2_LEVELS := $(RELEASED_TILE) $(RELEASED_CLUSTER)_eco1
 # level_kind LEVEL: tile or cluster; base_of LEVEL: the released level whose constraints an ECO
 # level takes; tile_of LEVEL: the tile level whose abstract and timing views a cluster level places
 level_kind = $(firstword $(subst _, ,$(1)))
-base_of = $(subst _eco2,,$(subst _eco1,,$(1)))
+base_of = $(subst _eco3,,$(subst _eco2,,$(subst _eco1,,$(1))))
 tile_of = $(subst cluster,tile,$(call base_of,$(1)))
 STAGES := floorplan pdn place cts route finish
 STAGE_floorplan := 2_floorplan
@@ -51,6 +56,8 @@ DESIGN_tile_1600 := designs/tile_1600.json
 DESIGN_cluster_1600 := designs/cluster_1600.json
 DESIGN_cluster_eco1 := designs/cluster_eco1.json
 DESIGN_cluster_1600_eco1 := designs/cluster_1600_eco1.json
+DESIGN_cluster_eco3 := designs/cluster_eco3.json
+DESIGN_cluster_1600_eco3 := designs/cluster_1600_eco3.json
 # A spare level changes no function: its design is that of the level it starts from.
 DESIGN_tile_eco2 := $(DESIGN_tile)
 DESIGN_tile_1600_eco2 := $(DESIGN_tile_1600)
@@ -313,10 +320,60 @@ spare-tables: $(SPARE_LEVELS:%=spares-%)
 cluster_eco2: build/tile_eco2/views/compare.txt
 cluster_1600_eco2: build/tile_1600_eco2/views/compare.txt
 
+# RESET ECO
+# The spine's tile output registers wait for the tiles' reset release, and the register file
+# keeps an answer already given while the acknowledge is high. The change to the RTL and the
+# tests is a second patch, applied over the credit overrun patch to a copy in build/eco3/source.
+RESET_PATCH := eco/reset_mend.patch
+RESET_SOURCE := build/eco3/source
+.PHONY: reset-source $(RESET_LEVELS) $(RESET_LEVELS:%=check-floorplan-%)
+reset-source: $(RESET_SOURCE)/applied
+
+$(RESET_SOURCE)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ $(RESET_PATCH) $(ECO_PATCH) $(ECO_INPUTS)
+$(RESET_SOURCE)/applied: $(RESET_SOURCE)/inputs.sha $(ECO_SOURCE)/applied
+	rm -rf $(RESET_SOURCE)/rtl $(RESET_SOURCE)/tb
+	mkdir -p $(RESET_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(RESET_SOURCE)/
+	patch -s -p1 -d $(RESET_SOURCE) --no-backup-if-mismatch < $(RESET_PATCH)
+	touch $@
+$(sort $(RTL_cluster_eco3) $(RESET_SOURCE)/tb/tb_cluster.sv): $(RESET_SOURCE)/applied ;
+
+# The reset stage edits the spare level's routed cluster, timed with the spare tile's views,
+# then merges the spare tile's GDS into the cluster's.
+define reset_rules
+build/$(1)/11_reset.sha: build/$(2)/10_spare.odb build/$(3)/views/compare.txt FORCE
+	@scripts/stamp.sh $$@ build/$(2)/10_spare.odb flow/eco/reset_mend.tcl flow/eco/reset_image.tcl \
+	  build/$(3)/views/fc_tile.lef build/$(3)/views/fc_tile_slow.lib build/$(3)/views/fc_tile_fast.lib \
+	  build/$(3)/10_spare.gds $$(wildcard flow/common/*.tcl tools/hooks/*.tcl tools/hooks/cluster/*.tcl)
+build/$(1)/11_reset.odb: build/$(1)/11_reset.sha
+	@mkdir -p build/$(1)/logs
+	FC_START=build/$(2)/10_spare.odb FC_TILE_VIEWS=build/$(3)/views FC_SDC=$(call sdc_of,$(1),func) \
+	  $(call flow_env,$(1)) $(PNR) -log build/$(1)/logs/11_reset.log flow/eco/reset_mend.tcl > /dev/null \
+	  || { tail -n 30 build/$(1)/logs/11_reset.log; exit 1; }
+	$$(call stage_gate,$(1),11_reset,build/$(3)/views)
+	grep '^eco:' build/$(1)/logs/11_reset.log | tail -n 8
+	python3 flow/common/gds.py --def build/$(1)/11_reset.def --top fc_cluster \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --out build/$(1)/11_reset.gds --allow-empty 'fake.*' \
+	  --lef $(FLOW_GDS_LEFS) build/$(3)/views/fc_tile.lef --gds $(FLOW_GDS_CELLS) build/$(3)/10_spare.gds \
+	  > build/$(1)/logs/gds.log 2>&1 || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+	tail -n 1 build/$(1)/logs/gds.log
+	FC_TILE_VIEWS=build/$(3)/views $(call flow_env,$(1)) $(PNR_GUI_FREE_OPENROAD) -log build/$(1)/logs/image.log \
+	  flow/eco/reset_image.tcl > /dev/null || { tail -n 30 build/$(1)/logs/image.log; exit 1; }
+# The level's sign-off compares the changed netlist with the synthesized RTL of both patches.
+$(1): $(2) build/$(1)/11_reset.odb $(1)-synth
+check-floorplan-$(1): build/$(1)/11_reset.odb scripts/check_floorplan.tcl
+	$$(call run_flow,$(1),scripts/check_floorplan.tcl,check_floorplan)
+	@grep -E '^(FAIL|pass die box|check_floorplan)' build/$(1)/logs/check_floorplan.log
+build/$(1)/synth/inputs.sha: $(RESET_SOURCE)/applied
+endef
+$(eval $(call reset_rules,cluster_eco3,cluster_eco2,tile_eco2))
+$(eval $(call reset_rules,cluster_1600_eco3,cluster_1600_eco2,tile_1600_eco2))
+
 # CHECKS
 # Early sign-off reads the placed DEF, else the synthesized netlist.
 early_input = $(firstword $(wildcard build/$(1)/4_place.def) build/$(1)/synth/netlist.v)
-last_netlist = $(firstword $(wildcard $(foreach stage,9_credit 8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
+last_netlist = $(firstword $(wildcard $(foreach stage,11_reset 9_credit 8_eco 7_finish 6_route 5_cts 4_place,build/$(1)/$(stage).v)) build/$(1)/synth/netlist.v)
 
 # The spare levels have no placement of their own, so early sign-off acts on release 1.2's.
 early: $(RELEASE_1_2_LEVELS:%=early-%)
@@ -425,6 +482,8 @@ signoff-cluster_eco1: signoff-tile
 signoff-cluster_1600_eco1: signoff-tile_1600
 signoff-cluster_eco2: signoff-tile_eco2
 signoff-cluster_1600_eco2: signoff-tile_1600_eco2
+signoff-cluster_eco3: signoff-tile_eco2
+signoff-cluster_1600_eco3: signoff-tile_1600_eco2
 # SIGNOFF_FLAGS passes flags to every run, such as --release --record for a release.
 SIGNOFF_FLAGS ?=
 $(ALL_LEVELS:%=signoff-%) $(SPARE_LEVELS:%=signoff-%): signoff-%: %

@@ -3,7 +3,7 @@ set build $::env(FC_BUILD)
 
 # LATEST PLACED STAGE
 set stage ""
-foreach candidate {10_spare 9_credit 8_eco 7_finish 6_route 5_cts 4_place} {
+foreach candidate {11_reset 10_spare 9_credit 8_eco 7_finish 6_route 5_cts 4_place} {
   if {[file exists $build/$candidate.odb]} {
     set stage $candidate
     break

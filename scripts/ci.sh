@@ -35,6 +35,13 @@ step cluster_1600_eco1-design signoff run signoff/cluster_1600_eco1.toml -j 4 --
   --out build/ci/signoff-cluster_1600_eco1
 step eco-unit make --no-print-directory eco-unit
 
+# RESET ECO: the copy with both patches, its bench and coverage
+step reset-source make --no-print-directory reset-source
+step cluster_eco3-bench signoff run signoff/cluster_eco3.toml -j 4 --only lock,design,bench,coverage \
+  --out build/ci/signoff-cluster_eco3
+step cluster_1600_eco3-design signoff run signoff/cluster_1600_eco3.toml -j 4 --only lock,design \
+  --out build/ci/signoff-cluster_1600_eco3
+
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while
 # the flow takes its four threads.
@@ -47,6 +54,7 @@ tile_mutants=$!
 (
   step cluster-mutants signoff run signoff/cluster.toml -j 4 --only mutants --out build/ci/mutants-cluster
   step cluster_eco1-mutants signoff run signoff/cluster_eco1.toml -j 4 --only mutants --out build/ci/mutants-cluster_eco1
+  step cluster_eco3-mutants signoff run signoff/cluster_eco3.toml -j 4 --only mutants --out build/ci/mutants-cluster_eco3
 ) &
 cluster_mutants=$!
 
@@ -82,6 +90,10 @@ for grade in 1400 1600; do
     step $level-floorplan make --no-print-directory check-floorplan-$level
   done
   step ${tile}_eco2-views make --no-print-directory spares-views-${tile}_eco2
+  # RESET ECO: the stage through detailed routing on the spare level, equivalence and floorplan
+  step ${cluster}_eco3-flow make --no-print-directory ${cluster}_eco3
+  step ${cluster}_eco3-equiv make --no-print-directory equiv-${cluster}_eco3
+  step ${cluster}_eco3-floorplan make --no-print-directory check-floorplan-${cluster}_eco3
 done
 
 wait "${early_jobs[@]}" $tile_mutants $cluster_mutants

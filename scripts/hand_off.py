@@ -27,7 +27,9 @@ def kind_of(level):
 
 def cluster_stage(cluster):
     """The last stage of a cluster level: the credit overrun ECO levels end a stage later, the
-    spare cell levels two."""
+    spare cell levels two and the reset ECO levels three."""
+    if cluster.endswith("_eco3"):
+        return "11_reset"
     if cluster.endswith("_eco2"):
         return "10_spare"
     return "9_credit" if cluster.endswith("_eco1") else "8_eco"
@@ -115,8 +117,9 @@ def views(signoff, checks, sdc, tile, cluster, notes):
         rows.append((f"tile/fc_tile_{corner}.spef", f"{signoff}/{tile}/parasitics/{corner}.spef",
                      f"extracted parasitics of the tile at {corner} ({conditions})", tile))
     rows += sdc_rows(sdc, tile)
-    # The spare tables, which a later metal-only fix is planned from.
-    for level in (tile, cluster):
+    # The spare tables, which a later metal-only fix is planned from. The reset ECO level keeps
+    # its spare level's islands, whose table it hands off.
+    for level in (tile, cluster.replace("_eco3", "_eco2")):
         if level.endswith("_eco2"):
             kind = kind_of(level)
             rows.append((f"{kind}/fc_{kind}_spares.csv", f"build/{level}/spares.csv",

@@ -11,11 +11,14 @@ gds = "build/cluster_eco3/11_reset.gds"
 [frozen]
 start = "build/cluster_eco2/10_spare.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_reset_ctrl.requests_settled*"]
+reason = "the new register that holds off APB accesses for two cycles after the reset's release is the clock tree's only new sink"
 
 # ECO GOALS
-# Estimates of the edit: 20 gates at the tile output registers, 2 for tiles_ready and 68 at the
-# APB answer registers, with up to 30 repair buffers, no start cell removed, moved or resized;
-# about 190 nets gain or lose a pin, and the router moves about as many neighbours again.
+# Estimates of the edit: 20 gates at the tile output registers, 2 for tiles_ready, the settle
+# register with 4 gates, 1 on request_write and 68 at the APB answer registers, with up to 25
+# repair buffers, no start cell removed, moved or resized; about 190 nets gain or lose a pin,
+# and the router moves about as many neighbours again.
 [[goal]]
 figure = "cells_added"
 max = 120

@@ -254,14 +254,18 @@ logic behind it is in reset.
      - asserted alone
    * - ``rst_n``
      - ``clk``: spine and all four tiles
-     - The whole ``clk`` domain resets. Buffered inbound flits are dropped and
-       the inbound hold is cleared. Each tile takes a registered reset from the
-       spine through a short pipeline. An APB access in progress ends with
-       ``apb_pslverr`` and is never performed, and every access during the
-       reset does the same. After release the root gates stay open until each
-       tile's reset pipeline has released, then the cluster returns eight
-       inbound credits, one a cycle. Inbound flits before the first header
-       are dropped with their credits returned.
+     - The whole ``clk`` domain resets, with no minimum width of ``rst_n`` in
+       ``clk`` cycles. Buffered inbound flits are dropped and the inbound hold
+       is cleared. Each tile takes a registered reset from the spine through a
+       three-stage pipeline, and the spine takes no tile output until every
+       tile's pipeline has released. An APB access already answered when
+       ``rst_n`` falls completes with its answer. One not yet answered, every
+       access during the reset and one that reaches the ``clk`` side within two
+       cycles of the release ends with ``apb_pslverr`` and is never performed.
+       After release the root gates stay open until each tile's reset pipeline
+       has released, then the cluster returns eight inbound credits, one a
+       cycle. Inbound flits before the first header are dropped with their
+       credits returned.
    * - ``presetn``
      - ``pclk``: APB slave
      - Only the APB side resets. An access in progress is abandoned and is

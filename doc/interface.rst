@@ -131,13 +131,17 @@ The router holds no credits while ``rst_n`` is low and sends one flit per
 credit, so a flit never meets logic in reset. Each flit taken returns its
 credit when it leaves the eight-flit buffer. With the broadcast free and no
 hold, the credit pulse is at most five cycles after the flit's ``rx_valid``
-cycle.
+cycle. Credit pulses are not told apart. A flit's credit goes ahead of any
+initial credit not yet returned, so the five-cycle bound holds from the first
+credit.
 
 After reset, inbound flits are discarded, with their credits returned, until a
 flit with ``rx_head`` arrives, so a packet cut by the router's reset never
 frames the next one wrongly. A header flit always starts a new packet: a packet
 cut short by a header counts one in ``STATUS.framing`` and its written payload
-stays written.
+stays written. Payload flits after a packet's last payload flit and before the
+next header are discarded, with their credits returned, and do not count in
+``STATUS.framing``.
 
 Credit overrun
 ~~~~~~~~~~~~~~
@@ -332,26 +336,30 @@ four-phase handshake and answered from there, so an access takes a few
      - ``STATUS``
      - RO, W1C
      - 0
-     - [3:0] staging overflow per tile (write 1 to clear), [8] busy (load ended,
-       compute or drain), [9] credit overrun (release 1.2 on; write 1 to
-       clear; reads 0 in release 1.1.1 and earlier), [23:16] framing count
-       (saturates, cleared by a write of bit 16)
+     - [3:0] staging overflow per tile (write 1 to clear), [8] busy, high from
+       the load's end until ``step_done`` falls, which is also how long
+       configuration writes are refused, [9] credit overrun (release 1.2 on;
+       write 1 to clear; reads 0 in release 1.1.1 and earlier), [23:16]
+       framing count (saturates, cleared by a write of bit 16)
    * - 0x024
      - ``STEPS``
      - RO
      - 0
-     - steps completed, wraps
+     - steps completed, counted at the edge that raises ``step_done``, wraps
    * - 0x028
      - ``COMPUTE_CYCLES``
      - RO
      - 0
-     - the last step's compute cycles: from the cycle compute begins to the
-       cycle every tile is idle
+     - the last step's compute cycles, from the cycle compute begins to the
+       cycle every tile is idle. Set when the step's compute ends and kept
+       until the next step's compute ends
    * - 0x02C
      - ``TRIPLETS``
      - RO
      - 0
-     - the last step's triplets, summed over tiles
+     - the last step's triplets, summed over tiles. Set two cycles after the
+       step's compute ends and kept until two cycles after the next step's
+       compute ends
 
 Unused register bits read 0. The outcome of an access:
 
@@ -371,8 +379,13 @@ Unused register bits read 0. The outcome of an access:
    * - any access while the ``clk`` domain is in reset
      - ``apb_pslverr`` = 1, nothing written, read data 0, never performed later
 
-``rst_n`` alone: the access in progress ends with ``apb_pslverr`` and is not
-performed later, and the next access after reset is performed once. ``presetn``
+``rst_n`` alone: an access already answered when ``rst_n`` falls completes with
+its answer. One not yet answered ends with ``apb_pslverr`` and is never
+performed, whatever the width of ``rst_n``. So does an access that reaches the
+``clk`` side within two cycles of the ``clk`` domain's reset release (the
+second rising ``clk`` edge after ``rst_n`` rises), since the request's
+synchronizer may still hold one from before the reset. The next access after
+that is performed once. ``presetn``
 alone: an access in progress is abandoned, it is performed at most once, and
 the first access after ``presetn`` ends completes with its own data. The
 ``clk``-domain registers keep their values through ``presetn``.
@@ -397,7 +410,10 @@ spine-facing edge, so each crossing is one short register-to-register path.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the spine, active low
+     - synchronous reset from the spine, active low. It runs through a
+       three-stage pipeline in the tile, so outputs can still show work begun
+       before the reset in the first four cycles of ``rst_n`` low. Requests in
+       the first three cycles of ``rst_n`` high are lost and must not be sent
    * - ``wr_valid``
      - in
      - 1
@@ -442,8 +458,10 @@ spine-facing edge, so each crossing is one short register-to-register path.
    * - ``ctl_busy``
      - out
      - 1
-     - high from the cycle after ``ctl_start`` is taken until the last center
-       has retired and the scatter is empty; high for at least one cycle
+     - first high in the second cycle after the ``ctl_start`` cycle, then high
+       for at least one cycle, until the last center has retired and the
+       scatter is empty. Also high from the third to the sixth cycle after each
+       position write, merge add or readout, while the scatter completes it
    * - ``ctl_overflow``
      - out
      - 1
@@ -483,6 +501,11 @@ Requests that meet
      - cannot meet: merge adds come only in drain, after every tile is idle
    * - merge add and readout of one slot, same cycle or later
      - the readout returns the sum with the add
+   * - merge add and readout of two different slots of one bank
+       (``slot[1:0]``), same cycle
+     - must not come in one cycle, because the bank takes the add's address
+       and the readout would return the add's record. The spine sends no
+       readout to a tile in a cycle in which a merge add reaches it
    * - a write and a read of one macro in one cycle
      - single-port macros are written only in load and read only in compute;
        the accumulator's two-port macro returns the old word, and the scatter

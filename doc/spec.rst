@@ -251,7 +251,9 @@ conflict queues.
 The scatter also takes the tile's port requests: a position write stores
 ``{tag, 0, 0, 0}`` into the accumulator, so the load clears it; a merge add
 adds a force into a home slot; a readout returns a whole record. Port requests
-come at most one a cycle to a bank and take priority, so they are never held.
+come at most one a cycle to a bank, where a merge add and a readout of one slot
+in the same cycle count as one request. They take priority, so they are never
+held.
 
 Spine
 -----
@@ -298,17 +300,26 @@ Resets
 ------
 
 ``rst_n`` alone resets the whole ``clk`` domain, drops buffered flits and
-clears the hold. The router's end of both links is reset with it. ``presetn``
+clears the hold. It is asserted asynchronously and needs no minimum width in
+``clk`` cycles. A pulse that no ``clk`` edge sees at the pin resets the domain
+as fully as a long one. ``rst_n`` returns the home and halo counts to 0
+and keeps the words of every memory (positions, lists, tables and
+accumulators). The router's end of both links is reset with it. ``presetn``
 alone resets the APB side, and the ``clk``-domain registers keep their values.
 
 Only the reset synchronizers use asynchronous reset. Every other register
 resets synchronously, or not at all, because the kit's scan flops have no
 reset pin. Each tile's ``rst_n`` is a registered ``clk``-domain signal from the
-spine, and runs through a short pipeline inside the tile.
+spine, and runs through a three-stage pipeline inside the tile.
 
 After ``rst_n`` ends, the spine keeps every root gate open until each tile's
 reset pipeline has released, and only then returns the eight initial inbound
-credits. No port accepts a transfer while the logic behind it is in reset.
+credits. The spine also takes no tile output until that release, because a
+tile enters reset some cycles after the spine and its outputs can still show
+work from before the reset. The register file refuses an APB access that
+reaches it within two cycles of the release, because the request's
+synchronizer has no reset and may still hold a request from before it. No port
+accepts a transfer while the logic behind it is in reset.
 
 Clock gating
 ------------
@@ -340,7 +351,8 @@ follows them.
 - ``F2`` keeps the low 32 bits of ``(fpair * dt) >>> 14``.
 - Position slots are ``start + 2n`` modulo 512. List slots and table bins are
   ``start + n`` modulo 256.
-- The home and halo counts stay until the next count packet to the tile.
+- The home and halo counts stay until the next count packet to the tile or
+  ``rst_n``.
 - Accumulators are cleared only by position writes. A slot that a load does
   not write keeps its sum, and the next step adds to it.
 - A merge add goes to slot ``tag[7:0]`` of tile ``tag[9:8]`` whatever that
@@ -494,3 +506,13 @@ scripts stay as they are and still build the layouts of release 1.1.1. The
 change to the RTL and the tests is a patch (``eco/credit_overrun.patch``) that
 make applies to a copy, and a scripted stage edits the routed cluster
 database of each grade. The tiles are unchanged.
+
+Release 1.4 mends two reset defects of the spine in the same way. The second
+patch (``eco/reset_mend.patch``) is applied over the first, and a scripted
+stage edits the routed cluster of release 1.3's spare level in each grade
+(levels ``cluster_eco3`` and ``cluster_1600_eco3``). The tiles, spare cells
+and all, are release 1.3's. What changes is in *Resets*: the spine takes no
+tile output until the tiles' reset release, the register file keeps an APB
+answer while the acknowledge is high, and it refuses an access that reaches it
+within two cycles of the release. Every latency after reset that the
+interface notes give stays as it is.

@@ -339,6 +339,20 @@ $(RESET_SOURCE)/applied: $(RESET_SOURCE)/inputs.sha $(ECO_SOURCE)/applied
 	touch $@
 $(sort $(RTL_cluster_eco3) $(RESET_SOURCE)/tb/tb_cluster.sv): $(RESET_SOURCE)/applied ;
 
+# The patched bench's twelve runs with the bound checkers of its tb/checks.f, the answer
+# checker among them, in both simulators. The power-up case starts without the bench's long
+# reset, from random register values, so it runs apart from sign-off's twelve runs, over eight
+# seeds (the four-state simulator starts from unknown values and ignores the seed).
+RESET_SEEDS := 1 2 3 4 5 6 7 8
+.PHONY: reset-bench-checks reset-power-up
+reset-bench-checks: $(RESET_SOURCE)/applied
+	SIM="$(SIM)" python3 scripts/bench_checks.py --source $(RESET_SOURCE) --design $(DESIGN_cluster_eco3) \
+	  --work build/eco3/checks
+reset-power-up: $(RESET_SOURCE)/applied
+	SIM="$(SIM)" python3 scripts/bench_checks.py --source $(RESET_SOURCE) --design $(DESIGN_cluster_eco3) \
+	  --work build/eco3/power_up \
+	  $(foreach seed,$(RESET_SEEDS),--run "+test=reset_pulse_power_up +verilator+rand+reset+2 +verilator+seed+$(seed)")
+
 # The reset stage edits the spare level's routed cluster, timed with the spare tile's views,
 # then merges the spare tile's GDS into the cluster's.
 define reset_rules

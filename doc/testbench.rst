@@ -498,10 +498,10 @@ Limits
   queue behind the held flits.
 - ``COMPUTE_CYCLES`` is bounded, not compared, since the model gives no cycle
   count.
-- An access in flight when ``rst_n`` falls in its access phase must still end
-  with ``apb_pslverr``, although the ``clk`` side may already have performed
-  it. The interface notes require this outcome, and the reset then clears
-  the register anyway.
+- In the committed bench an access in flight when ``rst_n`` falls in its
+  access phase must still end with ``apb_pslverr``, although the ``clk`` side
+  may already have answered it. The bench of release 1.4 expects the answer
+  instead (see *Reset tests (release 1.4)*).
 - The bound checkers run only in ``make bench-checks``, not in sign-off's
   bench, gate simulation or mutant runs.
 - No run stores more than one update in a lane output buffer, so a buffer
@@ -514,7 +514,8 @@ Limits
   tile, so a gate that opens for another tile's load passes unnoticed while
   that load lasts.
 - The first reset is not checked by the root gate checker, which is armed
-  when it ends. The later resets of ``reset_clk`` and ``conflicts`` are.
+  when it ends (at the first inbound credit after it in the bench of release
+  1.4). The later resets of ``reset_clk`` and ``conflicts`` are.
 
 Credit overrun tests (release 1.2)
 ----------------------------------
@@ -606,3 +607,161 @@ Limits of these tests:
   router drives nothing while ``rst_n`` is low.
 - A count that drifts shows only once the router spends all eight credits,
   which the loads sent into a hold do. Free-flowing loads would miss it.
+
+Reset tests (release 1.4)
+-------------------------
+
+The tests of the reset mend are part of ``eco/reset_mend.patch``, which make
+applies over the credit overrun patch to a copy in ``build/eco3/source``. They
+were written from the specification's section *Resets* and the interface
+notes' section *Registers*. The twelve runs keep their names, and
+``reset_clk`` takes the new cases after its existing content. There the
+write caught by ``rst_n`` one ``pclk`` cycle into its access phase, about
+13 ns after the ``clk`` side answered, must complete with
+``apb_pslverr`` 0. The accesses caught in their setup phase still end with
+``apb_pslverr``.
+
+The APB cases start an access only where P0, the ``pclk`` edge that samples
+its setup phase, and the ``pclk`` edge that completes it lie at least 100 ps
+from every ``clk`` edge. The ``clk`` side takes the access at the third
+rising edge after P0. E1, E2 and E3 are the first rising edges of the
+``clk`` domain out of reset, which comes two rising edges after ``rst_n``
+rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case in ``reset_clk``
+     - expected
+   * - read of ``ID`` answered before ``rst_n`` falls, with the first edge in
+       reset just before the completing ``pclk`` edge, once with ``rst_n``
+       low for 10 cycles and once with a 200 ps pulse
+     - ``apb_pslverr`` 0 and 0x4E4A4643
+   * - write of ``CUTOFF2`` with ``rst_n`` falling before its answer
+     - ``apb_pslverr`` 1, ``CUTOFF2`` reads 0
+   * - write of ``CUTOFF2`` and read of ``ID``, each with a pulse between P0
+       and the next ``clk`` edge
+     - ``apb_pslverr`` 1, read data 0, ``CUTOFF2`` reads 0
+   * - write of ``CUTOFF2`` whose setup phase is sampled with ``rst_n`` low,
+       taken at E1, at E2 and at E3
+     - ``apb_pslverr`` 1, 1 and 0, ``CUTOFF2`` reads 0, 0 and the value
+       written
+   * - eleven 200 ps pulses in the overflow case's compute, 60 to 90 cycles
+       after ``step_start`` and 3 apart, each in a fresh load
+     - ``STATUS`` 0 after each, then an exact step with overflow in all four
+       tiles
+   * - pulses over 0, 1, 2 and 3 rising edges halfway through the workload's
+       halo merge, each in a fresh load of step 0
+     - no flit and no ``step_done`` after the pulse, then both steps of the
+       small case exact
+
+A pulse that no rising edge sees falls 100 ps after a rising edge and is
+200 ps wide. One that spans edges rises 300 ps after the last of them. After
+every pulse a write of ``CLUSTER_ID`` in the first ``pclk`` cycle must be
+performed once, exactly eight credits must return, and ``STATUS``,
+``STEPS``, ``TRIPLETS``, ``COMPUTE_CYCLES`` and ``CUTOFF2`` must read 0. A
+step after a pulse fails the run if ``step_done`` has not risen 20,000 cycles
+after ``step_start``.
+
+The halo merge lies between the end of compute and the first outbound flit,
+and there the drain reads every tile back to back. A first pass of the
+workload's step 0 gives both cycle counts, and the pulses fall halfway
+between them (7,220 cycles after ``step_start``).
+
+Each group of cases can also run alone, as ``+test=reset_answer``,
+``reset_pulse_access``, ``reset_settle``, ``reset_pulse_compute`` and
+``reset_pulse_drain0`` to ``reset_pulse_drain3``.
+
+``+test=reset_pulse_power_up`` starts without the bench's long reset.
+``rst_n`` and ``presetn`` fall together 250 ps before the first rising
+``clk`` edge and rise 200 ps later. The checks after a pulse follow, then a
+read of ``ID`` and both steps of the small case. Verilator randomizes the
+start state with ``+verilator+rand+reset+2 +verilator+seed+N``, and we run
+seeds 1 to 8, since one seed can miss a fault. In the four-state simulator
+the start is unknown. Sign-off takes twelve runs at most, so this run is in
+no design file. ``scripts/bench_checks.py`` runs it with ``--run`` once for
+each seed, ``--source build/eco3/source`` and
+``--design designs/cluster_eco3.json``. Its option ``--without-checkers``
+builds ``tb/bench.f`` alone, as sign-off's bench does.
+
+The patched bench adds one bound checker:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - checker, bound into
+     - what fails it
+   * - ``check_regfile_answer``, ``fc_regfile``
+     - ``response_error`` or ``response_data`` changing while
+       ``acknowledge`` stays high, in reset or out of it. The APB side takes
+       the answer without a synchronizer once it has seen the acknowledge.
+
+The monitor arms every checker at the first inbound credit after the first
+reset, which the cluster returns only once every tile has left reset. Armed
+at the rise of ``rst_n`` they would fire on the random state of the power-up
+run, whose ``rst_n`` rises before any ``clk`` edge has reset the cluster.
+The monitor counts the falls of ``rst_n``, so a pulse between two rising
+edges counts as a reset at the next edge for its credit count and for the
+root gate checker, and a ``ctl_start`` still at a tile's pins then opens no
+step. The ``CHECKERS`` line adds ``register_files=1``, which
+``scripts/bench_checks.py`` requires when ``tb/checks.f`` lists the checker.
+
+On the mended RTL the twelve runs of ``designs/cluster_eco3.json`` pass in
+Verilator and in the four-state simulator, with the bound checkers and with
+``tb/bench.f`` alone, at ``+period_ns=0.714`` and 0.625, and the power-up run
+passes for every seed. Before the mend each case fails in both tools and at
+both periods:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - first failure before the mend
+   * - write answered before ``rst_n``
+     - access in flight during rst_n ended with pslverr 1, and the answer
+       checker
+   * - read of ``ID`` answered before ``rst_n``
+     - read of ID answered before rst_n fell ended with pslverr 1 and data
+       00000000, expected 0 and 4e4a4643, and the answer checker
+   * - write not yet answered when ``rst_n`` falls
+     - none, it passes before the mend too
+   * - pulse between P0 and the next ``clk`` edge
+     - write of CUTOFF2 caught by a short rst_n pulse ended with pslverr 0,
+       then register 008 reads 00000555
+   * - write taken at E1, E2, E3
+     - write of CUTOFF2 taken at E1 after rst_n ended with pslverr 0, the
+       same at E2. E3 passes
+   * - pulses in compute
+     - register 020 reads 00000001, expected 00000000, then 0000000a and
+       00000004
+   * - pulses in the merge
+     - step 0: no step_done 20000 cycles after step_start, over 0, 1 and 2
+       edges. The pulse over 3 edges passes before the mend too
+   * - power-up, Verilator
+     - seeds 1 and 2 hang in step 0, seeds 3 to 6 and 8 read ``STATUS``
+       overflow bits, seed 7 passes
+   * - power-up, four-state simulator
+     - read of 020 returned unknown bits 0000000x
+
+The new cases lengthen ``reset_clk`` from 21,662 to 129,785 cycles at
+0.714 ns, and the twelve runs together from about 158,000 to 266,000 cycles.
+In Verilator ``reset_clk`` takes 2.5 to 3.4 s instead of 0.4 s. The merge
+pulses take about 60,000 of the added cycles and the compute pulses about
+35,000.
+
+Limits of these tests:
+
+- The compute pulses meet an overflow flag only because the overflow case's
+  first centers overflow 65 to 71 cycles after ``ctl_start``, which the
+  ports cannot show. The merge pulses fail the run if a flit has left before
+  them, but not if the merge has no readout in flight.
+- A random start fails the RTL before the mend on seven of the eight seeds,
+  so fewer seeds can miss a fault.
+- The APB side's sampling of a changing answer is not modelled. The answer
+  checker and the outcome at the pins stand in for it.
+- The bound checkers, the power-up run and the single cases run only through
+  ``scripts/bench_checks.py``, not in sign-off's bench, gate simulation or
+  mutant runs.

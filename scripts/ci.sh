@@ -41,6 +41,8 @@ step cluster_eco3-bench signoff run signoff/cluster_eco3.toml -j 4 --only lock,d
   --out build/ci/signoff-cluster_eco3
 step cluster_1600_eco3-design signoff run signoff/cluster_1600_eco3.toml -j 4 --only lock,design \
   --out build/ci/signoff-cluster_1600_eco3
+step reset-bench-checks make --no-print-directory reset-bench-checks
+step reset-power-up make --no-print-directory reset-power-up
 
 # MUTANTS, BESIDE THE FLOW
 # The mutant runs rebuild the bench for each mutant, so they run in the background while

@@ -4,10 +4,10 @@ Run 27: release runs of release 1.0.1 from a clean checkout
 We cloned commit c51b8ab into a fresh folder, with ``build`` an empty folder
 of its own, and ran in turn ``make tile cluster``, ``signoff run --release``
 for the tile and then the cluster (each at ``-j 8``), ``make checks`` and
-``make views``. The design files are those of 656f1e5. No folder
-``../shared/lock`` stood beside the clone, so sign-off's lock check had
-nothing to compare and printed N/A at both levels. ``signoff lock`` in the
-project's own checkout passes with the same files.
+``make views``. The design files are those of 656f1e5. The clone had no
+locked copy of the limits beside it, so sign-off's lock check had nothing to
+compare and printed N/A at both levels. ``signoff lock`` in the project's own
+checkout passes with the same files.
 
 .. list-table::
    :header-rows: 1

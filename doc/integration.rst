@@ -7,15 +7,37 @@ the step sequencer and the APB bus reach its north edge, and the chip's M9
 supply straps feed it from above. ``make views`` collects the files that the
 chip needs into ``build/views`` (see *Hand-off views*).
 
-These notes describe release 1.3: release 1.2's tile and cluster with islands
-of spare cells added to their routed layouts (levels ``tile_eco2`` and
-``cluster_eco2``; see *Release 1.3: spare cells*). The spares change no
-function, pin, outline or supply. The measured figures come from the release
-runs of release 1.3 and from the flat timing, idle power and scan checks on
-their results (the release notes name the runs). A table that comes from a
-report is written by ``scripts/doc_tables.py`` (``make doc-tables``) and says
-so above it. The release notes list the releases and the runs that signed
-each one off.
+These notes describe release 1.4: release 1.3's tile with spare cells, and its
+cluster with the reset mend added to the routed layout (levels ``tile_eco2``
+and ``cluster_eco3``; see *Release 1.4: reset mend*). The measured figures
+come from the sign-off runs of release 1.4 and from the flat timing, idle
+power and scan checks on their results (the release notes name the runs). A
+table that comes from a report is written by ``scripts/doc_tables.py``
+(``make doc-tables``) and says so above it. The release notes list the
+releases and the runs that signed each one off.
+
+Release 1.4: reset mend
+-----------------------
+
+Release 1.4 changes what ``rst_n`` does at the pins, as the *Resets* table
+below gives: a pulse of any width resets the whole ``clk`` domain, the spine
+takes no tile output until the tiles' reset release, an APB access already
+answered when ``rst_n`` falls completes with its answer, and one that reaches
+the ``clk`` side within two cycles of the release is refused. Outline, pins,
+supplies, clocks, latencies in cycles and the credit bound are release 1.3's.
+The tile, its views and its spare table are release 1.3's. The cluster holds
+about 100 new cells and one new scan flop, which joins the ``clk`` chain of
+``u_regfile.acknowledge``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - chain that changed
+   * - 1.4 GHz
+     - bit 50: 1,788 flops, true (1,787, inverting, before)
+   * - 1.6 GHz
+     - bit 50: 1,796 flops, true (1,795, inverting, before)
 
 Release 1.3: spare cells
 ------------------------

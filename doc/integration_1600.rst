@@ -11,10 +11,10 @@ of the 1.4 GHz grade holds for this grade too, except what this note gives.
 
 ``make views GRADE=1600`` collects the grade's views into
 ``build/views_1600``, with the same file names as the 1.4 GHz grade's. From
-release 1.3 they come from the levels ``tile_1600_eco2`` and
-``cluster_1600_eco2`` (release 1.2's tile and cluster with spare cells) and
-their sign-off runs. The grade's tile holds 31 islands of spares and its spine
-18; the spare tables are among the views.
+release 1.4 they come from the levels ``tile_1600_eco2`` (release 1.3's tile
+with spare cells) and ``cluster_1600_eco3`` (release 1.3's cluster with the
+reset mend) and their sign-off runs. The grade's tile holds 31 islands of
+spares and its spine 18; the spare tables are among the views.
 
 Differences from the 1.4 GHz grade
 ----------------------------------

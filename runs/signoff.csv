@@ -113,6 +113,25 @@ cluster_eco2,setup_slack_ns,0.020198
 cluster_eco2,synth_cells,17996
 cluster_eco2,timed_endpoints,41272
 cluster_eco2,wire_length_um,650665
+cluster_eco3,bench_cycles,26438
+cluster_eco3,bench_full_from_ns,11083.4
+cluster_eco3,bench_full_to_ns,15810.1
+cluster_eco3,bench_idle_from_ns,9316.99
+cluster_eco3,bench_idle_to_ns,10102.4
+cluster_eco3,bench_triplets_per_cycle,1.9226
+cluster_eco3,cell_area_um2,5420.09
+cluster_eco3,core_area_um2,205345
+cluster_eco3,die_area_um2,205780
+cluster_eco3,excepted_endpoints,932
+cluster_eco3,exceptions,20
+cluster_eco3,hold_slack_ns,0.009297
+cluster_eco3,max_delays_ns,0.714
+cluster_eco3,period_ns,0.714
+cluster_eco3,power_mw,690.162
+cluster_eco3,setup_slack_ns,0.020181
+cluster_eco3,synth_cells,18016
+cluster_eco3,timed_endpoints,41276
+cluster_eco3,wire_length_um,651567
 tile,bench_cycles,26438
 tile,bench_full_from_ns,11083.4
 tile,bench_full_to_ns,15810.1
@@ -165,6 +184,7 @@ tile_1600_eco2,period_ns,0.625
 tile_1600_eco2,power_mw,195.745
 tile_1600_eco2,setup_slack_ns,0.010393
 tile_1600_eco2,synth_cells,92856
+tile_1600_eco2,timed_endpoints,87242
 tile_1600_eco2,wire_length_um,826074
 tile_eco2,bench_cycles,26438
 tile_eco2,bench_full_from_ns,11083.4

@@ -75,6 +75,25 @@ cluster_1600_eco2,setup_slack_ns,0.003931
 cluster_1600_eco2,synth_cells,18005
 cluster_1600_eco2,timed_endpoints,41272
 cluster_1600_eco2,wire_length_um,675511
+cluster_1600_eco3,bench_cycles,26605
+cluster_1600_eco3,bench_full_from_ns,9805.34
+cluster_1600_eco3,bench_full_to_ns,13942.8
+cluster_1600_eco3,bench_idle_from_ns,8245.67
+cluster_1600_eco3,bench_idle_to_ns,8934.27
+cluster_1600_eco3,bench_triplets_per_cycle,1.9226
+cluster_1600_eco3,cell_area_um2,5466.1
+cluster_1600_eco3,core_area_um2,205345
+cluster_1600_eco3,die_area_um2,205780
+cluster_1600_eco3,excepted_endpoints,932
+cluster_1600_eco3,exceptions,20
+cluster_1600_eco3,hold_slack_ns,0.004468
+cluster_1600_eco3,max_delays_ns,0.625
+cluster_1600_eco3,period_ns,0.625
+cluster_1600_eco3,power_mw,793.897
+cluster_1600_eco3,setup_slack_ns,0.003915
+cluster_1600_eco3,synth_cells,18023
+cluster_1600_eco3,timed_endpoints,41276
+cluster_1600_eco3,wire_length_um,676516
 cluster_eco1,bench_cycles,26438
 cluster_eco1,bench_full_from_ns,11083.4
 cluster_eco1,bench_full_to_ns,15810.1

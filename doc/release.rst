@@ -49,13 +49,121 @@ changes only documents and records leaves the release's views as they are.
        checkout (run 35)
      - the credit overrun check, ``STATUS`` bit 9, as an ECO on the released
        clusters of both grades
+   * - 1.3
+     - 8e70bfd
+     - not released
+     - partial runs only (run 37)
+     - spare cells in the tile and cluster of both grades; carried by 1.4
+   * - 1.4
+     - d3128c1
+     - the commit of this section
+     - full runs with ``--record`` of ``tile_eco2``, ``cluster_eco3``,
+       ``tile_1600_eco2`` and ``cluster_1600_eco3`` in the working checkout
+       (run 38); no ``--release`` run
+     - the reset mend, as an ECO on release 1.3's spare clusters of both
+       grades
+
+Release 1.4
+-----------
+
+Release 1.4 mends two reset defects of the spine in both grades, and carries
+release 1.3's spare cells, whose own release runs were never made. It changes
+what ``rst_n`` does, as the interface notes give (*Registers*, *Resets*), and
+no pin, outline, supply, clock or latency in cycles.
+
+- A ``rst_n`` pulse with fewer than three ``clk`` edges inside it reset the
+  spine for two edges, while the tiles entered reset four edges after the
+  spine's first, so work begun before the reset reached the spine: the next
+  drain hung, or ``STATUS`` showed overflow that no step set. The spine now
+  holds its registers for the tile outputs in reset until the tiles' reset
+  release.
+- In reset the register file loaded the error answer while the acknowledge
+  was high, so the APB side could capture a torn answer. It now keeps an
+  answer already given.
+- The request's synchronizer has no reset, so after a pulse that no edge saw
+  an access begun before it was performed after the release. A new register,
+  ``requests_settled``, holds off accesses for two cycles after the release;
+  such an access ends with ``apb_pslverr`` and is never performed.
+- The change is a second patch (``eco/reset_mend.patch``) over the credit
+  overrun patch, and a scripted stage (``flow/eco/reset_mend.tcl``) on release
+  1.3's spare level of each grade's cluster: the levels ``cluster_eco3`` and
+  ``cluster_1600_eco3``. The tiles are release 1.3's ``tile_eco2`` and
+  ``tile_1600_eco2``. Every earlier ECO and the spare stage are still part of
+  the build, since the reset stage starts from their result.
+- CI now fails a routing or ECO stage on a router violation or negative slack
+  that ``signoff/pending`` does not list, and the flat timing check times
+  shift mode with sign-off's copies of the flop libraries and fails on an
+  unclocked register or an untimed scan crossing of a tile boundary there.
+
+Release record
+~~~~~~~~~~~~~~
+
+The figures come from run 38: full sign-off runs with ``--record`` in the
+working checkout, one level at a time, and ``make checks`` of both grades on
+their results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.6 GHz grade
+     - 1.4 GHz grade
+   * - sign-off (run 38)
+     - ``tile_1600_eco2`` and ``cluster_1600_eco3`` SIGNOFF PASS
+     - ``tile_eco2`` and ``cluster_eco3`` SIGNOFF PASS
+   * - cluster timing, sign-off
+     - setup +3.9 ps, hold +4.5 ps
+     - setup +20.2 ps, hold +9.3 ps
+   * - flat timing
+     - setup +7.2 ps, hold +3.4 ps at FF; shift +54.7 ps and +3.4 ps
+     - setup +17.6 ps, hold +9.3 ps at FF; shift +58.7 ps and +9.3 ps
+   * - reset ECO
+     - 101 cells added, 214 nets rerouted (goals 120 and 400), none removed,
+       moved or resized
+     - 101 cells added, 238 nets rerouted (goals 120 and 400), none removed,
+       moved or resized
+   * - own checks
+     - all pass
+     - all pass
+   * - views
+     - ``make views GRADE=1600``: 52 files, every resolved SDC read back with
+       sign-off's slack
+     - ``make views``: 51 files, every resolved SDC read back with sign-off's
+       slack
+
+Known misses and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``signoff run --release`` was made and ``make signoff`` was not run from a
+  clean checkout as one command. The runs were made in the working checkout,
+  whose design files are those of the commit that this record names.
+- The stage gate times each stage on the router's extraction, which clocks the
+  1.6 GHz cluster's link input registers earlier than sign-off's does: setup
+  reads -12.2 to -12.6 ps there (listed in ``signoff/pending``, +3.8 ps on
+  sign-off's extraction), and hold at FF reads about 10 ps better than
+  sign-off's, so the gate cannot see a hold miss of that size on those paths.
+  A pending row covers its whole item, so a smaller miss elsewhere hides under
+  it.
+- The reset cases are placed by the RTL's present timing (the compute pulses
+  meet the overflow flags 65 to 71 cycles after start; the drain pulses fall in
+  the halo merge), which the ports cannot confirm. A hang ends ``reset_clk``,
+  so later cases of the run are not reached on faulty RTL. The power-up run and
+  the bound checkers run only through ``make reset-power-up`` and
+  ``make reset-bench-checks``, not in sign-off's bench, gate simulation or
+  mutants. The APB side's capture of a changing answer is not modelled.
+- An access whose request reaches the ``clk`` side within two cycles of the
+  reset's release is refused, also when it began after ``rst_n`` rose.
+- The spare tables committed with release 1.3 were of the spare stage before
+  its last change; they are now written again from the final layouts.
+- Those of release 1.3 and 1.2 below stand, but the release runs of 1.3.
+
 
 Release 1.3
 -----------
 
-Release 1.3 is not complete: its ``--release`` runs and the full sign-off
-runs of the 1.6 GHz grade are still to be made (see the known misses below),
-so release 1.2 stays the release that chip integration holds.
+Release 1.3 was not released: its ``--release`` runs and the full sign-off
+runs of the 1.6 GHz grade were never made. Release 1.4 carries its spare
+cells, and its section below stays as the record of that work.
 
 Release 1.3 adds islands of spare cells to the routed tile and cluster of both
 grades, so that a later fix can change only metal and vias. It changes no

@@ -406,5 +406,19 @@ utilization of the core (macros counted).
      -
      - 0
      - tile_eco2 SIGNOFF PASS; own checks pass at both grades; no release run
+   * - 38
+     - d3128c1
+     - cluster_eco3, cluster_1600_eco3 (with tile_eco2, tile_1600_eco2)
+     - 11_reset, full sign-off runs in the working checkout, own checks of
+       both grades
+     - +27.4, -12.6 (stage gate, router's extraction); +20.2, +3.9
+       (sign-off); +17.6, +7.2 flat
+     - 0; -25.4 at 1.6 GHz (listed)
+     - +10.0, +6.5 (stage gate); +9.3, +4.5 (sign-off); +9.3, +3.4 flat
+     -
+     - 0
+     - 101 cells added at each grade; tile_eco2, cluster_eco3 and
+       tile_1600_eco2 SIGNOFF PASS; cluster_1600_eco3 SIGNOFF PASS;
+       own checks pass at both grades; no release run
 
 Records of the runs that decided something are beside this table.

@@ -56,7 +56,7 @@ changes only documents and records leaves the release's views as they are.
      - spare cells in the tile and cluster of both grades; carried by 1.4
    * - 1.4
      - d3128c1
-     - the commit of this section
+     - 7b12683
      - full runs with ``--record`` of ``tile_eco2``, ``cluster_eco3``,
        ``tile_1600_eco2`` and ``cluster_1600_eco3`` in the working checkout
        (run 38); no ``--release`` run

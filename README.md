@@ -34,7 +34,7 @@ stage starts from their result.
 | 1.1.1, both grades | 1a5e6c1; the 1.4 GHz layouts equal 656f1e5's | 464bed8 | run 33, from a clean checkout of b75699b |
 | 1.2, both grades | dc96ddb (tiles and released clusters of 1.1.1, ECO levels) | f2bea61 | run 35, release runs from a clean checkout of dc96ddb and fad255a |
 | 1.3 | not released: its release runs were never made; release 1.4 carries its spare cells | | |
-| 1.4, both grades | d3128c1 (spare tiles of 1.3, reset ECO clusters) | this README's commit | run 38, full runs in the working checkout; no `--release` run |
+| 1.4, both grades | d3128c1 (spare tiles of 1.3, reset ECO clusters) | 7b12683 | run 38, full runs in the working checkout; no `--release` run |
 
 A later commit that changes only documents and records leaves a release's
 views as they are. The [release notes](doc/release.rst) keep the list and what
